@@ -1,0 +1,101 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings of lifford_ord and their covering runs
+.. ===========================================================================
+
+=========================
+lifford-ord Design Review
+=========================
+
+-----------
+1. Findings
+-----------
+
+The architecture was reviewed before any design work against concrete failing
+cases, and again after it was revised. Findings R1 to R12 come from the first
+review and S1 to S5 from the second, and one reported fault was not taken. Each
+is listed in the table below with its severity, the fix now in the
+specification or the reason for none, and the testbench run or flow check that
+covers it. Testbench runs are named as in the testbench.
+
+=========  ==============================================  ========  ==============================================  ======================
+Case       Failing case                                    Severity  Fix, or reason for none                         Covered by
+=========  ==============================================  ========  ==============================================  ======================
+R1         Flag F1 and write W in one fclk cycle. W took   critical  A request in the same fclk cycle as a flag      ordering
+           F1's epoch but lay outside F1's stamp, so F1              takes the advanced epoch.
+           left with a zero count before W issued, and
+           the next flag checked only its own epoch and
+           left before W's GO and data.
+R2         Stamps compared on wrapping 6-bit counts. An    critical  9-bit counts with a window of 256, and          epochs
+           ordered read waiting while 50 later P TLPs                in-order watermarks that record a reached
+           leave, or a flag waiting on a slow GO while               stamp while the compare is in range. The bound
+           over 128 requests pass, reads as not reached,             is derived in the Specification, section 5.2.
+           and the queues stall.
+R3         Write A holds slot 0 and has left east when     critical  The CQID carries a generation above the slot,   resets
+           lclk is reset alone. Write B gets slot 0, A's             advanced at the end of every datapath reset.
+           late WritePull sends B's line under A's UQID,             An old generation is rejected, and its
+           and A's GO retires B's slot.                              WritePull is answered with a bogus line.
+R4         Read R on slot 5 gets its GO before its data.   major     New input e_rdone. A read slot retires only     workload
+           Slot 5 retires on the GO and is given to a new            after its GO and its data.
+           request while R's data is in flight, so two
+           requests carry one CQID.
+R5         A two-entry output stage carries two lines in   major     Three entries per channel, reserved at the      backpressure
+           three cycles (43 GB/s), and without                       choice and freed by the handshake.
+           reservation a two-cycle ready drop loses a
+           line.
+R6         A host that sends WritePull and GO apart uses   major     Combined GO_WritePull response. The             split_rsp
+           two e_rsp beats per write, so writes alone                specification states that full write rate
+           reach 0.5 line per cycle.                                 needs it and gives the split-response rate.
+R7         128 slots hold full write rate only up to       major     None within 64 to 128 slots, since a slot must  writes_bound,
+           about 109 ns of host round trip. At 120 ns                live from ingress to its last event. The bound  writes_127
+           writes alone reach 0.92 line per ns.                      is derived as 107.8 ns, the rate at 127 ns as
+                                                                     0.870 line per cycle, and the shortfall stays
+                                                                     listed as a miss.
+R8         Epoch 2 holds writes A and B. WritePull(A)      major     Each slot's state filters its events. A         errors
+           twice, GO(A) and GO(B) take its count to zero,            repeated GO or pull, or an event of the wrong
+           the waiting flag leaves before B's data, and              class, sets an error bit and changes nothing,
+           B's data event then wraps the count so a later            and a rejected WritePull gets a bogus line.
+           flag never leaves.
+R9         cclk_rst_n overlaps an lclk reset that stops    major     cclk_rst_n is synchronised on lclk, the         resets, four-state
+           the divider, so no cclk edge comes while it is            divider runs through datapath resets, and the   reset simulation
+           low and the registers stay unknown at                     cclk domain leaves reset only after two cclk    (Icarus)
+           power-on.                                                 edges with the divider running.
+R10        A write without data spends a request credit    major     One w_req_credit is returned for every request  errors
+           and is dropped. Credits came back only when a             dropped with error bit 0 or 2. A request
+           slot retired, so 128 such errors stop the                 dropped for want of a free slot spent no
+           .cache channel.                                           credit, so none is returned.
+R11        A clock slew target at the typical corner       major     The tree is built to 60 ps at every clock-tree  clock script on the
+           checks nothing at the slow corner. A BUFx4                pin at the slow corner, and each SRAM clock     routed database, SS
+           into 23 fF gives 57 ps at TT and 91 ps at SS,             pin has its own strong buffer.                  and FF, both modes
+           and each SRAM clock pin is 25 fF.
+R12        The 44.4 um central band has about 1,150        major     The buses of each macro row run on M6 over      global route, no
+           usable horizontal tracks for about 1,260 long             their own row and drop on M5 into the pin       overflow and band use
+           wires plus the local nets.                                channels, with no routing blockage above M4     of M4 and M6 below 80%
+                                                                     over the macros.
+S1         Not every request gets both GO and data.        critical  Each slot records the events that its opcode    workload
+           RdCurr gets data only and CLFlush GO only, so             class needs and retires on exactly those.
+           such slots never retire and the slots leak                GO_WritePull_Drop gives the GO and data events
+           away.                                                     without a line.
+S2         The fabric never learns which CQID each         major     West outputs w_cqid_valid, w_cqid and           workload
+           request was given, so it cannot pair the                  w_cqid_drop give one beat per request in
+           host's traffic with its own requests.                     request order, dropped requests flagged.
+S3         With one e_io ready for every .io class, a TLP  critical  Per-class credits from the link layer. A TLP    backpressure
+           whose class buffer at the link layer is full              enters the output stage only with a credit of
+           holds the channel, and the TLPs of other                  its class, so every TLP there is certain to be
+           classes that would drain that buffer wait                 taken.
+           behind it.
+S4         All three resets asserted together cleared the  critical  The generation advances at the end of every     resets
+           generation, so new requests reused CQIDs that             datapath reset, all three together included.
+           the host still held.                                      Only the new input por_n clears it, and por_n
+                                                                     may be asserted only when the host's
+                                                                     outstanding requests are cleared too.
+S5         An e_rdone that arrives late after a reset      major     e_rdone passes the same filter as the           resets
+           retires or corrupts a new read slot.                      responses (old generation, idle or unissued
+                                                                     slot, wrong class, repeat), and a rejected
+                                                                     beat sets bit 11 and changes nothing.
+Not taken  A 350 ps fclk insertion was said to break the   none      No fix. The port budgets count from the mean    sign-off timing of the
+           410 ps west output budget, with the credit                clock arrival at the port registers, so the     port budgets on the
+           flop at 340 ps latency and -34 ps of slack.               insertion delay cancels apart from its 5% OCV   routed database
+                                                                     share, and the recomputed slack at SS is about
+                                                                     +300 ps.
+=========  ==============================================  ========  ==============================================  ======================

@@ -1,0 +1,695 @@
+.. ===========================================================================
+.. specification.rst
+.. Architecture, floorplan and clocking of lifford_ord
+.. ===========================================================================
+
+=========================
+lifford-ord Specification
+=========================
+
+-------------------
+1. Design Overview
+-------------------
+
+``lifford_ord`` merges the CXL.cache and CXL.io device-to-host traffic of one
+x16 CXL port. The accelerator has two such ports and one merger on each. The
+coherent fabric writes requests, write data lines and TLPs on the west edge
+under credits in the fclk domain. The block stores them in two-clock SRAM
+queues, applies the fence and PCIe ordering rules in the lclk domain, and
+hands them to the CXL link layer on the east edge. H2D responses (GO and
+WritePull) and read-data notices come back on the east edge and retire the
+scoreboard slots, whose numbers return to the allocator in the fclk domain. A
+register block on the south edge runs on cclk, which the block derives from
+lclk and forwards with the port.
+
+The design is one flat level in ASAP7, with about 51,000 standard cells and 19
+SRAM macros. Its datapath is 1,216 bits wide from west to east (a 64-bit
+request, a 512-bit write line, a 128-bit TLP header and a 512-bit payload) and
+passes through the macros, whose write ports run on fclk and read ports on
+lclk. What is seen at the ports and registers is specified in the lifford-ord
+Interface Specification.
+
+--------------------
+2. Clocks and Modes
+--------------------
+
+The clocks are given in the table below.
+
+======  ==============================  ================  ==========  =============================
+Clock   Source                          Period            Setup/hold  Domain contents
+======  ==============================  ================  ==========  =============================
+fclk    input port ``fclk``, west edge  909 ps (1.1 GHz)  30 / 10 ps  ingress, queue write ports,
+                                                                      slot allocator
+lclk    input port ``lclk``, east edge  1000 ps           30 / 10 ps  queue read ports, scoreboard,
+                                                                      egress, event counters
+cclk    lclk divided by two             2000 ps           60 / 10 ps  registers, AXI4-Lite slave
+s_cclk  cclk on output port ``s_cclk``  2000 ps           60 / 10 ps  reference of the south ports
+======  ==============================  ================  ==========  =============================
+
+fclk is asynchronous to lclk and cclk. cclk is synchronous to lclk, and its
+rising edges fall on every other rising edge of lclk, so paths between the two
+are timed as single-cycle lclk paths. The divider is one toggle register in
+``ord_clock_reset`` behind the clock-mux wrapper ``ord_clock_mux``. In test
+mode the mux selects lclk, so the cclk registers shift on the scan clock.
+``s_cclk`` is driven from the mux output.
+
+The two modes are given in the table below. Both are timed.
+
+=====  ===========  =========  ===================================================
+Mode   test_mode    scan_en    Clocks
+=====  ===========  =========  ===================================================
+func   0            0          fclk 1.1 GHz, lclk 1.0 GHz, cclk 500 MHz
+shift  1            1          100 MHz scan clock on the ``lclk`` and ``fclk``
+                               pins, cclk equal to lclk
+=====  ===========  =========  ===================================================
+
+Every domain has clock gates on real enables, such as the input register
+banks, the output-stage entries and the register writes. Each gate is an
+``ord_clock_gate`` wrapper that synthesis maps to an ICG cell, with its test
+enable on ``scan_en``.
+
+----------
+3. Resets
+----------
+
+3.1 Reset synchronisers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous reset. Each reset input is asynchronous at its pin and enters
+through an ``ord_reset_sync`` of two flops. ``fclk_rst_n`` is synchronised on
+fclk, and ``lclk_rst_n``, ``cclk_rst_n`` and ``por_n`` on lclk. The
+behaviour seen at the ports is given in the Interface Specification, section 9.
+
+3.2 Datapath reset
+~~~~~~~~~~~~~~~~~~
+
+A reset of fclk or lclk alone resets the whole datapath, because every queue
+and the scoreboard span both clocks. The two sides are joined by a
+request/acknowledge handshake. The side whose input is asserted enters reset
+and raises its request, and the other side enters reset when the synchronised
+request arrives and answers with its acknowledge. A request stays raised while
+its input is asserted and until its acknowledge has been seen, so a side never
+leaves before the other has entered. The other side stays in reset while the
+request is raised. Each side raises its up output (``w_up`` or ``e_up``) once
+it has seen, through the same synchronisers, that neither side is in reset.
+While a side is in reset, its ports are idle and its inputs are ignored.
+
+The generation is a GEN_BITS register in the lclk domain. It is cleared while
+``por_n`` is asserted, and advances by one whenever the lclk side leaves a
+datapath reset, the power-on reset included. The fclk side takes a copy during the reset, which stays
+static while ``w_up`` is high.
+
+3.3 Divider and cclk domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The divider is reset only by the synchronised ``por_n`` and runs through
+datapath resets. The cclk domain reset is the synchronised ``cclk_rst_n`` or
+``por_n``. Because lclk runs through every reset, the cclk flops see their
+synchronous reset on cclk edges, and the domain leaves reset only after two
+cclk edges with the divider running. Without this, a divider stopped by
+another reset would give no cclk edge while ``cclk_rst_n`` is low, and the
+registers would stay unknown after power-on.
+
+3.4 Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each minimum length covers the synchronisers, the handshake between the clocks
+and the pipelines that the reset clears, counted in cycles of the slower clock
+involved. A cycle of the faster clock is counted as a whole cycle of the
+slower. The datapath reset is derived in the table below, in lclk cycles.
+
+======================================================  ===========
+Step                                                    lclk cycles
+======================================================  ===========
+pin synchroniser, with the wait for the first edge      3
+reset request to the other clock                        3
+reset counts carried through the pointer synchronisers  3
+acknowledge back to the first clock                     3
+sum                                                     12
+margin                                                  4
+minimum                                                 16
+======================================================  ===========
+
+The read pipelines and output stages clear in the first reset cycle, because
+their valid bits have synchronous resets. The minimum of 16 lclk cycles is
+16 ns, or 18 fclk cycles.
+
+The cclk reset is derived in the table below, in cclk cycles.
+
+=====================================================  ===========
+Step                                                   cclk cycles
+=====================================================  ===========
+synchroniser on lclk, 3 lclk cycles                    2
+two cclk edges with the reset applied                  2
+AXI slave outputs cleared                              1
+sum                                                    5
+margin                                                 3
+minimum                                                8
+=====================================================  ===========
+
+``por_n`` is synchronised on lclk and then acts as a datapath reset, so it
+needs the 12 lclk cycles of the datapath sum. The divider is reset within that
+time, and the cclk domain is reset after the release, once the divider runs,
+which adds nothing to the pin length. The same margin gives 16 lclk cycles.
+All four inputs together need the longest of these, 16 ns.
+
+The release is bounded in the same way. After the last datapath input is
+released, the own synchroniser (3 cycles), the notice to the other side (3),
+its up register (1), the notice back (3) and the last up register (1) add up
+to 11 cycles, at most 11 ns, and the Interface Specification allows 16 ns. On assertion, the own side is in reset after its synchroniser (3
+cycles), and the other side after a further synchroniser and register (4
+cycles), which is under 7 ns, against the 8 ns allowed.
+
+-----------------------
+4. Units and Pipeline
+-----------------------
+
+4.1 Units
+~~~~~~~~~
+
+The units are listed in the table below, hardest first. The flop and cell
+counts are estimates, to be replaced by the first synthesis count.
+
+================  ===================  ==========  ==================================================  =====  ======
+Unit              Module               Clock       Contents                                            Flops  Cells
+================  ===================  ==========  ==================================================  =====  ======
+fence scoreboard  ``ord_scoreboard``   lclk        SLOTS slot states, 16 epoch counts, flag release,   1,200  9,000
+                                                   response filter, retire bitmap
+egress            ``ord_egress``       lclk        request issue, ordered-read check, response input,  3,900  17,000
+                                                   WritePull queue, .io arbitration, watermarks,
+                                                   output stages
+cache queue       ``ord_cache_queue``  fclk, lclk  request header FIFO, write data store, sideband     1,000  6,000
+io queue          ``ord_io_queue``     fclk, lclk  header and payload store, partitions, sideband      1,000  5,000
+ingress           ``ord_ingress``      fclk        input registers, protocol checks, slot allocator,   1,600  8,000
+                                                   epoch, stamps, credit return, CQID beats
+slot return       ``ord_slot_return``  lclk, fclk  FIFO of retired slots, 16 deep, Gray pointers       150    600
+registers         ``ord_regs``         cclk        AXI4-Lite slave, registers, error collection,       700    5,000
+                                                   crossings
+clock and reset   ``ord_clock_reset``  all         divider, test mux, reset synchronisers, bridge,     40     200
+                                                   generation
+total                                                                                                  9,590  50,800
+================  ===================  ==========  ==================================================  =====  ======
+
+The egress contains ``ord_scoreboard``, ``ord_watermark``,
+``ord_output_stage`` and ``ord_writepull_queue``. The SRAMs, clock gates,
+clock mux and synchronisers sit behind the wrappers ``ord_sram_128x64``,
+``ord_sram_64x64``, ``ord_clock_gate``, ``ord_clock_mux``, ``ord_sync`` and
+``ord_reset_sync``.
+
+4.2 Ingress
+~~~~~~~~~~~
+
+The ingress registers every west input at the edge that samples it, with the
+register banks gated on their valids. In the next cycle it decodes the class,
+applies the checks of the Interface Specification, section 4, takes a free
+slot found first in the free bitmap, assigns the epoch and the stamps, and
+forms the CQID beat. At the following edge it writes the SRAMs and sideband
+flops and advances the write counts, and one edge later the counts are
+registered in Gray code for the crossing. Each credit output has a count of
+credits owed and pulses while the count is not zero, so the pool after a reset
+and the returns of freed entries share one path.
+
+4.3 Queues
+~~~~~~~~~~
+
+The cache queue holds the request header FIFO, SLOTS deep and indexed by the
+write count modulo SLOTS, and the write data store, indexed by slot. The FIFO
+can never overflow, because every entry holds a slot, so its read count does
+not cross back. The io queue holds 64 entries, with one index for the two
+header macros and the eight payload macros. The partitions are P (entries 0 to
+31), NP (32 to 47) and Cpl (48 to 63), and an entry's index is its partition
+base plus its count modulo the partition size. The partition read counts cross
+back to fclk to free entries and return credits.
+
+Every count used in a stamp is 9 bits wide. Fields that do not fit the header
+word sit in flop sideband arrays, written in fclk and read in lclk only after
+the entry's write count has crossed. The request header word is given in the
+table below.
+
+=======  =======  ======================================
+Bits     Field    Source
+=======  =======  ======================================
+[4:0]    opcode   request
+[5]      nt       request
+[51:6]   address  request
+[58:52]  slot     allocator
+[62:59]  epoch    ingress epoch
+[63]              0
+=======  =======  ======================================
+
+The request sideband holds the ordered bit and the 9-bit P stamp. The io
+sideband holds the flag bit, the 4-bit epoch and the 9-bit stamp, which is the
+request write count for a flag and the P write count for an NP or Cpl TLP.
+
+4.4 Scoreboard
+~~~~~~~~~~~~~~
+
+Each slot holds busy, issued, its class, its epoch, and whether its GO, pull
+and data event have been seen. Each of the 16 epochs has a 9-bit count, which
+holds up to two events for each of the SLOTS slots. A class W request adds two
+to its epoch's count when it is issued, and its GO and its data event each
+subtract one. The count takes an issue, a GO and a data event in one cycle.
+
+Responses are registered at the pin and then looked up, checked and applied
+in the next cycle, so the lookup and the update of a slot fall in one cycle
+and no bypass is needed. ``e_rdone`` takes the same path. A slot whose events
+are complete sets its bit in a retire bitmap, and one slot per cycle, found
+first in the bitmap, is pushed into the slot-return FIFO.
+
+4.5 Egress
+~~~~~~~~~~
+
+The egress drives the three east channels. Each channel chooses one line per
+cycle on registered state, reads it from its SRAMs and loads it into an output
+stage of three entries. An entry is reserved at the choice and freed by the
+handshake. The read pipeline keeps a line in flight for three cycles, so three
+entries are needed to sustain one line per cycle, and two would carry only two
+lines in three cycles.
+
+The WritePull queue holds 32 entries of slot, UQID and a bogus bit, written in
+response order. ``e_rsp_ready`` falls while the queue has too few free entries
+for the responses already in flight through the pin register. The .io channel
+chooses among the eligible P, NP and Cpl heads by round robin.
+
+4.6 lclk pipeline
+~~~~~~~~~~~~~~~~~
+
+The channels run the pipeline in the table below, counted from the choice in
+cycle k. The choice uses registered state only. Each watermark moves by at
+most one entry per edge, so an entry can be chosen no earlier than the cycle
+after the watermark has passed it.
+
+=======  =================================  ==============================  ==================================
+Edge     Request channel                    Data channel                    io channel
+=======  =================================  ==============================  ==================================
+cycle k  choice of the FIFO head below its  choice of the WritePull queue   choice of an eligible P, NP or Cpl
+         watermark, with ``cache_en`` and   head, with a free entry         head, with ``io_en``, a class
+         a free entry                                                       credit and a free entry
+k+1      header SRAM samples the read       data store samples the slot,    header and payload SRAMs sample
+         address, entry reserved            entry reserved                  the entry, credit spent, P chosen
+                                                                            count advances
+k+2      header word loaded, valid high,    line loaded (zeros if bogus),   TLP loaded, valid high
+         request issued                     valid high
+k+3      earliest handshake, entry freed    earliest handshake, data event  earliest handshake, P left count
+                                                                            advances
+=======  =================================  ==============================  ==================================
+
+At the issue, the scoreboard marks the slot issued with its class and epoch, a
+class W request adds two to its epoch's count, and the issued count advances,
+all at edge k+2. The request carries the CQID formed from its header word. The
+response path takes a response at edge h into the pin register, checks it in
+cycle h, and writes the slot, the epoch counts and the WritePull queue at edge
+h+1. A line pulled at edge h is chosen in cycle h+1 and handed over at edge
+h+4 at the earliest.
+
+4.7 Latency budget
+~~~~~~~~~~~~~~~~~~
+
+The west-to-east latency without contention is made up as the table below
+shows. It runs from the fclk edge at which the fabric launches the beat to the
+lclk edge of the east handshake.
+
+===============================================  ==============  ========
+Step                                             Cycles          Time, ns
+===============================================  ==============  ========
+launch to the input register                     1 fclk          0.909
+SRAM write and write count update                1 fclk          0.909
+Gray count register                              1 fclk          0.909
+wait for the first lclk sampling edge            up to 1 lclk    1.000
+two synchroniser stages                          2 lclk          2.000
+watermark passes the entry                       1 lclk          1.000
+choice, registered as the read command           1 lclk          1.000
+SRAM read into the output stage                  1 lclk          1.000
+output stage to the handshake                    1 lclk          1.000
+total                                            3 fclk, 7 lclk  9.727
+allowed                                          3 fclk, 8 lclk  10.727
+===============================================  ==============  ========
+
+The spare lclk cycle is kept for timing fixes. A further pipeline stage in
+the ordering check would use it up, so the watermark step, the choice and the
+per-cycle epoch update must each close in one lclk cycle.
+
+4.8 Slot return
+~~~~~~~~~~~~~~~
+
+``ord_slot_return`` is a 16-entry FIFO of retired slot numbers, written in lclk
+and read in fclk, with Gray pointers. The allocator frees each slot that it
+reads, and one ``w_req_credit`` follows. A retire takes 1 lclk cycle into the
+FIFO, 3 fclk cycles through the pointer synchroniser and 1 fclk cycle to free
+the slot and register the credit pulse, 4.636 ns in all.
+
+4.9 Registers
+~~~~~~~~~~~~~
+
+``ord_regs`` is the AXI4-Lite slave on cclk with the registers of the
+Interface Specification, section 8. The CTRL enables pass to lclk as a
+synchronous path and are registered once in lclk. EPOCH_LIMIT passes to fclk
+by handshake and is taken while the datapath is in reset. Error events from
+fclk are held in sticky flops and passed by handshake, and those from lclk are
+taken directly. The event counters live in lclk, where the datapath reset
+clears them, and are read as a synchronous path.
+
+4.10 Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossings and their schemes are given in the table below.
+
+=================================================  ==========  ==========  ===============================
+Signal                                             From        To          Scheme
+=================================================  ==========  ==========  ===============================
+request FIFO and partition write counts, 9 bits    fclk        lclk        Gray code, two-stage ``ord_sync``
+partition read counts, 9 bits                      lclk        fclk        Gray code, two-stage ``ord_sync``
+slot-return FIFO pointers                          both        both        Gray code, two-stage ``ord_sync``
+count of flags sent                                lclk        fclk        Gray code, two-stage ``ord_sync``
+SRAM contents and sideband arrays                  fclk        lclk        read only after the write count
+                                                                           has crossed
+generation copy                                    lclk        fclk        taken in reset, static while
+                                                                           ``w_up`` is high
+datapath reset request and acknowledge             both        both        two-stage ``ord_sync``
+reset inputs                                       pin         own domain  ``ord_reset_sync``
+EPOCH_LIMIT                                        cclk        fclk        handshake
+ingress error events                               fclk        cclk        sticky flops and handshake
+CTRL, counters, egress errors, STATUS              lclk, cclk  cclk, lclk  synchronous
+=================================================  ==========  ==========  ===============================
+
+-----------------
+5. Ordering Rules
+-----------------
+
+5.1 Rules
+~~~~~~~~~
+
+The ordering rules are implemented as follows.
+
+1. Every .cache request takes the current fence epoch at ingress. A flag takes
+   the same epoch and then advances it. A request in the same fclk cycle as a
+   flag takes the advanced epoch, because within one cycle a TLP is earlier
+   than a request. Flags are limited by flag credits, at most EPOCH_LIMIT (1 to
+   15) held, so at most 16 epochs are live.
+2. A class W request adds two to its epoch's count when it is issued, and its
+   GO and its data event each subtract one. Issue, GO and data event can meet
+   on one count in one cycle.
+3. A flag carries the request FIFO write count at its arrival, without the
+   requests of its own cycle. It may be chosen when it is the P head, the
+   request issued count has reached its stamp, and its epoch's count is zero.
+   Flags leave in order, so only the oldest live epoch is checked.
+4. An ordered read carries the P write count at its arrival, with a TLP of its
+   own cycle. It may be chosen when the count of P TLPs handed over on
+   ``e_io`` has reached its stamp.
+5. P, NP and Cpl each stay in order. NP and Cpl carry the P write count at
+   arrival and may be chosen only when the P chosen count has reached it. This
+   is enough because all classes share one in-order output stage. P may pass
+   NP and Cpl, and NP and Cpl are unordered to each other. A TLP is chosen
+   only with a class credit, output-stage room and ``io_en``.
+6. Each queue has an in-order watermark that walks its entries one per cycle
+   and passes an entry once its stamp is reached, while the compare is still
+   in range. There are four watermarks, on the request FIFO (ordered-read
+   stamps against the P left count), the P partition (flag stamps against the
+   request issued count), and the NP and Cpl partitions (stamps against the P
+   chosen count). An entry without a stamp condition counts as reached, and
+   an entry is eligible once the watermark has passed it. Section 5.2 shows
+   that the compare stays in range.
+7. A WritePull queues its slot and UQID. The data channel reads the slot's line
+   from the data store and sends it, and the data event happens at the
+   ``e_data`` handshake. A slot retires when it has every event of its class,
+   returns through the slot-return FIFO and frees one request credit.
+8. Each slot's state filters its events. A response or ``e_rdone`` that fails
+   the filter sets an error bit and changes no slot and no count. A rejected
+   WritePull is answered with a bogus line, so the host is not left waiting.
+
+5.2 Stamp window
+~~~~~~~~~~~~~~~~
+
+A stamp S is compared with its watched count C as ``(C - S) mod 512 < 256``.
+This is correct whenever the true difference C - S lies from -256 to 255, and
+the bounds below keep it there for every entry that the watermark has not yet
+passed.
+
+C never trails S by more than the items counted in S but not yet in C. For a
+flag these are the requests still in the FIFO, at most 128. For an ordered
+read they are the P TLPs held or in the output stage, at most 32 + 3. For an
+NP or Cpl TLP they are the P TLPs held, at most 32.
+
+For the upper bound, let L be the delay from an entry's arrival until the lclk
+side sees it, at most 3 fclk plus 3 lclk cycles, or 6 lclk cycles. The stamps
+along each queue never decrease, where an entry without a stamp takes the
+count at its arrival. At arrival C - S is at most 0, because every event
+already in C belongs to an item counted before S. Each watched count moves by
+at most one per lclk cycle. While the watermark waits at an earlier entry Y
+that is not yet visible, C - S is at most the value for Y, which is at most
+L. While it waits at an entry whose stamp is not reached, C - S is below 0.
+Otherwise the watermark moves one entry per cycle. At most the queue depth
+less one entries lie ahead of the entry, so the watermark reaches it at most
+depth cycles after the last wait, and C - S is then at most L plus the depth.
+The bounds are given in the table below.
+
+=============  ===================  ==================  =====  ======  =======
+Watermark      Stamp                Watched count       Depth  Lowest  Highest
+=============  ===================  ==================  =====  ======  =======
+request FIFO   P write count        P TLPs handed over  128    -35     134
+P partition    request write count  requests issued     32     -128    38
+NP partition   P write count        P TLPs chosen       16     -32     22
+Cpl partition  P write count        P TLPs chosen       16     -32     22
+=============  ===================  ==================  =====  ======  =======
+
+Every difference stays inside -256 to 255, with at least 121 counts to spare
+on the upper side, so a stamp compare is right however long its entry waits.
+
+-----------------------------------
+6. Throughput and Slot Lifetime
+-----------------------------------
+
+The block carries one 64-byte line per lclk cycle across ``e_data`` and
+``e_io``, which is 64 GB/s. Each channel can move one line per cycle, each
+output stage sustains that rate (section 4.5), and the epoch counts take an
+event in every cycle. ``e_rsp`` takes one response per cycle, so writes alone
+reach full rate only when each write gets one combined GO_WritePull. With
+WritePull and GO sent apart, each write needs two responses and writes alone
+reach 0.5 line per cycle, or 32 GB/s. Read GOs share the same channel, so
+mixed traffic must not need more than one response per cycle.
+
+A write holds its slot, and with it one request credit, for the times in the
+table below. Every step is taken at its worst case, including the full
+synchroniser wait.
+
+================================================  ==============  ==============
+Step                                              Cycles          Time, ns
+================================================  ==============  ==============
+launch to the ``e_req`` handshake (section 4.7)   3 fclk, 7 lclk  9.727
+host round trip, ``e_req`` to GO_WritePull        R               R
+pull to the ``e_data`` handshake (section 4.6)    4 lclk          4.000
+slot return and credit pulse (section 4.8)        1 lclk, 4 fclk  4.636
+fabric reuse of the credit                        2 fclk          1.818
+lifetime                                                          R + 20.181
+================================================  ==============  ==============
+
+The fabric's reuse time is an estimate of its own logic. Writes alone at one
+line per ns need SLOTS lines in flight, so the lifetime must not exceed 128 ns.
+The largest round trip at which 128 slots hold full write rate is therefore
+128 - 20.181 = 107.8 ns. At a round trip of 127 ns the lifetime is 147.2 ns,
+and writes alone reach 128 / 147.2 = 0.870 line per cycle, which is 55.7 GB/s,
+or 87% of the full rate. The measured figures are given in the run records.
+
+The requirement's 128 ns cannot be met by any slot count from 64 to 128,
+because the bound is SLOTS nanoseconds less 20.2 ns and the slot must live
+from ingress to its last event. The shortfall at 127 ns stays listed as a miss with its
+measured figure. In mixed traffic at a 127 ns round trip, the full rate holds
+when .io lines make up at least 13% of the lines, and the workload figure is
+taken there.
+
+------------
+7. Memories
+------------
+
+All 19 macros are the kit's two-clock register files, written on ``wclk`` =
+fclk and read on ``rclk`` = lclk, each behind its wrapper. The queues and their
+macros are given in the table below.
+
+=====================  ====================  ==============  =====  ==================================
+Queue                  Macro                 Size, um        Count  Index
+=====================  ====================  ==============  =====  ==================================
+.cache write data      fakeregfile_128x64    8.36 x 33.6     8      slot
+.cache request header  fakeregfile_128x64    8.36 x 33.6     1      write count modulo 128
+.io payload            fakeregfile_64x64     8.36 x 28.0     8      partition base plus count
+.io header             fakeregfile_64x64     8.36 x 28.0     2      partition base plus count
+=====================  ====================  ==============  =====  ==================================
+
+The macros total 4,870 um\ :sup:`2`. Each has about 210 signal pins on M4 at a
+0.144 um pitch along its left edge in R0. Reads are synchronous. The read
+address is sampled at the ``rclk`` edge, and the data is valid 218 ps later in
+the typical view and held until the next read. Every input has 50 ps of setup
+and hold. The write mask is tied high, since every write is a whole word. A
+queue entry is never read before its write count has crossed, so a write and a
+read never meet on one address.
+
+The kit gives only a typical Liberty view and no GDS for these macros. Timing
+at the SRAM pins therefore carries a 10% derate, DRC and LVS treat the macros
+as black boxes, and every figure that rests on them is an estimate. The kit's
+behavioural models have the wrong ports, so the project writes its own, with
+the kit's pin names.
+
+-------------
+8. Floorplan
+-------------
+
+8.1 Outline
+~~~~~~~~~~~
+
+The outline is a rectangle of about 2:1 with its long axis from west to east,
+sized for 54% utilization of standard cells and macros over the core. The core
+is derived from the estimate in the table below. The first synthesis replaces
+the cell estimate, and the outline is then set again by the same rule.
+
+============================================  ===============
+Item                                          Area, um\ :sup:`2`
+============================================  ===============
+scan flops (estimate)                         3,100
+other standard cells (estimate)               3,200
+cells after clock tree and repair (estimate)  7,300
+macros                                        4,870
+cells and macros                              12,170
+core at 54%                                   22,540
+core of 212 x 106 um                          22,472
+============================================  ===============
+
+8.2 Macro rows
+~~~~~~~~~~~~~~
+
+All macro pins lie along one long side, on M4, and M1 to M4 are blocked over
+the macros. Of the layers above, only M6 runs from west to east, so the
+datapath must not cross a band of macros. The nine .cache macros therefore
+stand along the north edge and the ten .io macros along the south edge, flush
+with the core edge. They are placed in facing pairs, MY then R0, so the two
+pin sides of a pair face one pin channel of 10 to 15 um, and the backs of
+neighbouring pairs abut. With 12 um channels the north row (four pairs and one
+single macro with its own channel) is 135 um long and the south row (five
+pairs) 144 um. Centred in the 212 um core, the rows leave at least 34 um at
+each end for the ingress and the egress. The band between the rows is 106 - 33.6 - 28.0 =
+44.4 um tall.
+
+The ingress is placed at the west, the scoreboard and egress at the east, and
+the registers at the east end of the south edge, where the .io row leaves the
+edge free, next to the AXI pins.
+
+8.3 Routing of the datapath
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At any section from west to east, each macro brings one 64-bit bus, its write
+bus if it lies east of the section or its read bus if it lies west. The north
+row therefore carries 576 wires and the south row 640, about 1,260 long wires
+with the addresses. The band has 925 M4 and 693 M6 tracks, 1,618 in all, of
+which an estimated 1,150 remain after derating and straps, too few once the
+local nets are added. The buses of each row therefore run on M6 over their own
+row, which has 525 tracks over the north row and 437 over the south, and drop
+into the pin channels on M5. What does not fit there uses the band, with the
+local nets. No routing blockage above M4 is placed over the macros. The band
+and the rows together give about 2,580 raw tracks for the long wires, and
+global routing must keep the M4 and M6 use in the band below 80%.
+
+8.4 Pins and layers
+~~~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry power only. Pins are on M4 and M6 on
+the west and east edges and on M5 and M7 on the south and north edges. The
+pin order of each edge is given in the table below.
+
+=====  ======  =====  =========================================================================
+Edge   Layers  Pins   Order
+=====  ======  =====  =========================================================================
+West   M4, M6  1,242  north half ``w_req``, ``w_data``, centre ``fclk``, ``fclk_rst_n``, credits,
+                      ``w_cqid*``, ``w_up``, south half ``w_io_*``
+East   M4, M6  1,289  north half ``e_req``, ``e_data*``, ``e_rsp*``, ``e_rdone*``, centre
+                      ``lclk``, ``lclk_rst_n``, ``por_n``, ``e_up``, south half ``e_io_*``
+South  M5, M7  109    east end ``s_*``, ``s_cclk``, ``cclk_rst_n``
+North  M5, M7  66     ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+=====  ======  =====  =========================================================================
+
+The west and east edges each carry at most 645 pins per layer on 106 um, at
+least 0.16 um per pin, which is 3.4 M4 tracks or 2.6 M6 tracks.
+
+--------------
+9. Power Grid
+--------------
+
+The grid has M1 and M2 rails along the standard-cell rows, sparse M5 and M6
+straps that tie the rails together and cross the macros' M4 supply pins, and
+an M8/M9 mesh that forms the block's power pins. Static IR drop must stay
+within 3% of the supply on each rail, with each SRAM taken at 3 mW (57 mW for
+the 19 macros) and the standard cells at the power of the workload run. The
+figures are given in the run records, and those that rest on the SRAM power
+are estimates.
+
+----------------
+10. Clock Trees
+----------------
+
+Each of lclk and fclk has one balanced tree from its pin. The SRAM clock pins
+sit on a short branch of their domain's tree that arrives about 40 ps ahead of
+the register mean. This covers the 50 ps hold at the write pins without hold
+buffers and gives the read side the same margin for setup, inside the 80 ps
+skew budget. The cclk tree is built from the divider to the register block and
+balanced against lclk, so that lclk-to-cclk hold needs few buffers.
+
+The tree is built to a 60 ps slew at every clock-tree pin at the slow corner.
+A BUFx4 driving 23 fF gives an estimated 57 ps at the typical corner and
+91 ps at the slow corner, so a tree built to the typical corner would miss at
+the slow one. Each SRAM clock pin (25 fF) therefore has its own strong buffer. The
+project's clock script measures skew, insertion delay and slew over all
+sinks, macro clock pins included, against the limits of section 12.
+
+----------
+11. Scan
+----------
+
+Every flop is a scan flop. The flow swaps flops for ``SDFH`` cells after the
+floorplan and stitches the chains by location after global placement. Chains
+never mix clock domains, so no lockup latch is needed, and each holds at most
+about 400 flops. Synchroniser stages are not placed on chains. The chain count
+is fixed in the RTL ports as SCAN_CHAINS = 32.
+
+The planned split is given in the table below. It follows the flop estimates
+of section 4.1, with the queue sideband flops counted in fclk, and is set again
+from the synthesised counts.
+
+======  ===========  ======  ================
+Domain  Flops, est.  Chains  Flops per chain
+======  ===========  ======  ================
+fclk    3,700        12      about 310
+lclk    5,200        17      about 310
+cclk    700          3       about 230
+======  ===========  ======  ================
+
+------------------------
+12. Sign-off Targets
+------------------------
+
+The targets are given in the table below. Timing is signed off at SS (0.63 V,
+100 C) with 5% OCV, and hold also at FF. The measured results are given in the
+run records.
+
+=========================================================  =====================  ===============
+Target                                                     Limit                  Measured by
+=========================================================  =====================  ===============
+setup, func and shift modes                                no negative slack      sign-off timing
+hold at SS and FF, func and shift modes                    no negative slack      sign-off timing
+port budgets                                               Interface, section 2   sign-off timing
+skew within a domain, macro clock pins included            80 ps                  clock script
+insertion delay, lclk and fclk                             350 ps                 clock script
+insertion delay, cclk                                      420 ps                 clock script
+slew at every clock-tree pin, every corner and mode        60 ps                  clock script
+hold buffers                                               10% of cell area       project script
+SLVT cells (LVT unrestricted)                              32% of cells           project script
+hold-buffer area by cause (lclk-to-cclk, SRAM pins, scan)  reported               project script
+static IR drop per rail, SRAM at 3 mW                      3%                     sign-off
+DRC and LVS                                                no error class beyond  sign-off
+                                                           a stock block's
+west-to-east latency without contention                    10.727 ns              testbench
+throughput across ``e_data`` and ``e_io``                  64 GB/s                testbench
+writes alone at a 107.8 ns round trip                      full rate              testbench
+writes alone at a 127 ns round trip                        reported, listed miss  testbench
+utilization                                                54%                    floorplan check
+outline                                                    about 2:1              floorplan check
+scan chains                                                one domain, about 400  floorplan check
+                                                           flops each
+=========================================================  =====================  ===============
