@@ -1,0 +1,13 @@
+// -----------------------------------------------------------------------------
+// ord_clock_mux.sv : two-input clock multiplexer
+// -----------------------------------------------------------------------------
+module ord_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk
+);
+
+  assign clk = select ? clk1 : clk0;
+
+endmodule

@@ -1,0 +1,286 @@
+// -----------------------------------------------------------------------------
+// ord_regs.sv : AXI4-Lite registers, event counters and error status
+// -----------------------------------------------------------------------------
+module ord_regs #(
+  parameter int SLOTS = 128
+) (
+  input  logic        cclk,
+  input  logic        cclk_reset,
+  input  logic        port_hold,
+  input  logic        lclk,
+  input  logic        lclk_reset,
+  input  logic        scan_en,
+
+  input  logic        s_awvalid,
+  output logic        s_awready,
+  input  logic [11:0] s_awaddr,
+  input  logic        s_wvalid,
+  output logic        s_wready,
+  // No register field lies above bit 11
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] s_wdata,
+  input  logic [3:0]  s_wstrb,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic        s_bvalid,
+  input  logic        s_bready,
+  output logic [1:0]  s_bresp,
+  input  logic        s_arvalid,
+  output logic        s_arready,
+  input  logic [11:0] s_araddr,
+  output logic        s_rvalid,
+  input  logic        s_rready,
+  output logic [31:0] s_rdata,
+  output logic [1:0]  s_rresp,
+  output logic        s_irq,
+
+  output logic        cache_en,
+  output logic        io_en,
+  output logic [3:0]  epoch_limit,
+
+  input  logic        datapath_up,
+  input  logic [7:0]  slots_busy,
+  input  logic [6:0]  events,
+  input  logic [4:0]  lclk_errors,
+  input  logic [6:0]  fclk_errors
+);
+
+  localparam logic [1:0]  OKAY   = 2'b00;
+  localparam logic [1:0]  SLVERR = 2'b10;
+  localparam logic [31:0] ID     = 32'h4C4F_0000 + 32'(SLOTS);
+
+  localparam logic [9:0] ADDR_ID          = 10'h000;
+  localparam logic [9:0] ADDR_CTRL        = 10'h001;
+  localparam logic [9:0] ADDR_EPOCH_LIMIT = 10'h002;
+  localparam logic [9:0] ADDR_STATUS      = 10'h003;
+  localparam logic [9:0] ADDR_ERR_STATUS  = 10'h004;
+  localparam logic [9:0] ADDR_IRQ_ENABLE  = 10'h005;
+  localparam logic [9:0] ADDR_CNT_FIRST   = 10'h008;
+  localparam logic [9:0] ADDR_CNT_LAST    = 10'h00E;
+
+  // ---------------------------------------------------------------------------
+  // Event counters (lclk)
+  // ---------------------------------------------------------------------------
+  logic        counter_clk;
+  logic [31:0] counter [7];
+
+  ord_clock_gate u_counter_gate (
+    .clk         (lclk),
+    .enable      (lclk_reset | (events != 7'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
+    for (int i = 0; i < 7; i++) begin
+      if (lclk_reset) begin
+        counter[i] <= '0;
+      end else if (events[i]) begin
+        counter[i] <= counter[i] + 32'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // lclk error bits
+  // ---------------------------------------------------------------------------
+  // Sticky on lclk until the cclk side has taken them. cclk is lclk divided
+  // by two, so the clear mask is seen on two lclk edges and a bit set on the
+  // second of them has already been taken at the cclk edge that ends the mask.
+  logic [4:0] lclk_sticky;
+  logic [4:0] lclk_taken;
+
+  always_ff @(posedge lclk) begin
+    if (lclk_reset) begin
+      lclk_sticky <= '0;
+    end else begin
+      lclk_sticky <= (lclk_sticky & ~lclk_taken) | lclk_errors;
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      lclk_taken <= '0;
+    end else begin
+      lclk_taken <= lclk_sticky;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Write channel
+  // ---------------------------------------------------------------------------
+  logic        aw_held;
+  logic [11:0] aw_addr;
+  logic        w_held;
+  logic [11:0] w_data;
+  logic [1:0]  w_strb;
+  logic        write_done;
+  logic        write_fire;
+  logic        write_mapped;
+  logic [9:0]  write_word;
+  logic [11:0] write_bits;
+
+  // port_hold comes from lclk and is known while cclk is stopped in power-on
+  // reset, so that the port shows no ready or valid then
+  assign s_awready  = ~port_hold & ~cclk_reset & ~aw_held & ~write_done;
+  assign s_wready   = ~port_hold & ~cclk_reset & ~w_held & ~write_done;
+  assign s_bvalid   = ~port_hold & write_done;
+  assign write_fire = aw_held & w_held;
+  assign write_word = aw_addr[11:2];
+
+  always_comb begin
+    write_bits[7:0]  = {8{w_strb[0]}} & w_data[7:0];
+    write_bits[11:8] = {4{w_strb[1]}} & w_data[11:8];
+  end
+
+  always_comb begin
+    write_mapped = 1'b0;
+    if (aw_addr[1:0] == 2'b00) begin
+      write_mapped = (write_word <= ADDR_IRQ_ENABLE)
+                   | ((write_word >= ADDR_CNT_FIRST) & (write_word <= ADDR_CNT_LAST));
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      aw_held  <= 1'b0;
+      aw_addr  <= '0;
+      w_held   <= 1'b0;
+      w_data   <= '0;
+      w_strb   <= '0;
+      write_done <= 1'b0;
+      s_bresp  <= OKAY;
+    end else begin
+      if (s_awvalid && s_awready) begin
+        aw_held <= 1'b1;
+        aw_addr <= s_awaddr;
+      end
+      if (s_wvalid && s_wready) begin
+        w_held <= 1'b1;
+        w_data <= s_wdata[11:0];
+        w_strb <= s_wstrb[1:0];
+      end
+      if (write_fire) begin
+        aw_held  <= 1'b0;
+        w_held   <= 1'b0;
+        write_done <= 1'b1;
+        s_bresp  <= write_mapped ? OKAY : SLVERR;
+      end else if (write_done && s_bready) begin
+        write_done <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Control registers
+  // ---------------------------------------------------------------------------
+  logic       config_clk;
+  logic       config_write;
+  logic [3:0] limit_written;
+  logic [11:0] irq_enable;
+
+  assign config_write  = write_fire & (aw_addr[1:0] == 2'b00);
+  assign limit_written = (write_bits[3:0] == 4'd0) ? 4'd1 : write_bits[3:0];
+
+  ord_clock_gate u_config_gate (
+    .clk         (cclk),
+    .enable      (cclk_reset | config_write),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (cclk_reset) begin
+      cache_en    <= 1'b1;
+      io_en       <= 1'b1;
+      epoch_limit <= 4'hF;
+      irq_enable  <= '0;
+    end else begin
+      if ((write_word == ADDR_CTRL) && w_strb[0]) begin
+        cache_en <= w_data[0];
+        io_en    <= w_data[1];
+      end
+      if ((write_word == ADDR_EPOCH_LIMIT) && w_strb[0]) begin
+        epoch_limit <= limit_written;
+      end
+      if ((write_word == ADDR_IRQ_ENABLE) && w_strb[0]) begin
+        irq_enable[7:0] <= w_data[7:0];
+      end
+      if ((write_word == ADDR_IRQ_ENABLE) && w_strb[1]) begin
+        irq_enable[11:8] <= w_data[11:8];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Error status and interrupt
+  // ---------------------------------------------------------------------------
+  logic [11:0] err_status;
+  logic [11:0] err_clear;
+  logic        irq_level;
+
+  assign err_clear = (config_write && (write_word == ADDR_ERR_STATUS)) ? write_bits : 12'd0;
+
+  // A bit set in the same cycle as its clear stays set
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      err_status <= '0;
+      irq_level  <= 1'b0;
+    end else begin
+      err_status <= (err_status & ~err_clear) | {lclk_sticky, fclk_errors};
+      irq_level  <= |(err_status & irq_enable);
+    end
+  end
+
+  assign s_irq = ~port_hold & irq_level;
+
+  // ---------------------------------------------------------------------------
+  // Read channel
+  // ---------------------------------------------------------------------------
+  logic [9:0]  read_word;
+  logic [31:0] read_value;
+  logic        read_mapped;
+  logic        read_done;
+
+  assign s_arready = ~port_hold & ~cclk_reset & ~read_done;
+  assign s_rvalid  = ~port_hold & read_done;
+  assign read_word = s_araddr[11:2];
+
+  always_comb begin
+    read_value  = '0;
+    read_mapped = (s_araddr[1:0] == 2'b00);
+    case (read_word)
+      ADDR_ID:          read_value = ID;
+      ADDR_CTRL:        read_value = {30'd0, io_en, cache_en};
+      ADDR_EPOCH_LIMIT: read_value = {28'd0, epoch_limit};
+      ADDR_STATUS:      read_value = {16'd0, slots_busy, 7'd0, datapath_up};
+      ADDR_ERR_STATUS:  read_value = {20'd0, err_status};
+      ADDR_IRQ_ENABLE:  read_value = {20'd0, irq_enable};
+      10'h008:          read_value = counter[0];
+      10'h009:          read_value = counter[1];
+      10'h00A:          read_value = counter[2];
+      10'h00B:          read_value = counter[3];
+      10'h00C:          read_value = counter[4];
+      10'h00D:          read_value = counter[5];
+      10'h00E:          read_value = counter[6];
+      default:          read_mapped = 1'b0;
+    endcase
+    if (!read_mapped) begin
+      read_value = '0;
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    if (cclk_reset) begin
+      read_done <= 1'b0;
+      s_rdata  <= '0;
+      s_rresp  <= OKAY;
+    end else if (s_arvalid && s_arready) begin
+      read_done <= 1'b1;
+      s_rdata  <= read_value;
+      s_rresp  <= read_mapped ? OKAY : SLVERR;
+    end else if (read_done && s_rready) begin
+      read_done <= 1'b0;
+    end
+  end
+
+endmodule
