@@ -579,7 +579,8 @@ register therefore return the old value when ``s_rvalid`` rises no later than
 ``s_wstrb`` is honoured per byte. Bits not listed in section 8.3 read 0 and
 ignore writes. A write to a read-only register is ignored with OKAY. An
 unmapped address gives SLVERR (``s_bresp`` or ``s_rresp`` = 10), read data 0
-and no effect.
+and no effect. A register is selected by address bits [11:2], and bits [1:0]
+are ignored, so an unaligned address reaches the register of its word.
 
 8.2 Register map
 ~~~~~~~~~~~~~~~~

@@ -13,7 +13,10 @@ module ord_regs #(
 
   input  logic        s_awvalid,
   output logic        s_awready,
+  // Registers are selected by the word address
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0] s_awaddr,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic        s_wvalid,
   output logic        s_wready,
   // No register field lies above bit 11
@@ -26,7 +29,9 @@ module ord_regs #(
   output logic [1:0]  s_bresp,
   input  logic        s_arvalid,
   output logic        s_arready,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [11:0] s_araddr,
+  // verilator lint_on UNUSEDSIGNAL
   output logic        s_rvalid,
   input  logic        s_rready,
   output logic [31:0] s_rdata,
@@ -109,7 +114,7 @@ module ord_regs #(
   // Write channel
   // ---------------------------------------------------------------------------
   logic        aw_held;
-  logic [11:0] aw_addr;
+  logic [9:0]  aw_word;
   logic        w_held;
   logic [11:0] w_data;
   logic [1:0]  w_strb;
@@ -125,7 +130,7 @@ module ord_regs #(
   assign s_wready   = ~port_hold & ~cclk_reset & ~w_held & ~write_done;
   assign s_bvalid   = ~port_hold & write_done;
   assign write_fire = aw_held & w_held;
-  assign write_word = aw_addr[11:2];
+  assign write_word = aw_word;
 
   always_comb begin
     write_bits[7:0]  = {8{w_strb[0]}} & w_data[7:0];
@@ -133,17 +138,14 @@ module ord_regs #(
   end
 
   always_comb begin
-    write_mapped = 1'b0;
-    if (aw_addr[1:0] == 2'b00) begin
-      write_mapped = (write_word <= ADDR_IRQ_ENABLE)
-                   | ((write_word >= ADDR_CNT_FIRST) & (write_word <= ADDR_CNT_LAST));
-    end
+    write_mapped = (write_word <= ADDR_IRQ_ENABLE)
+                 | ((write_word >= ADDR_CNT_FIRST) & (write_word <= ADDR_CNT_LAST));
   end
 
   always_ff @(posedge cclk) begin
     if (cclk_reset) begin
       aw_held  <= 1'b0;
-      aw_addr  <= '0;
+      aw_word  <= '0;
       w_held   <= 1'b0;
       w_data   <= '0;
       w_strb   <= '0;
@@ -152,7 +154,7 @@ module ord_regs #(
     end else begin
       if (s_awvalid && s_awready) begin
         aw_held <= 1'b1;
-        aw_addr <= s_awaddr;
+        aw_word <= s_awaddr[11:2];
       end
       if (s_wvalid && s_wready) begin
         w_held <= 1'b1;
@@ -178,7 +180,7 @@ module ord_regs #(
   logic [3:0] limit_written;
   logic [11:0] irq_enable;
 
-  assign config_write  = write_fire & (aw_addr[1:0] == 2'b00);
+  assign config_write  = write_fire;
   assign limit_written = (write_bits[3:0] == 4'd0) ? 4'd1 : write_bits[3:0];
 
   ord_clock_gate u_config_gate (
@@ -247,7 +249,7 @@ module ord_regs #(
 
   always_comb begin
     read_value  = '0;
-    read_mapped = (s_araddr[1:0] == 2'b00);
+    read_mapped = 1'b1;
     case (read_word)
       ADDR_ID:          read_value = ID;
       ADDR_CTRL:        read_value = {30'd0, io_en, cache_en};
