@@ -44,3 +44,33 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Port budgets outside the functional mode
+# ------------------------------------------------------------------------------
+
+# In shift the functional ports keep their mission budgets, so that no path
+# from or to them is unconstrained; the scan ports have the east budgets.
+[[timing.port]]
+name      = "w_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.410]
+output_ns = [0.0, 0.410]
+
+[[timing.port]]
+name      = "e_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = "s_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+against   = "pin"
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.450]

@@ -1,0 +1,110 @@
+# ==============================================================================
+# Makefile   Implementation flow of lifford_ord
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= build/flow
+RTL_FILES ?= $(wildcard rtl/*.sv)
+THREADS   := 8
+
+export FLOW_HOME BUILD_DIR RTL_FILES
+export TMPDIR := /tmp
+
+YOSYS    := yosys -q -l
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+TIME      = /usr/bin/time -f "$@ %e s %M kB" -a -o $(BUILD_DIR)/logs/runtime.txt
+SDC      := $(wildcard constraints/*.sdc)
+SETTINGS := flow/settings.tcl flow/sram.tcl
+
+.PHONY: synth floorplan pdn place model clean ci ci-function ci-flow check-floorplan check-floorplan-faults
+
+synth:     $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+pdn:       $(BUILD_DIR)/pdn.odb
+place:     $(BUILD_DIR)/reports/timing_func.txt $(BUILD_DIR)/reports/timing_shift.txt $(BUILD_DIR)/placed.png
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, not their dates:
+# each stage depends on a stamp that flow/stamp.sh rewrites only then.
+STAMPS := $(BUILD_DIR)/stamps
+
+INPUTS_synth     := $(RTL_FILES) flow/synth.tcl flow/clock_cells.v $(SETTINGS)
+INPUTS_floorplan := flow/floorplan.tcl flow/scan_swap.tcl $(SETTINGS)
+INPUTS_pdn       := flow/pdn.tcl $(SETTINGS)
+INPUTS_place     := flow/place.tcl flow/scan_stitch.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
+INPUTS_timing    := flow/timing.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
+INPUTS_image     := flow/layout_image.py
+
+$(STAMPS)/%.sha: FORCE
+	@sh flow/stamp.sh $@ $(INPUTS_$*)
+
+FORCE:
+
+$(BUILD_DIR)/synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(BUILD_DIR)/logs
+	$(TIME) $(YOSYS) $(BUILD_DIR)/logs/synth.log -c flow/synth.tcl
+
+$(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/synth.v $(STAMPS)/floorplan.sha
+	$(TIME) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/floorplan.log
+
+$(BUILD_DIR)/pdn.odb: $(BUILD_DIR)/floorplan.odb $(STAMPS)/pdn.sha
+	$(TIME) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/logs/pdn.log
+
+$(BUILD_DIR)/placed.odb: $(BUILD_DIR)/pdn.odb $(STAMPS)/place.sha
+	$(TIME) $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/place.log
+
+$(BUILD_DIR)/reports/timing_%.txt: $(BUILD_DIR)/placed.odb $(STAMPS)/timing.sha
+	MODE=$* $(TIME) $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD_DIR)/logs/timing_$*.log
+
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS   := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
+
+$(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb $(STAMPS)/image.sha
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD_DIR)/placed.def \
+	    -rd png_file=$@ -rd width=1200 -rd lefs="$(IMAGE_LEFS)"
+
+# ------------------------------------------------------------------------------
+# Other targets
+# ------------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model
+
+# ------------------------------------------------------------------------------
+# Project checks
+# ------------------------------------------------------------------------------
+
+check-floorplan: place
+	openroad -no_init -no_splash -exit checks/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log
+
+# The same check on a copy with planted faults must fail
+check-floorplan-faults: place
+	openroad -no_init -no_splash -exit tests/cases/floorplan_faults.tcl > $(BUILD_DIR)/logs/floorplan_faults.log 2>&1
+	if CHECK_DB=$(BUILD_DIR)/faults/placed_faults.odb openroad -no_init -no_splash -exit checks/check_floorplan.tcl \
+	    > $(BUILD_DIR)/logs/check_floorplan_faults.log 2>&1; then \
+	    echo "check-floorplan-faults: the check passed a database with planted faults"; exit 1; fi
+	grep -c '^FAIL' $(BUILD_DIR)/logs/check_floorplan_faults.log
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The bench and its mutants run beside the flow, which ends at global placement
+ci-function:
+	signoff run signoff/lifford_ord.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function
+
+ci-flow: check-floorplan check-floorplan-faults
+
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
+	signoff run signoff/lifford_ord.toml --early $(BUILD_DIR)/placed.odb -j 8 --out build/signoff/ci-early
+
+clean:
+	rm -rf $(BUILD_DIR)
