@@ -68,7 +68,6 @@ name      = "s_*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.900]
 output_ns = [0.0, 0.900]
-against   = "pin"
 
 [[timing.port]]
 name      = "scan_*"
