@@ -461,7 +461,7 @@ module lifford_ord #(
   ) u_regs (
     .cclk        (cclk),
     .cclk_reset  (cclk_reset),
-    .port_hold   (cclk_hold),
+    .cclk_hold   (cclk_hold),
     .lclk        (lclk),
     .lclk_reset  (lclk_reset),
     .scan_en     (scan_en),

@@ -29,6 +29,7 @@ module ord_clock_reset #(
   logic       lclk_pin_reset;
   logic       por_reset;
   logic       cclk_pin_reset;
+  logic [2:0] divider_run;
   logic       divided;
   logic       cclk_local_reset;
   logic [1:0] cclk_hold_count;
@@ -73,8 +74,15 @@ module ord_clock_reset #(
   // ---------------------------------------------------------------------------
   // Divider and test mux
   // ---------------------------------------------------------------------------
+  // The divider runs on for three lclk cycles into power-on reset, so that a
+  // cclk edge takes cclk_hold and the AXI outputs are low before cclk stops.
+  // It restarts at once when the reset ends.
   always_ff @(posedge lclk) begin
-    if (por_reset) begin
+    divider_run <= {divider_run[1:0], ~por_reset};
+  end
+
+  always_ff @(posedge lclk) begin
+    if (por_reset && !divider_run[2]) begin
       divided <= 1'b0;
     end else begin
       divided <= ~divided;
@@ -173,9 +181,11 @@ module ord_clock_reset #(
     end
   end
 
+  // The register block may still be on its way out of reset when the
+  // datapath leaves its own, so take EPOCH_LIMIT's reset value until it has.
   always_ff @(posedge lclk) begin
     if (!lclk_ready_previous && lclk_ready) begin
-      lclk_flag_limit <= epoch_limit;
+      lclk_flag_limit <= (cclk_hold | cclk_reset) ? 4'hF : epoch_limit;
     end
   end
 

@@ -119,6 +119,7 @@ module ord_egress #(
 
   logic [8:0]           req_rcount;
   logic [8:0]           req_issued;
+  logic                 p_left_clk;
   logic [8:0]           p_left;
   logic [15:0]          epoch_zero;
   logic [7:0]           slots_held;
@@ -299,6 +300,9 @@ module ord_egress #(
   logic                   phead_valid;
   logic                   phead_flag;
   logic [3:0]             phead_epoch;
+  logic                   p_credit_pulse;
+  logic                   np_credit_pulse;
+  logic                   cpl_credit_pulse;
   logic [CREDIT_BITS-1:0] p_credit;
   logic [CREDIT_BITS-1:0] np_credit;
   logic [CREDIT_BITS-1:0] cpl_credit;
@@ -443,16 +447,28 @@ module ord_egress #(
     io_read_flag  <= grant_p & phead_flag;
   end
 
-  // Link credits, one spent at each grant
+  // Link credits, registered at the port and one spent at each grant
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p_credit_pulse   <= 1'b0;
+      np_credit_pulse  <= 1'b0;
+      cpl_credit_pulse <= 1'b0;
+    end else begin
+      p_credit_pulse   <= e_io_credit_p;
+      np_credit_pulse  <= e_io_credit_np;
+      cpl_credit_pulse <= e_io_credit_cpl;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       p_credit   <= '0;
       np_credit  <= '0;
       cpl_credit <= '0;
     end else begin
-      p_credit   <= p_credit + CREDIT_BITS'(e_io_credit_p) - CREDIT_BITS'(grant_p);
-      np_credit  <= np_credit + CREDIT_BITS'(e_io_credit_np) - CREDIT_BITS'(grant_np);
-      cpl_credit <= cpl_credit + CREDIT_BITS'(e_io_credit_cpl) - CREDIT_BITS'(grant_cpl);
+      p_credit   <= p_credit + CREDIT_BITS'(p_credit_pulse) - CREDIT_BITS'(grant_p);
+      np_credit  <= np_credit + CREDIT_BITS'(np_credit_pulse) - CREDIT_BITS'(grant_np);
+      cpl_credit <= cpl_credit + CREDIT_BITS'(cpl_credit_pulse) - CREDIT_BITS'(grant_cpl);
     end
   end
 
@@ -474,10 +490,19 @@ module ord_egress #(
   assign e_io_valid   = io_stage_valid & ~rst;
   assign io_handshake = e_io_valid & e_io_ready;
 
-  always_ff @(posedge clk) begin
+  // The count is clocked through a gate, so that e_io_ready reaches only the
+  // gate enable and not the incrementer
+  ord_clock_gate u_p_left_gate (
+    .clk         (clk),
+    .enable      (rst | (io_handshake & (io_out_class == IO_P))),
+    .test_enable (scan_en),
+    .gated_clk   (p_left_clk)
+  );
+
+  always_ff @(posedge p_left_clk) begin
     if (rst)
       p_left <= '0;
-    else if (io_handshake & (io_out_class == IO_P))
+    else
       p_left <= p_left + 9'd1;
   end
 

@@ -72,15 +72,52 @@ module ord_ingress #(
   localparam int IO_BITS      = 6;
 
   // ---------------------------------------------------------------------------
+  // Class decode at the pins
+  // ---------------------------------------------------------------------------
+  // The request class is decoded ahead of the input registers, so the queue
+  // write enables and the slot refill fan out from flops.
+  logic [3:0] w_req_class;
+  logic       w_req_known;
+  logic       w_req_write;
+
+  // One-hot as {W, GN, RD, RC}
+  always_comb begin
+    w_req_class = '0;
+    case (w_req[4:0])
+      5'b00001: w_req_class = 4'b0001;
+      5'b00010: w_req_class = 4'b0010;
+      5'b00011: w_req_class = 4'b0010;
+      5'b00100: w_req_class = 4'b0010;
+      5'b00101: w_req_class = 4'b0100;
+      5'b00110: w_req_class = 4'b1000;
+      5'b00111: w_req_class = 4'b1000;
+      5'b01000: w_req_class = 4'b0100;
+      5'b01001: w_req_class = 4'b1000;
+      5'b01010: w_req_class = 4'b1000;
+      5'b01011: w_req_class = 4'b0100;
+      5'b01100: w_req_class = 4'b1000;
+      5'b01101: w_req_class = 4'b1000;
+      5'b01110: w_req_class = 4'b1000;
+      5'b10000: w_req_class = 4'b0100;
+      default:  ;
+    endcase
+  end
+
+  assign w_req_known = |w_req_class;
+  assign w_req_write = w_req_class[3];
+
+  // ---------------------------------------------------------------------------
   // Input registers
   // ---------------------------------------------------------------------------
   logic         req_clk;
   logic         data_clk;
   logic         io_clk;
   logic         in_req_valid;
+  logic         in_req_legal;
   logic         in_data_valid;
   logic         in_io_valid;
   logic [52:0]  in_req;
+  logic [3:0]   in_req_class;
   logic [511:0] in_data;
   logic [127:0] in_io_hdr;
   logic [511:0] in_io_data;
@@ -110,17 +147,20 @@ module ord_ingress #(
   always_ff @(posedge clk) begin
     if (reset) begin
       in_req_valid  <= 1'b0;
+      in_req_legal  <= 1'b0;
       in_data_valid <= 1'b0;
       in_io_valid   <= 1'b0;
     end else begin
       in_req_valid  <= w_req_valid & up;
+      in_req_legal  <= w_req_valid & up & w_req_known & (~w_req_write | w_data_valid);
       in_data_valid <= w_data_valid & up;
       in_io_valid   <= w_io_valid & up;
     end
   end
 
   always_ff @(posedge req_clk) begin
-    in_req <= w_req;
+    in_req       <= w_req;
+    in_req_class <= w_req_class;
   end
 
   always_ff @(posedge data_clk) begin
@@ -151,37 +191,16 @@ module ord_ingress #(
   logic                 candidate_valid;
   logic [SLOT_BITS-1:0] candidate;
 
-  assign opcode = in_req[4:0];
-
-  always_comb begin
-    class_rc = 1'b0;
-    class_rd = 1'b0;
-    class_gn = 1'b0;
-    class_w  = 1'b0;
-    case (opcode)
-      5'b00001: class_rc = 1'b1;
-      5'b00010: class_rd = 1'b1;
-      5'b00011: class_rd = 1'b1;
-      5'b00100: class_rd = 1'b1;
-      5'b00101: class_gn = 1'b1;
-      5'b00110: class_w  = 1'b1;
-      5'b00111: class_w  = 1'b1;
-      5'b01000: class_gn = 1'b1;
-      5'b01001: class_w  = 1'b1;
-      5'b01010: class_w  = 1'b1;
-      5'b01011: class_gn = 1'b1;
-      5'b01100: class_w  = 1'b1;
-      5'b01101: class_w  = 1'b1;
-      5'b01110: class_w  = 1'b1;
-      5'b10000: class_gn = 1'b1;
-      default:  ;
-    endcase
-  end
+  assign opcode   = in_req[4:0];
+  assign class_rc = in_req_class[0];
+  assign class_rd = in_req_class[1];
+  assign class_gn = in_req_class[2];
+  assign class_w  = in_req_class[3];
 
   assign write_without_data = in_req_valid & class_w & ~in_data_valid;
   assign data_without_write = in_data_valid & ~(in_req_valid & class_w);
   assign reserved_opcode    = in_req_valid & ~(class_rc | class_rd | class_gn | class_w);
-  assign request_legal      = in_req_valid & ~reserved_opcode & ~write_without_data;
+  assign request_legal      = in_req_legal;
   assign request_overrun    = request_legal & ~candidate_valid;
   assign request_accept     = request_legal & candidate_valid;
 

@@ -6,7 +6,7 @@ module ord_regs #(
 ) (
   input  logic        cclk,
   input  logic        cclk_reset,
-  input  logic        port_hold,
+  input  logic        cclk_hold,
   input  logic        lclk,
   input  logic        lclk_reset,
   input  logic        scan_en,
@@ -113,22 +113,24 @@ module ord_regs #(
   // ---------------------------------------------------------------------------
   // Write channel
   // ---------------------------------------------------------------------------
+  // Handshake flops and readies are cleared from cclk_hold, the lclk flop
+  // that cclk_reset is taken from, so the port is low from the first cclk
+  // edge of a reset. In power-on reset that edge comes before cclk stops.
   logic        aw_held;
+  logic        aw_held_next;
   logic [9:0]  aw_word;
   logic        w_held;
+  logic        w_held_next;
   logic [11:0] w_data;
   logic [1:0]  w_strb;
   logic        write_done;
+  logic        write_done_next;
   logic        write_fire;
   logic        write_mapped;
   logic [9:0]  write_word;
   logic [11:0] write_bits;
 
-  // port_hold comes from lclk and is known while cclk is stopped in power-on
-  // reset, so that the port shows no ready or valid then
-  assign s_awready  = ~port_hold & ~cclk_reset & ~aw_held & ~write_done;
-  assign s_wready   = ~port_hold & ~cclk_reset & ~w_held & ~write_done;
-  assign s_bvalid   = ~port_hold & write_done;
+  assign s_bvalid   = write_done;
   assign write_fire = aw_held & w_held;
   assign write_word = aw_word;
 
@@ -142,32 +144,54 @@ module ord_regs #(
                  | ((write_word >= ADDR_CNT_FIRST) & (write_word <= ADDR_CNT_LAST));
   end
 
+  always_comb begin
+    aw_held_next    = aw_held;
+    w_held_next     = w_held;
+    write_done_next = write_done;
+    if (s_awvalid && s_awready) begin
+      aw_held_next = 1'b1;
+    end
+    if (s_wvalid && s_wready) begin
+      w_held_next = 1'b1;
+    end
+    if (write_fire) begin
+      aw_held_next    = 1'b0;
+      w_held_next     = 1'b0;
+      write_done_next = 1'b1;
+    end else if (s_bvalid && s_bready) begin
+      write_done_next = 1'b0;
+    end
+    if (cclk_hold) begin
+      aw_held_next    = 1'b0;
+      w_held_next     = 1'b0;
+      write_done_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    aw_held    <= aw_held_next;
+    w_held     <= w_held_next;
+    write_done <= write_done_next;
+    s_awready  <= ~cclk_hold & ~aw_held_next & ~write_done_next;
+    s_wready   <= ~cclk_hold & ~w_held_next & ~write_done_next;
+  end
+
   always_ff @(posedge cclk) begin
     if (cclk_reset) begin
-      aw_held  <= 1'b0;
-      aw_word  <= '0;
-      w_held   <= 1'b0;
-      w_data   <= '0;
-      w_strb   <= '0;
-      write_done <= 1'b0;
-      s_bresp  <= OKAY;
+      aw_word <= '0;
+      w_data  <= '0;
+      w_strb  <= '0;
+      s_bresp <= OKAY;
     end else begin
       if (s_awvalid && s_awready) begin
-        aw_held <= 1'b1;
         aw_word <= s_awaddr[11:2];
       end
       if (s_wvalid && s_wready) begin
-        w_held <= 1'b1;
         w_data <= s_wdata[11:0];
         w_strb <= s_wstrb[1:0];
       end
       if (write_fire) begin
-        aw_held  <= 1'b0;
-        w_held   <= 1'b0;
-        write_done <= 1'b1;
-        s_bresp  <= write_mapped ? OKAY : SLVERR;
-      end else if (write_done && s_bready) begin
-        write_done <= 1'b0;
+        s_bresp <= write_mapped ? OKAY : SLVERR;
       end
     end
   end
@@ -218,7 +242,6 @@ module ord_regs #(
   // ---------------------------------------------------------------------------
   logic [11:0] err_status;
   logic [11:0] err_clear;
-  logic        irq_level;
 
   assign err_clear = (config_write && (write_word == ADDR_ERR_STATUS)) ? write_bits : 12'd0;
 
@@ -226,14 +249,18 @@ module ord_regs #(
   always_ff @(posedge cclk) begin
     if (cclk_reset) begin
       err_status <= '0;
-      irq_level  <= 1'b0;
     end else begin
       err_status <= (err_status & ~err_clear) | {lclk_sticky, fclk_errors};
-      irq_level  <= |(err_status & irq_enable);
     end
   end
 
-  assign s_irq = ~port_hold & irq_level;
+  always_ff @(posedge cclk) begin
+    if (cclk_hold) begin
+      s_irq <= 1'b0;
+    end else begin
+      s_irq <= |(err_status & irq_enable);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Read channel
@@ -242,9 +269,9 @@ module ord_regs #(
   logic [31:0] read_value;
   logic        read_mapped;
   logic        read_done;
+  logic        read_done_next;
 
-  assign s_arready = ~port_hold & ~cclk_reset & ~read_done;
-  assign s_rvalid  = ~port_hold & read_done;
+  assign s_rvalid  = read_done;
   assign read_word = s_araddr[11:2];
 
   always_comb begin
@@ -271,17 +298,30 @@ module ord_regs #(
     end
   end
 
+  always_comb begin
+    read_done_next = read_done;
+    if (s_arvalid && s_arready) begin
+      read_done_next = 1'b1;
+    end else if (s_rvalid && s_rready) begin
+      read_done_next = 1'b0;
+    end
+    if (cclk_hold) begin
+      read_done_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge cclk) begin
+    read_done <= read_done_next;
+    s_arready <= ~cclk_hold & ~read_done_next;
+  end
+
   always_ff @(posedge cclk) begin
     if (cclk_reset) begin
-      read_done <= 1'b0;
-      s_rdata  <= '0;
-      s_rresp  <= OKAY;
+      s_rdata <= '0;
+      s_rresp <= OKAY;
     end else if (s_arvalid && s_arready) begin
-      read_done <= 1'b1;
-      s_rdata  <= read_value;
-      s_rresp  <= read_mapped ? OKAY : SLVERR;
-    end else if (read_done && s_rready) begin
-      read_done <= 1'b0;
+      s_rdata <= read_value;
+      s_rresp <= read_mapped ? OKAY : SLVERR;
     end
   end
 

@@ -40,7 +40,7 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"

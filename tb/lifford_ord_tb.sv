@@ -550,6 +550,22 @@ module lifford_ord_tb;
     end
   endtask
 
+  // One handshake on a channel that is held low
+  task automatic hand_over_one(int channel, string label);
+    int waited;
+    waited = 0;
+    u_link.ready_once[channel] = 1;
+    while (u_link.ready_once[channel] > 0) begin
+      @(negedge lclk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("%s: nothing to hand over within 200 lclk cycles", label));
+        u_link.ready_once[channel] = 0;
+        return;
+      end
+    end
+  endtask
+
   // Everything sent, answered and retired, and every credit back at the fabric
   task automatic drain(string label, int timeout = 20000);
     int waited;
@@ -897,8 +913,103 @@ module lifford_ord_tb;
     wait_tlp_sent(blocked[0], 20, "NP after the P count ran past its stamp");
     wait_tlp_sent(blocked[1], 20, "Cpl after the P count ran past its stamp");
     drain("NP and Cpl stamp wrap");
+
+    ordered_read_sweep();
+    np_before_held_p();
     check_counters("ordering");
     check_errors("ordering");
+  endtask
+
+  // Unordered requests of every class, the ordered bit set where it is ignored
+  function automatic west_beat_t unordered_beat(int index);
+    case (index % 4)
+      0:       return request_beat(random_opcode(KIND_RD), 0);
+      1:       return request_beat(random_opcode(KIND_W), 1);
+      2:       return request_beat(OP_RDCURR, 0);
+      default: return request_beat(random_opcode(KIND_GN), 1);
+    endcase
+  endfunction
+
+  // An ordered read at every request FIFO position, each with a P TLP in
+  // its own cycle, and an unordered request after it with another P TLP in
+  // its cycle. The P TLPs are handed over one at a time: an ordered read
+  // waits for its own, and the unordered request behind it leaves while the
+  // next P TLP is still held. Over two wraps of the FIFO the ordered reads
+  // take the even positions in one wrap and the odd in the other, so every
+  // position holds both kinds while stale contents from the wrap before exist.
+  task automatic ordered_read_sweep();
+    west_beat_t reads [$];
+    west_beat_t others [$];
+    west_beat_t shift;
+    west_beat_t beat;
+    u_link.ready_force_low[2] = 1;
+    for (int g = 0; g < SLOTS; g++) begin
+      if (g == SLOTS / 2) begin
+        shift = with_request(tlp_beat(TLP_P), OP_RDCURR, 0);
+        send(shift);
+      end
+      beat = with_request(tlp_beat(TLP_P), g % 2 ? OP_RDCURR : random_opcode(KIND_RD), 1);
+      reads.push_back(beat);
+      send(beat);
+      beat = with_tlp(unordered_beat(g), TLP_P, 0);
+      others.push_back(beat);
+      send(beat);
+    end
+    lclk_wait(40);
+    for (int g = 0; g < SLOTS; g++) begin
+      if (request_sent(reads[g]))
+        fail($sformatf("ordered read %0d of the sweep left before its P TLP was handed over", g));
+      hand_over_one(2, "ordered read sweep");
+      wait_request_sent(reads[g], 40, $sformatf("ordered read %0d after its P TLP", g));
+      wait_request_sent(others[g], 40, $sformatf("unordered request %0d with an earlier P TLP held", g));
+      hand_over_one(2, "ordered read sweep");
+      if (g == SLOTS / 2 - 1) begin
+        wait_request_sent(shift, 40, "unordered read between the wraps with an earlier P TLP held");
+        hand_over_one(2, "ordered read sweep");
+      end
+    end
+    u_link.ready_force_low[2] = 0;
+    drain("ordered reads at every FIFO position");
+  endtask
+
+  // An NP or Cpl TLP does not wait for a P TLP taken after it, and the next
+  // one does, at every NP and Cpl partition position. The P TLP is held for
+  // want of a link credit, so the earlier TLP can pass it in the output stage.
+  task automatic np_before_held_p();
+    west_beat_t first;
+    west_beat_t posted;
+    west_beat_t second;
+    tlp_kind_t  first_kind;
+    tlp_kind_t  second_kind;
+    int         spare;
+    u_link.credit_hold[TLP_P] = 1;
+    lclk_wait(4);
+    spare = u_link.credit_given[TLP_P] - u_link.credit_sent[TLP_P];
+    for (int i = 0; i < spare; i++)
+      send(tlp_beat(TLP_P));
+    wait_west();
+    while (env.model.pending_size(TLP_P) > 0)
+      @(negedge lclk);
+    for (int i = 0; i < NP_ENTRIES + CPL_ENTRIES; i++) begin
+      first_kind  = i < NP_ENTRIES ? TLP_NP : TLP_CPL;
+      second_kind = i < NP_ENTRIES ? TLP_CPL : TLP_NP;
+      first  = tlp_beat(first_kind);
+      posted = tlp_beat(TLP_P);
+      second = tlp_beat(second_kind);
+      send(first);
+      send(posted);
+      send(second);
+      wait_west();
+      wait_tlp_sent(first, 40, $sformatf("%s TLP %0d taken before a held P TLP", tlp_name(first_kind), i));
+      lclk_wait(20);
+      if (tlp_sent(second))
+        fail($sformatf("%s TLP %0d left before the P TLP taken ahead of it", tlp_name(second_kind), i));
+      u_link.credit_once[TLP_P] = 1;
+      wait_tlp_sent(posted, 60, $sformatf("P TLP %0d after its link credit", i));
+      wait_tlp_sent(second, 40, $sformatf("%s TLP %0d after the P TLP ahead of it", tlp_name(second_kind), i));
+    end
+    u_link.credit_hold[TLP_P] = 0;
+    drain("NP and Cpl before a held P");
   endtask
 
   // ------------------------------------------------------------------ epochs
@@ -1037,8 +1148,38 @@ module lifford_ord_tb;
                      env.model.flags_accepted - env.model.flags_sent, env.flag_pool));
     wait_west();
     drain("flag credits");
+
+    flag_sweep();
     check_counters("epochs");
     check_errors("epochs");
+  endtask
+
+  // A flag at every P partition position behind a write that is not yet
+  // issued, because the e_req output stage is full and e_req_ready is low.
+  // A TLP of another class follows the flag in the next cycle, so its entry
+  // is written while the flag's stamp is still to be read.
+  task automatic flag_sweep();
+    west_beat_t write;
+    west_beat_t flag;
+    for (int i = 0; i <= P_ENTRIES; i++) begin
+      u_link.ready_force_low[0] = 1;
+      for (int k = 0; k < STAGE_DEPTH; k++)
+        send(request_beat(random_opcode(KIND_GN)));
+      write = request_beat(random_opcode(KIND_W));
+      send(write);
+      flag = tlp_beat(TLP_P, 1);
+      send(flag);
+      send(tlp_beat(i % 2 ? TLP_CPL : TLP_NP));
+      wait_west();
+      lclk_wait(30);
+      if (request_sent(write))
+        fail($sformatf("flag sweep %0d: write handed over with e_req_ready low", i));
+      if (tlp_sent(flag))
+        fail($sformatf("flag sweep %0d: flag left before the write ahead of it was issued", i));
+      u_link.ready_force_low[0] = 0;
+      wait_tlp_sent(flag, 200, $sformatf("flag sweep %0d: flag after the write ahead of it", i));
+    end
+    drain("flags at every P position");
   endtask
 
   // ------------------------------------------------------------------ resets
@@ -1139,6 +1280,7 @@ module lifford_ord_tb;
     string       names [4];
     logic [31:0] data;
     watchdog_ns = $realtime + 14000.0;
+
     // small link pools, so that credits kept through a reset would be spent
     env.settings.io_credit_pool = '{3, 2, 2};
     names = '{"fclk reset", "lclk reset", "cclk reset", "power-on reset"};
@@ -1610,6 +1752,16 @@ module lifford_ord_tb;
         old_value = new_value;
       end
     end
+    // A write offered while the one before waits for its B handshake
+    for (int hold = 0; hold < 3; hold++) begin
+      logic [1:0] first_response;
+      logic [1:0] second_response;
+      u_axi.write_behind(REG_IRQ_ENABLE, 32'h0000_0150 + hold, REG_IRQ_ENABLE, 32'h0000_02A0 + hold, hold,
+                         first_response, second_response);
+      if (first_response !== 2'b00 || second_response !== 2'b00)
+        fail($sformatf("writes one behind the other: responses %b and %b", first_response, second_response));
+      reg_expect(REG_IRQ_ENABLE, 32'h0000_02A0 + hold);
+    end
     reg_write(REG_IRQ_ENABLE, 32'h0);
     reg_write(REG_EPOCH_LIMIT, 32'h0);
     reg_expect(REG_EPOCH_LIMIT, 32'h1);
@@ -1761,10 +1913,90 @@ module lifford_ord_tb;
     lclk_wait(100);
     if (u_fabric.credits[4] != 5)
       fail($sformatf("%0d flag credits after a reset in which EPOCH_LIMIT was written with 5", u_fabric.credits[4]));
+    epoch_limit_edges();
     reg_write(REG_EPOCH_LIMIT, 32'hF);
     reg_expect(REG_STATUS, 32'h1, 32'h0000_FF01);
     check_counters("registers after reset");
     check_errors("registers");
+    test_mode_clock();
+  endtask
+
+  // The cclk edge at which the last write was performed, one cclk period
+  // before the sample that first saw s_bvalid
+  function automatic realtime write_performed_at();
+    return u_axi.b_seen_time + 0.05 - 2.0 * lclk_period;
+  endfunction
+
+  task automatic expect_flag_credits(int expected, string label);
+    lclk_wait(100);
+    if (u_fabric.credits[4] != expected)
+      fail($sformatf("%s: %0d flag credits after w_up rose, expected %0d", label, u_fabric.credits[4], expected));
+  endtask
+
+  // EPOCH_LIMIT written at the edges of the datapath reset: in the last cclk
+  // cycles before the release, and in the first cclk cycles after w_up rises
+  task automatic epoch_limit_edges();
+    realtime performed;
+
+    // Performed before the release: taken by this reset
+    fork
+      apply_reset(0, 1, 0, 0);
+      begin
+        #(RESET_LENGTH_NS - 8.0);
+        reg_write(REG_EPOCH_LIMIT, 32'h2);
+      end
+    join
+    performed = write_performed_at();
+    if (performed >= reset_released_at)
+      fail($sformatf("bench: EPOCH_LIMIT write performed %0.3f ns after the release, not inside the reset",
+                     performed - reset_released_at));
+    env.flag_pool = 2;
+    wait_datapath_up("EPOCH_LIMIT written before the release");
+    expect_flag_credits(2, "EPOCH_LIMIT written 2 in the last cclk cycles of a reset");
+
+    // Performed after w_up rose: kept for the next reset
+    fork
+      apply_reset(1, 0, 0, 0);
+      begin
+        @(posedge w_up);
+        reg_write(REG_EPOCH_LIMIT, 32'h6);
+      end
+    join
+    performed = write_performed_at();
+    if (performed <= w_up_rose_at)
+      fail($sformatf("bench: EPOCH_LIMIT write performed %0.3f ns before w_up rose", w_up_rose_at - performed));
+    wait_datapath_up("EPOCH_LIMIT written after w_up");
+    expect_flag_credits(2, "EPOCH_LIMIT written 6 just after w_up rose");
+
+    // The register reads the stored value while the datapath keeps 2
+    reg_expect(REG_EPOCH_LIMIT, 32'h6);
+    send(tlp_beat(TLP_P, 1));
+    send(tlp_beat(TLP_P, 1));
+    wait_west();
+    drain("flags under the sampled EPOCH_LIMIT");
+    if (u_fabric.credits[4] != 2)
+      fail($sformatf("%0d flag credits after two flags, the sampled EPOCH_LIMIT is 2", u_fabric.credits[4]));
+    apply_reset(0, 1, 0, 0);
+    env.flag_pool = 6;
+    wait_datapath_up("EPOCH_LIMIT at the next reset");
+    expect_flag_credits(6, "EPOCH_LIMIT written 6 before the previous reset ended");
+  endtask
+
+  // In test mode cclk follows lclk, and s_cclk with it. The run ends in
+  // test mode, since leaving it can give cclk a short pulse.
+  task automatic test_mode_clock();
+    @(negedge lclk);
+    test_mode = 1;
+    for (int i = 0; i < 8; i++) begin
+      @(posedge lclk);
+      #(lclk_period / 4.0);
+      if (s_cclk !== 1'b1)
+        fail("s_cclk low in the high phase of lclk in test mode");
+      @(negedge lclk);
+      #(lclk_period / 4.0);
+      if (s_cclk !== 1'b0)
+        fail("s_cclk high in the low phase of lclk in test mode");
+    end
   endtask
 
   // ------------------------------------------------------------------ backpressure

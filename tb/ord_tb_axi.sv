@@ -131,6 +131,109 @@ module ord_tb_axi (
     write_idle_since = $realtime;
   endtask
 
+  // A second write offered while the first waits hold cclk cycles for its
+  // B handshake. Neither its AW nor its W may be taken before that handshake.
+  task automatic write_behind(input logic [11:0] first_address, input logic [31:0] first_data,
+                              input logic [11:0] second_address, input logic [31:0] second_data, input int hold,
+                              output logic [1:0] first_response, output logic [1:0] second_response);
+    int cycle;
+    int b_wait;
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    write_active    = 1;
+    first_response  = 2'bxx;
+    second_response = 2'bxx;
+
+    // first write, AW and W together
+    aw_done = 0;
+    w_done  = 0;
+    cycle   = 0;
+    while (!(aw_done && w_done)) begin
+      @(negedge s_cclk);
+      s_awvalid = !aw_done;
+      s_awaddr  = first_address;
+      s_wvalid  = !w_done;
+      s_wdata   = first_data;
+      s_wstrb   = 4'hF;
+      s_bready  = 0;
+      #(sample_delay);
+      if (s_awvalid && s_awready)
+        aw_done = 1;
+      if (s_wvalid && s_wready)
+        w_done = 1;
+      cycle++;
+      if (cycle > TIMEOUT) begin
+        env.model.fail($sformatf("AXI write to %h not accepted", first_address));
+        break;
+      end
+    end
+
+    // second write offered at once, B of the first held back
+    aw_done = 0;
+    w_done  = 0;
+    b_done  = 0;
+    b_wait  = 0;
+    cycle   = 0;
+    while (!(aw_done && w_done && b_done)) begin
+      @(negedge s_cclk);
+      s_awvalid = !aw_done;
+      s_awaddr  = second_address;
+      s_wvalid  = !w_done;
+      s_wdata   = second_data;
+      s_wstrb   = 4'hF;
+      s_bready  = !b_done && s_bvalid && b_wait >= hold;
+      #(sample_delay);
+      if (!b_done && s_awvalid && s_awready && !(s_bvalid && s_bready))
+        env.model.fail($sformatf("AW of the write to %h taken before the B handshake of the write to %h",
+                                 second_address, first_address));
+      if (!b_done && s_wvalid && s_wready && !(s_bvalid && s_bready))
+        env.model.fail($sformatf("W of the write to %h taken before the B handshake of the write to %h",
+                                 second_address, first_address));
+      if (s_awvalid && s_awready)
+        aw_done = 1;
+      if (s_wvalid && s_wready)
+        w_done = 1;
+      if (!b_done && s_bvalid) begin
+        if (s_bready) begin
+          first_response = s_bresp;
+          b_done = 1;
+        end else begin
+          b_wait++;
+        end
+      end
+      cycle++;
+      if (cycle > TIMEOUT) begin
+        env.model.fail($sformatf("AXI write to %h behind the write to %h not completed", second_address,
+                                 first_address));
+        break;
+      end
+    end
+
+    // B of the second write
+    cycle = 0;
+    forever begin
+      @(negedge s_cclk);
+      s_awvalid = 0;
+      s_wvalid  = 0;
+      s_bready  = 1;
+      #(sample_delay);
+      if (s_bvalid) begin
+        second_response = s_bresp;
+        break;
+      end
+      cycle++;
+      if (cycle > TIMEOUT) begin
+        env.model.fail($sformatf("AXI write to %h got no response", second_address));
+        break;
+      end
+    end
+    @(negedge s_cclk);
+    s_bready = 0;
+    write_active = 0;
+    write_idle_since = $realtime;
+  endtask
+
   task automatic read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     int cycle;
     int r_at;

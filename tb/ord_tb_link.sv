@@ -62,11 +62,13 @@ module ord_tb_link (
   longint      due_np [$];
   longint      due_cpl [$];
   bit          credit_hold [3];
+  int          credit_once [3];
   int          stall_left [3];
 
   // readies
   int          drop_left [3];
   bit          ready_force_low [3];
+  int          ready_once [3];
   bit          prefer_io;
 
   // valid/ready rule
@@ -131,9 +133,11 @@ module ord_tb_link (
       credit_given[k]         = 0;
       credit_sent[k]          = 0;
       credit_hold[k]          = 0;
+      credit_once[k]          = 0;
       stall_left[k]           = 0;
       drop_left[k]            = 0;
       ready_force_low[k]      = 0;
+      ready_once[k]           = 0;
       last_valid[k]           = 0;
       last_ready[k]           = 0;
     end
@@ -257,8 +261,9 @@ module ord_tb_link (
           end
         end
       endcase
+      // A channel held low may be granted single handshakes
       if (ready_force_low[k])
-        ready[k] = 0;
+        ready[k] = ready_once[k] > 0;
     end
     // A TLP without a payload is not a line and does not compete with e_data
     if (env.settings.one_line_per_cycle && ready[CHANNEL_DATA] && ready[CHANNEL_IO] && e_data_valid && e_io_valid &&
@@ -295,6 +300,16 @@ module ord_tb_link (
             credit_to_give[k]--;
             pulse[k] = 1;
           end else if (credit_return_due(k)) begin
+            pulse[k] = 1;
+          end
+        end else if (e_up && credit_hold[k] && credit_once[k] > 0) begin
+          // Single credits granted while the class is held, from the same pool
+          if (credit_to_give[k] > 0) begin
+            credit_to_give[k]--;
+            credit_once[k]--;
+            pulse[k] = 1;
+          end else if (credit_return_due(k)) begin
+            credit_once[k]--;
             pulse[k] = 1;
           end
         end
@@ -385,6 +400,12 @@ module ord_tb_link (
     end
 
     // Handshakes of the coming edge
+    if (e_req_valid && e_req_ready && ready_force_low[CHANNEL_REQ] && ready_once[CHANNEL_REQ] > 0)
+      ready_once[CHANNEL_REQ]--;
+    if (e_data_valid && e_data_ready && ready_force_low[CHANNEL_DATA] && ready_once[CHANNEL_DATA] > 0)
+      ready_once[CHANNEL_DATA]--;
+    if (e_io_valid && e_io_ready && ready_force_low[CHANNEL_IO] && ready_once[CHANNEL_IO] > 0)
+      ready_once[CHANNEL_IO]--;
     if (e_rsp_valid && e_rsp_ready) begin
       env.model.response(e_rsp);
       rsp_presenting = 0;
