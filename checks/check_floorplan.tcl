@@ -61,6 +61,10 @@ if {$pin_layers_ew ne [dict get $pin_layer_sets west] || $pin_layers_ns ne [dict
 } else {
     pass "settings: pin layers $pin_layers_ew (west, east) and $pin_layers_ns (north, south)"
 }
+set scan_chains 0
+dict for {domain range} $scan_domains {
+    incr scan_chains [expr {[lindex $range 1] - [lindex $range 0] + 1}]
+}
 if {$scan_chains != $chain_count || $scan_chain_max > $chain_longest} {
     fail "settings: $scan_chains chains of at most $scan_chain_max flops"
 } else {

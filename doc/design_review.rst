@@ -13,20 +13,21 @@ lifford-ord Design Review
 
 The architecture was reviewed before any design work against concrete failing
 cases, and again after it was revised. Findings R1 to R12 come from the first
-review and S1 to S5 from the second, and one reported fault was not taken. Each
-is listed in the table below with its severity, the fix now in the
+review and S1 to S5 from the second, and one reported fault was not taken.
+Findings F1 to F6 were made later, in the testbench, the model checks and the
+flow. Each is listed in the table below with its severity, the fix now in the
 specification or the reason for none, and the testbench run or flow check that
 covers it. Testbench runs are named as in the testbench.
 
-=========  ==============================================  ========  ==============================================  ======================
+=========  ==============================================  ========  ==============================================  ========================
 Case       Failing case                                    Severity  Fix, or reason for none                         Covered by
-=========  ==============================================  ========  ==============================================  ======================
+=========  ==============================================  ========  ==============================================  ========================
 R1         Flag F1 and write W in one fclk cycle. W took   critical  A request in the same fclk cycle as a flag      ordering
            F1's epoch but lay outside F1's stamp, so F1              takes the advanced epoch.
            left with a zero count before W issued, and
            the next flag checked only its own epoch and
            left before W's GO and data.
-R2         Stamps compared on wrapping 6-bit counts. An    critical  9-bit counts with a window of 256, and          epochs
+R2         Stamps compared on wrapping 6-bit counts. An    critical  9-bit counts with a window of 256, and          ordering, epochs
            ordered read waiting while 50 later P TLPs                in-order watermarks that record a reached
            leave, or a flag waiting on a slow GO while               stamp while the compare is in range. The bound
            over 128 requests pass, reads as not reached,             is derived in the Specification, section 5.2.
@@ -35,8 +36,8 @@ R3         Write A holds slot 0 and has left east when     critical  The CQID ca
            lclk is reset alone. Write B gets slot 0, A's             advanced at the end of every datapath reset.
            late WritePull sends B's line under A's UQID,             An old generation is rejected, and its
            and A's GO retires B's slot.                              WritePull is answered with a bogus line.
-R4         Read R on slot 5 gets its GO before its data.   major     New input e_rdone. A read slot retires only     workload
-           Slot 5 retires on the GO and is given to a new            after its GO and its data.
+R4         Read R on slot 5 gets its GO before its data.   major     New input e_rdone. A read slot retires only     workload, and the CQID
+           Slot 5 retires on the GO and is given to a new            after its GO and its data.                      reuse check of every run
            request while R's data is in flight, so two
            requests carry one CQID.
 R5         A two-entry output stage carries two lines in   major     Three entries per channel, reserved at the      backpressure
@@ -46,31 +47,31 @@ R5         A two-entry output stage carries two lines in   major     Three entri
 R6         A host that sends WritePull and GO apart uses   major     Combined GO_WritePull response. The             split_rsp
            two e_rsp beats per write, so writes alone                specification states that full write rate
            reach 0.5 line per cycle.                                 needs it and gives the split-response rate.
-R7         128 slots hold full write rate only up to       major     None within 64 to 128 slots, since a slot must  writes_bound,
-           about 109 ns of host round trip. At 120 ns                live from ingress to its last event. The bound  writes_127
-           writes alone reach 0.92 line per ns.                      is derived as 107.8 ns, the rate at 127 ns as
-                                                                     0.870 line per cycle, and the shortfall stays
-                                                                     listed as a miss.
+R7         128 slots hold full write rate only up to       major     None within 64 to 128 slots, since a slot must  writes_bound, writes_127
+           about 109 ns of host round trip. At 120 ns                live from ingress to its last event. The bound
+           writes alone reach 0.92 line per ns.                      and the rate at 127 ns are derived in the
+                                                                     Specification, section 7, and the shortfall at
+                                                                     127 ns stays listed as a miss.
 R8         Epoch 2 holds writes A and B. WritePull(A)      major     Each slot's state filters its events. A         errors
            twice, GO(A) and GO(B) take its count to zero,            repeated GO or pull, or an event of the wrong
            the waiting flag leaves before B's data, and              class, sets an error bit and changes nothing,
            B's data event then wraps the count so a later            and a rejected WritePull gets a bogus line.
            flag never leaves.
-R9         cclk_rst_n overlaps an lclk reset that stops    major     cclk_rst_n is synchronised on lclk, the         resets, four-state
-           the divider, so no cclk edge comes while it is            divider runs through datapath resets, and the   reset simulation
-           low and the registers stay unknown at                     cclk domain leaves reset only after two cclk    (Icarus)
+R9         cclk_rst_n overlaps an lclk reset that stops    major     cclk_rst_n is synchronised on lclk, the         resets, four-state reset
+           the divider, so no cclk edge comes while it is            divider runs through datapath resets, and the   simulation (Icarus)
+           low and the registers stay unknown at                     cclk domain leaves reset only after two cclk
            power-on.                                                 edges with the divider running.
 R10        A write without data spends a request credit    major     One w_req_credit is returned for every request  errors
            and is dropped. Credits came back only when a             dropped with error bit 0 or 2. A request
            slot retired, so 128 such errors stop the                 dropped for want of a free slot spent no
            .cache channel.                                           credit, so none is returned.
 R11        A clock slew target at the typical corner       major     The tree is built to 60 ps at every clock-tree  clock script on the
-           checks nothing at the slow corner. A BUFx4                pin at the slow corner, and each SRAM clock     routed database, SS
-           into 23 fF gives 57 ps at TT and 91 ps at SS,             pin has its own strong buffer.                  and FF, both modes
+           checks nothing at the slow corner. A BUFx4                pin at the slow corner, and each SRAM clock     routed database, SS and
+           into 23 fF gives 57 ps at TT and 91 ps at SS,             pin has its own strong buffer.                  FF, both modes
            and each SRAM clock pin is 25 fF.
 R12        The 44.4 um central band has about 1,150        major     The buses of each macro row run on M6 over      global route, no
-           usable horizontal tracks for about 1,260 long             their own row and drop on M5 into the pin       overflow and band use
-           wires plus the local nets.                                channels, with no routing blockage above M4     of M4 and M6 below 80%
+           usable horizontal tracks for about 1,260 long             their own row and drop on M5 into the pin       overflow and band use of
+           wires plus the local nets.                                channels, with no routing blockage above M4     M4 and M6 below 80%
                                                                      over the macros.
 S1         Not every request gets both GO and data.        critical  Each slot records the events that its opcode    workload
            RdCurr gets data only and CLFlush GO only, so             class needs and retires on exactly those.
@@ -79,8 +80,8 @@ S1         Not every request gets both GO and data.        critical  Each slot r
 S2         The fabric never learns which CQID each         major     West outputs w_cqid_valid, w_cqid and           workload
            request was given, so it cannot pair the                  w_cqid_drop give one beat per request in
            host's traffic with its own requests.                     request order, dropped requests flagged.
-S3         With one e_io ready for every .io class, a TLP  critical  Per-class credits from the link layer. A TLP    backpressure
-           whose class buffer at the link layer is full              enters the output stage only with a credit of
+S3         With one e_io ready for every .io class, a TLP  critical  Per-class credits from the link layer. A TLP    ordering (directed),
+           whose class buffer at the link layer is full              enters the output stage only with a credit of   backpressure (random)
            holds the channel, and the TLPs of other                  its class, so every TLP there is certain to be
            classes that would drain that buffer wait                 taken.
            behind it.
@@ -93,9 +94,30 @@ S5         An e_rdone that arrives late after a reset      major     e_rdone pas
            retires or corrupts a new read slot.                      responses (old generation, idle or unissued
                                                                      slot, wrong class, repeat), and a rejected
                                                                      beat sets bit 11 and changes nothing.
+F1         The fabric got a flag credit back when the      major     The credit is returned after the flag's e_io    epochs
+           flag's entry was chosen, before the flag left             handshake, through a Gray count of flags sent.
+           east. The epochs run saw 12 flag credits at
+           the fabric with 4 flags outstanding and a
+           limit of 15.
+F2         The AXI slave answered an unaligned address     minor     Address bits [1:0] are ignored, so an           registers
+           with SLVERR.                                              unaligned address reaches the register of its
+                                                                     word.
+F3         The south outputs were gated by an lclk flop    major     The outputs are cclk flops, cleared from that   timing at placement (Run
+           and missed their 900 ps budget by 203 ps at               lclk flop.                                      001), sign-off timing of
+           placement.                                                                                                the port budgets
+F4         With por_n released last, EPOCH_LIMIT was       major     The reset value of EPOCH_LIMIT is taken while   resets, and a testbench
+           sampled before the register block had left                the register block is in reset.                 run with por_n released
+           reset, and the fabric got 0 flag credits.                                                                 last
+F5         Each rule of the Specification, section 6.3     none      No fix, since the specification already fixes   ordering, epochs,
+           was changed in turn in a model. The models                each rule. Every case is covered by the         errors, resets,
+           caught every change but three, which did not              testbench run given in the Specification,       workload, writes_bound,
+           fail at the sizes of the models.                          section 6.3.                                    backpressure
+F6         The payload outputs were unknown while their    minor     Allowed, and stated in the Interface            four-state reset
+           valid was low after power-on.                             Specification, section 1. The four-state check  simulation (Icarus)
+                                                                     exempts a payload while its valid is low.
 Not taken  A 350 ps fclk insertion was said to break the   none      No fix. The port budgets count from the mean    sign-off timing of the
            410 ps west output budget, with the credit                clock arrival at the port registers, so the     port budgets on the
            flop at 340 ps latency and -34 ps of slack.               insertion delay cancels apart from its 5% OCV   routed database
                                                                      share, and the recomputed slack at SS is about
                                                                      +300 ps.
-=========  ==============================================  ========  ==============================================  ======================
+=========  ==============================================  ========  ==============================================  ========================

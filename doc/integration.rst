@@ -34,9 +34,23 @@ s_cclk  output  south  500 MHz      lclk divided by two inside the block
 ======  ======  =====  ===========  ==========================================
 
 The south port is timed against ``s_cclk`` at its pin, so the control fabric's
-AXI4-Lite master must run on ``s_cclk`` as it leaves the block. ``s_cclk`` is
-held low while ``por_n`` is asserted and runs through every other reset. In
-scan shift a 100 MHz scan clock drives both the ``lclk`` and ``fclk`` pins.
+AXI4-Lite master must run on ``s_cclk`` as it leaves the block. ``s_cclk``
+stops low shortly after ``por_n`` is asserted and runs again shortly after its
+release, as the lifford-ord Interface Specification, section 9.2 gives, and it
+runs through every other reset. In scan shift a 100 MHz scan clock drives both
+the ``lclk`` and ``fclk`` pins.
+
+Every crossing between fclk, lclk and cclk lies inside the block, and every
+port is timed against one clock. A crossing check of the top level will find
+the following synchronised crossings inside the block:
+
+- Gray counts of the request FIFO write count, the io partition write and
+  read counts, the flags sent and the slot-return pointers
+- the levels of the datapath reset handshake
+- the fclk-to-cclk error handshake
+- the generation and flag limit, which fclk copies while its ports are idle
+
+Their schemes are given in the lifford-ord Specification, section 4.10.
 
 ---------
 3. Resets
@@ -47,21 +61,24 @@ The block has four reset inputs, all active low and asynchronous at the pin.
 east edge, and ``cclk_rst_n`` on the south edge. A reset of fclk or lclk
 resets the whole datapath on both clocks, ``cclk_rst_n`` resets the registers
 and the AXI slave, and ``por_n`` resets everything, the CQID generation
-included. Every reset must be held for at least 16 ns with fclk and lclk
-running.
+included. Every reset must be held for at least its minimum length with fclk
+and lclk running, as the Interface Specification, section 9.4 gives.
 
 At power-on, all four inputs are held low from power-up, fclk and lclk are
-started, and all four stay low for at least 16 ns with both clocks running.
-They may then be released in any order. ``w_up`` and ``e_up`` rise when the
-datapath is out of reset on both clocks.
+started, and all four stay low for at least that length with both clocks
+running. They may then be released in any order. ``w_up`` and ``e_up`` rise
+when the datapath is out of reset on both clocks.
 
 ``por_n`` restarts the CQID generation, so a CQID that the host still holds
 could be given again. It may therefore be asserted only when the host's
 outstanding requests on this port are cleared as well, as at power-on or a
 reset of the whole link. Any other reset of a running port uses
-``fclk_rst_n``, ``lclk_rst_n`` or ``cclk_rst_n``, after which the host's late
-responses are rejected as stale and its late WritePulls are answered with
-bogus lines.
+``fclk_rst_n``, ``lclk_rst_n`` or ``cclk_rst_n``. After a datapath reset the
+host's late responses are rejected as stale, and its late WritePulls are
+answered with bogus lines, as long as they arrive within the generation
+window of the Interface Specification, section 9.1. A WritePull that the
+block took before the reset is never answered (Interface Specification,
+section 9.2).
 
 ----------
 4. Credits
@@ -71,17 +88,19 @@ On the west edge the fabric sends only against credits returned by the block,
 one credit per one-cycle pulse on ``w_req_credit``, ``w_io_credit_p``,
 ``w_io_credit_np``, ``w_io_credit_cpl`` and ``w_flag_credit``. The fabric must
 drop every count to zero while ``w_up`` is low. After ``w_up`` rises the block
-returns the whole pool as pulses, 128 request credits, 32 P, 16 NP and 16 Cpl
-credits and as many flag credits as EPOCH_LIMIT holds. Each request, dropped
-or not, is answered with one beat on ``w_cqid_valid`` in request order.
+returns each whole pool as pulses, with the pools of the Interface
+Specification, section 4.3. Each request, dropped or not, is answered with one
+beat on ``w_cqid_valid`` in request order.
 
 On the east edge the link layer grants ``e_io`` credits by class, one per
 pulse on ``e_io_credit_p``, ``e_io_credit_np`` and ``e_io_credit_cpl``. The
 block holds none after a datapath reset and ignores pulses while ``e_up`` is
-low, so the link layer must grant its whole pool again after every rise of
-``e_up``, at most 255 credits of a class. ``e_req`` and ``e_data`` use
-valid/ready only. ``e_rsp_ready`` can fall in any cycle, and ``e_rdone`` has no
-ready and carries at most one beat per lclk cycle.
+low. After every rise of ``e_up`` the link layer grants one credit for each
+free entry of its receive buffer, not its whole pool, and a TLP taken before
+the reset returns its credit when it is consumed (Interface Specification,
+section 5.2). ``e_req`` and ``e_data`` use valid/ready only. ``e_rsp_ready``
+can fall in any cycle, and ``e_rdone`` has no ready and carries at most one
+beat per lclk cycle.
 
 --------------------
 5. Pins and Budgets

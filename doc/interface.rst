@@ -28,7 +28,7 @@ that verification needs are given in the table below.
 ==================  =====  ================================================
 Parameter           Value  Meaning
 ==================  =====  ================================================
-SLOTS               128    scoreboard slots, request credits
+SLOTS               128    scoreboard slots, request credits (64 or 128)
 GEN_BITS            5      generation bits in a CQID (12 minus log2 SLOTS)
 EPOCHS              16     fence epochs
 P entries           32     posted TLPs held, P credits
@@ -42,6 +42,15 @@ the rising edge at which its valid is high, together with its ready where the
 channel has one. Every valid/ready channel follows the AXI handshake rules, so
 a valid that is high stays high with its payload unchanged until the handshake.
 No output depends combinationally on an input.
+
+A payload output is defined only while its valid is high, and may be unknown
+after power-on until the first transfer. The payloads are ``e_req``,
+``e_data``, ``e_data_uqid``, ``e_data_bogus``, ``e_io_hdr`` and
+``e_io_data``. ``w_cqid`` and ``w_cqid_drop`` are defined only with
+``w_cqid_valid``, ``s_rdata`` and ``s_rresp`` only with ``s_rvalid``, and
+``s_bresp`` only with ``s_bvalid``. The control outputs (valids, readies,
+credits, ``w_up``, ``e_up``, ``s_irq``, ``s_cclk`` and ``scan_out``) are
+defined from the times that section 9 gives.
 
 ---------
 2. Ports
@@ -250,7 +259,9 @@ Bits     Field   Use
 =======  ======  ====================================================
 
 The response opcodes are given in the table below. A WritePull, GO_WritePull
-and GO_WritePull_Drop each count as the pull of the slot.
+and GO_WritePull_Drop each count as the pull of the slot. GO_WritePull_Drop is
+legal on a slot of every class W opcode that has had neither its GO nor its
+pull.
 
 ======  =================  ================================================
 Opcode  Name               Effect on a legal slot
@@ -295,10 +306,11 @@ Fmt[1] (``w_io_hdr[30]``) is set.
 A request is taken at an fclk edge at which ``w_req_valid`` and ``w_up`` are
 high. A class W request must bring its line, with ``w_data_valid`` high in the
 same cycle. Every request that passes the ingress checks gets a free slot and
-keeps it until the events of its class have arrived. Which free slot it gets
-is not specified. A retired slot reaches the allocator through a clock
-crossing, so the slot numbers cannot be predicted, and the testbench checks
-CQIDs only by the rules of sections 4.4 and 6.
+keeps it until the events of its class have arrived. After a reset the
+allocator gives the lowest free slot first (0, 1, 2 and so on), but the order
+is not part of the interface. A retired slot reaches the allocator through a
+clock crossing, so the slot numbers cannot be predicted, and the testbench
+checks CQIDs only by the rules of sections 4.4 and 6.
 
 The ingress checks are applied in the order of the table below. The first
 check that fails drops the request and sets its error bit.
@@ -313,9 +325,10 @@ data without a class W request     1    none        data dropped, a non-W reques
                                                     goes on as usual
 =================================  ===  ==========  ================================================
 
-A reserved opcode that comes with data sets bits 2 and 1. A dropped request
-still gets its CQID beat (section 4.4). Whether a request finds a free slot in
-a cycle in which a slot is freed is not specified.
+A reserved opcode that comes with data sets bits 2 and 1. A class W request
+that finds no free slot sets bit 3 only. A dropped request still gets its
+CQID beat (section 4.4). Whether a request finds a free slot in a cycle in
+which a slot is freed is not specified.
 
 4.2 TLPs and flags
 ~~~~~~~~~~~~~~~~~~
@@ -323,8 +336,8 @@ a cycle in which a slot is freed is not specified.
 A TLP is taken at an fclk edge at which ``w_io_valid`` and ``w_up`` are high.
 It enters the partition of its class. A flag is a P TLP with ``w_io_flag``
 set. It is forwarded as an ordinary P TLP and orders the .cache writes
-(section 6). The checks on TLPs are given in the table below. They are applied
-in the order of the table, and a TLP dropped by one is not checked further.
+(section 6). The checks on TLPs are given in the table below. They are
+applied together, and every check that fails sets its bit.
 
 =================================  ===  ==========  ================================================
 Case                               Bit  Credit      Outcome
@@ -337,6 +350,8 @@ flag without a flag credit         6    none        TLP dropped
 The block counts the flag credits that the fabric holds. The count is 0 while
 ``w_up`` is low, rises by one with each ``w_flag_credit`` pulse and falls by
 one with each flag taken, and a flag that arrives while it is 0 is dropped.
+A flag on an NP or Cpl TLP whose partition is full sets bits 4 and 5, and a
+flag that finds the P partition full and no flag credit sets bits 4 and 6.
 Whether a TLP that arrives in the cycle in which an entry of its partition is
 freed is taken or dropped is not specified. A flag on an NP or Cpl TLP returns
 no flag credit, and a flag dropped with bit 6 returns no P credit, so the
@@ -366,16 +381,18 @@ Output               Pool         Returned when
 The fabric drops every credit count to zero while ``w_up`` is low. From the
 first cycle in which ``w_up`` is high, the block returns each whole pool as
 pulses, mixed with the returns of retired entries. The flag pool is the
-EPOCH_LIMIT value taken at the end of the datapath reset (section 8.6).
+EPOCH_LIMIT value taken for the datapath (section 8.6), and it is loaded in
+the first fclk cycle in which ``w_up`` is high. The credit of a request
+dropped with bit 0 or 2 is added to the count of credits owed first, so it is
+returned one fclk cycle later than the credit of a retired slot would be.
 
 4.4 CQID return channel
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``w_cqid_valid`` is high for one cycle for every request taken, in the order
-in which the requests were taken. The beat follows its request's sampling edge
-by a fixed number of fclk cycles, at most 3. ``w_cqid`` is the CQID that the
-request carries on ``e_req``. For a dropped request ``w_cqid_drop`` is 1 and
-``w_cqid`` is 0. A data line without a request gets no beat. No CQID is given
+in which the requests were taken. A request presented in fclk cycle n gets
+its beat in cycle n + 2. ``w_cqid`` is the CQID that the request carries on
+``e_req``. For a dropped request ``w_cqid_drop`` is 1 and ``w_cqid`` is 0. A data line without a request gets no beat. No CQID is given
 to a second request while a request with that CQID is outstanding, that is,
 until the slot has retired.
 
@@ -399,25 +416,34 @@ enable affects the west edge.
 The link layer grants ``e_io`` credits by class, one per pulse on
 ``e_io_credit_p``, ``e_io_credit_np`` and ``e_io_credit_cpl``. The block holds
 no credits at the end of a datapath reset and counts the pulses taken while
-``e_up`` is high. Pulses while ``e_up`` is low are ignored, so the link layer
-grants its pools after ``e_up`` rises. It must not hold out more than 255
-credits of one class. A TLP is chosen for ``e_io`` only against a credit of
-its class, which is spent at the choice, so every TLP presented on ``e_io`` has
-room at the link layer.
+``e_up`` is high. The pulses are registered at the port before they are
+counted, and pulses while ``e_up`` is low are ignored. The count of each class
+is 8 bits wide, so the link layer must not hold out more than 255 credits of
+one class. A TLP is chosen for ``e_io`` only against a credit of its class,
+which is spent at the choice, so every TLP presented on ``e_io`` has room at
+the link layer.
+
+After ``e_up`` rises the link layer grants one credit for each free entry of
+its receive buffer, not its whole pool, because TLPs accepted before the reset
+may still occupy the buffer. A TLP accepted before the reset returns its
+credit when the link layer consumes it.
 
 5.3 Responses and slot retirement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A response is taken at the handshake of ``e_rsp_valid`` and ``e_rsp_ready``.
-``e_rsp_ready`` may fall in any cycle, for example when the WritePull queue is
-nearly full. An ``e_rdone`` beat is taken in every lclk cycle in which
-``e_rdone_valid`` and ``e_up`` are high, one per cycle.
+``e_rsp_ready`` is registered, and it is high while the datapath is up and the
+WritePull queue holds at most 28 of its 32 entries. An ``e_rdone`` beat is
+taken in every lclk cycle in which ``e_rdone_valid`` and ``e_up`` are high, one
+per cycle. Responses and ``e_rdone`` beats are both registered at the pin and
+applied to their slots later, as section 5.5 gives.
 
 A legal WritePull or GO_WritePull makes the block read the slot's line, the
-one that came with the request on ``w_data``, and hand it over on ``e_data`` with ``e_data_uqid`` set to the response's UQID and
-``e_data_bogus`` low. The handover is the write's data event. A slot retires
+one that came with the request on ``w_data``, and hand it over on ``e_data``
+with ``e_data_uqid`` set to the response's UQID and ``e_data_bogus`` low. The handover is the write's data event. A slot retires
 once it has every event of its class (section 3.2), and its request credit is
-then returned on ``w_req_credit``.
+then returned on ``w_req_credit``. Completed slots retire one per lclk cycle,
+lowest slot number first.
 
 5.4 Response filter
 ~~~~~~~~~~~~~~~~~~~
@@ -438,9 +464,17 @@ repeat    a GO to a slot that has had its GO, or a pull to a slot      9
           that has been pulled
 ========  ===========================================================  ===
 
+A slot counts as idle from the edge at which it retires, even before its
+number has returned to the allocator. A repeated WritePull that meets a
+retired slot, for example one sent in the cycle after the first, is therefore
+rejected as stale and answered with a bogus line.
+
 A combined response is legal only when both of its halves are legal, and
-otherwise the whole response is rejected. For example, a GO_WritePull to a
-slot that has had its GO sets bit 9, and the pull is not recorded either.
+otherwise the whole response is rejected with the error bit of its first
+failing check. For example, a GO_WritePull to a slot that has had its GO sets
+bit 9, and the pull is not recorded either. A host that has sent such a
+response must send the legal half again or reset the datapath. Until it does,
+the slot does not retire, and a flag of the slot's epoch waits.
 
 An ``e_rdone`` beat is rejected, with bit 11, when its generation is old, its
 slot is idle or not yet issued, its slot is of class W or GN, or its slot has
@@ -448,15 +482,37 @@ had its data event.
 
 A rejected WritePull or GO_WritePull is answered with a bogus line, with
 ``e_data`` all zeros, ``e_data_bogus`` high and ``e_data_uqid`` set to the
-response's UQID, in its place in the response order. A rejected GO,
-GO_WritePull_Drop, reserved opcode or ``e_rdone`` is not answered.
+response's UQID, in its place in the response order. A bogus line gives no
+data event. A rejected GO, GO_WritePull_Drop, reserved opcode or ``e_rdone``
+is not answered.
 
-A request is issued when it enters the ``e_req`` output stage, which can be a
-few cycles before its handshake. A response taken before the request's
-``e_req`` handshake may be treated as stale or as legal. A response for a
-CQID whose slot has retired and been given to a new request in the same
-generation is taken as a response to the new request, so the host must send
-each response once.
+A request is issued one lclk edge after it is loaded into the ``e_req`` output
+stage, which is no later than its handshake and can be a few cycles before
+it. A response taken before the request's ``e_req`` handshake may be treated
+as stale or as legal. A response for a CQID whose slot has retired and been
+given to a new request in the same generation is taken as a response to the
+new request, so the host must send each response once.
+
+5.5 Event timing
+~~~~~~~~~~~~~~~~
+
+The events of the east edge reach the scoreboard at the lclk edges given in
+the table below.
+
+========================================  =========================================================
+Event                                     Applied
+========================================  =========================================================
+request issue (slot busy, class W count   one edge after the request is loaded into the ``e_req``
+plus two, issued count)                   output stage
+line handed over on ``e_data``            to its slot and epoch count one edge after the handshake
+GO taken on ``e_rsp``                     to its slot two edges after the handshake, to its epoch
+                                          count three edges after
+``e_rdone`` beat                          to its slot two edges after the edge that takes it
+========================================  =========================================================
+
+At one edge an epoch count can therefore move by -3 to +2. An issue adds two,
+a GO and a line each subtract one, and a GO_WritePull_Drop subtracts two by
+itself.
 
 -----------
 6. Ordering
@@ -503,7 +559,7 @@ GO and ``e_rdone`` of one read slot in one lclk cycle      both apply, and the s
 Two responses to one slot in consecutive cycles            the second sees the first, so a repeat is rejected
 ``e_io`` credit pulses of several classes in one cycle     each is counted
 Credit pulse and spend of one class in one cycle           both apply, and a credit is spent no earlier than
-                                                           the cycle after its pulse
+                                                           the second cycle after its pulse
 Several west credit outputs in one cycle                   each returns one credit
 Queue write and read on one entry                          cannot happen, since an entry is read only after its
                                                            write has crossed and a line is read only while
@@ -539,20 +595,22 @@ behind the bound is given in the lifford-ord Specification, section 4.7.
 
 The block hands over one 64-byte line per lclk cycle across ``e_data`` and
 ``e_io``, which is 64 GB/s. A line is a non-bogus ``e_data`` beat or an
-``e_io`` TLP that carries a line. The rate holds while the link layer takes one
+``e_io`` TLP with Fmt[1] set. The rate holds while the link layer takes one
 line per cycle across the two channels, grants ``e_io`` credits as fast as it
 takes TLPs, and answers every write with a combined GO_WritePull (or
-GO_WritePull_Drop).
+GO_WritePull_Drop). The rate also assumes that the TLPs carry lines. A
+header-only TLP uses the ``e_io`` channel for a cycle, so a cycle in which it
+stands at the ``e_io`` head while ``e_data`` has no line to send carries no
+line.
 
-Writes alone hold the full rate while the host round trip stays within 107.8
-ns. The round trip runs from the ``e_req`` handshake of a write to the
-``e_rsp`` handshake of its GO_WritePull. At a round trip of 127 ns, writes
-alone reach 0.870 line per cycle (55.7 GB/s), so mixed traffic holds the full
-rate there when .io lines make up at least 13% of the lines. A host that sends
-WritePull and GO as two responses uses two ``e_rsp`` beats per write, and
-writes alone then reach at most 0.5 line per cycle (32 GB/s). These figures
-are derived in the lifford-ord Specification, section 6. The measured figures
-are given in the run records.
+Writes alone hold the full rate only up to the host round trip that the
+slots can cover. The round trip runs from the ``e_req`` handshake of a write
+to the ``e_rsp`` handshake of its GO_WritePull. A host that sends WritePull
+and GO as two responses uses two ``e_rsp`` beats per write, which halves the
+rate of writes alone. The bound on the round trip, the rate of writes alone
+above it, and the share of .io lines that mixed traffic needs for the full
+rate are derived in the lifford-ord Specification, section 7, together with
+the figures measured in the testbench.
 
 -------------
 8. Registers
@@ -562,12 +620,11 @@ are given in the run records.
 ~~~~~~~~~~
 
 The registers are reached through the AXI4-Lite slave on ``s_cclk``, with a
-12-bit byte address and 32-bit data. Address bits [1:0] are ignored. The slave
-holds one write and one read at a time, and a read and a write proceed
-independently. While idle and out of reset it holds ``s_awready``,
-``s_wready`` and ``s_arready`` high. AW and W may arrive in either order or in
-one cycle. No new AW or W is taken until the B handshake of the write, and no
-new AR until the R handshake of the read.
+12-bit byte address and 32-bit data. The slave holds one write and one read
+at a time, and a read and a write proceed independently. While idle and out
+of reset it holds ``s_awready``, ``s_wready`` and ``s_arready`` high. AW and W
+may arrive in either order or in one cycle. No new AW or W is taken until the
+B handshake of the write, and no new AR until the R handshake of the read.
 
 A write is performed at the cclk edge at which ``s_bvalid`` rises, at most 2
 cclk cycles after both AW and W have been taken. A read returns the register's
@@ -621,7 +678,7 @@ CTRL         [0]      cache_en      1      requests may be chosen for ``e_req``
 CTRL         [1]      io_en         1      TLPs may be chosen for ``e_io``
 EPOCH_LIMIT  [3:0]    limit         F      flag credits, 1 to 15, a write of 0 stores 1
 STATUS       [0]      up            0      datapath out of reset, as ``e_up``
-STATUS       [15:8]   busy          0      busy slots, 0 to 128
+STATUS       [15:8]   busy          0      slots held, issued or not, 0 to 128
 IRQ_ENABLE   [11:0]   enable        0      one enable per ERR_STATUS bit
 ===========  =======  ============  =====  ===============================================
 
@@ -650,10 +707,11 @@ Bit  Event
 
 The counters are 32 bits wide, wrap, and count handshakes on the east edge.
 CNT_DATA includes bogus lines, CNT_P includes flags, and CNT_RSP includes
-rejected responses. The counters are cleared by every datapath reset and read
-0 while it lasts. A cclk reset alone leaves them unchanged. A counter read
-returns the count at an lclk edge no earlier than the AR handshake and no later
-than the edge at which ``s_rvalid`` rises.
+rejected responses. Event pulses are registered, so a handshake enters its
+counter one lclk edge after it is taken. The counters are cleared by every
+datapath reset and read 0 while it lasts. A cclk reset alone leaves them
+unchanged. A counter read returns the count at an lclk edge no earlier than
+the AR handshake and no later than the edge at which ``s_rvalid`` rises.
 
 8.5 Errors and interrupt
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -673,8 +731,10 @@ which it is performed. From then on, a disabled channel chooses no new request
 or TLP, and the lines it has already chosen, at most 3, are still handed over.
 A channel that is enabled again starts choosing within the same bound.
 
-The datapath takes EPOCH_LIMIT at the end of each datapath reset and keeps it
-until the next one. A write performed while a datapath reset input is still
+The datapath samples EPOCH_LIMIT one lclk cycle after the lclk side leaves
+each datapath reset and keeps it until the next one. If the register block is
+still in reset at that time, as when ``por_n`` is released last, the reset
+value is taken. A write performed while a datapath reset input is still
 asserted is used, and a write performed after ``w_up`` has risen is used from
 the next datapath reset. For a write in between, either value may be used. The
 register reads back the stored value at once.
@@ -711,19 +771,23 @@ Every datapath reset ends with a new generation. ``por_n`` clears the
 generation to 0, and the end of every datapath reset advances it by one (mod
 32), the power-on reset and resets asserted together included. The first
 requests after power-on therefore carry generation 1. Responses and
-``e_rdone`` beats for requests sent before a reset are rejected as stale. A
-response held across 32 datapath resets is not detected.
+``e_rdone`` beats for requests sent before a reset are rejected as stale.
+A response or ``e_rdone`` beat must arrive no more than 2^GEN_BITS - 1 = 31
+datapath resets after its request, because a later one can carry the current
+generation again and be taken for a live request.
 
 9.2 Ports during reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The state of the ports during each reset is given in the table below. The east
 valids are ``e_req_valid``, ``e_data_valid`` and ``e_io_valid``. The east
-inputs are the readies of those channels, ``e_rdone_valid`` and the
-``e_io`` credit inputs. The AXI handshake outputs are ``s_awready``,
-``s_wready``, ``s_arready``, ``s_bvalid`` and ``s_rvalid``. The registers keep
-working through a datapath reset, and the datapath runs through a cclk reset
-with the registers at their reset values, with both channels enabled.
+inputs are the readies of those channels, ``e_rsp_valid``, ``e_rdone_valid``
+and the ``e_io`` credit inputs. ``e_rsp_valid``, ``e_rdone_valid`` and the
+credit inputs are ignored whenever ``e_up`` is low. The AXI handshake outputs
+are ``s_awready``, ``s_wready``, ``s_arready``, ``s_bvalid`` and ``s_rvalid``.
+The registers keep working through a datapath reset, and the datapath runs
+through a cclk reset with the registers at their reset values, with both
+channels enabled.
 
 ========================================  ======================  ==========
 Ports                                     Datapath reset          cclk reset
@@ -737,16 +801,23 @@ AXI handshake outputs, ``s_irq``          unchanged               low
 ``s_cclk``                                toggles                 toggles
 ========================================  ======================  ==========
 
-``s_cclk`` is held low while ``por_n`` is asserted, because the divider is in
-reset. STATUS bit 0 reads 0 during a datapath reset.
+While ``por_n`` is asserted the divider is held in reset, so ``s_cclk`` stops
+low within 6 lclk cycles of the assertion and runs again within 3 lclk cycles
+of the release. The divider runs on until the AXI handshake outputs and
+``s_irq`` have been lowered, and they stay low until the slave has left reset.
+At power-up these outputs are defined only from the first ``s_cclk`` rising
+edge after ``por_n`` is released. STATUS bit 0 reads 0 during a datapath
+reset.
 
 When a datapath reset input is asserted, the side of its own clock is in reset
 within 3 cycles of that clock and the other side within 4 further cycles of its
 clock. Every west and east port is idle within 8 ns of the assertion. Beats and
 handshakes in between may complete or not, and whatever the block holds is lost
-in the reset. A cclk reset lowers the AXI handshake outputs within 3 cclk
-cycles and drops any AXI transfer in progress, so the AXI master is reset with
-it.
+in the reset. A WritePull taken before a datapath reset is never answered,
+with neither its line nor a bogus line, so the host must not wait for it. A
+cclk reset alone lowers the AXI handshake outputs at the next cclk edge after
+its synchroniser, within 3 cclk cycles of the assertion, and drops any AXI
+transfer in progress, so the AXI master is reset with it.
 
 9.3 First access after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -767,9 +838,8 @@ are high is taken.
 
 Each reset input must be held asserted for at least the time in the table
 below, with fclk and lclk running throughout. The lengths cover the
-synchronisers, the handshake between the clocks and the pipelines that the
-reset clears, with margin, and are derived in the lifford-ord Specification,
-section 3.4. Shorter assertions are not allowed.
+synchronisers that take the reset, with margin, and are derived in the
+lifford-ord Specification, section 3.4. Shorter assertions are not allowed.
 
 ==============  ==============================  ============
 Input           Minimum                         Slower clock

@@ -85,55 +85,56 @@ behaviour seen at the ports is given in the Interface Specification, section 9.
 ~~~~~~~~~~~~~~~~~~
 
 A reset of fclk or lclk alone resets the whole datapath, because every queue
-and the scoreboard span both clocks. The two sides are joined by a
-request/acknowledge handshake. The side whose input is asserted enters reset
-and raises its request, and the other side enters reset when the synchronised
-request arrives and answers with its acknowledge. A request stays raised while
-its input is asserted and until its acknowledge has been seen, so a side never
-leaves before the other has entered. The other side stays in reset while the
-request is raised. Each side raises its up output (``w_up`` or ``e_up``) once
-it has seen, through the same synchronisers, that neither side is in reset.
-While a side is in reset, its ports are idle and its inputs are ignored.
+and the scoreboard span both clocks. The two sides are joined by a handshake
+in ``ord_reset_handshake``. Each side passes three levels to the other through
+a two-stage ``ord_sync``: its request, its state reset, which serves as the
+acknowledge, and its ready. A side raises its request when its own reset input
+is asserted and holds it until it sees the other side's state reset, so
+once raised, the request is certain to reset the other side.
+
+A side is ready while neither its own reset input nor either request is
+raised. Its up output (``w_up`` or ``e_up``) is its own ready and the other
+side's synchronised ready. When a side stops being ready, it masks its east
+handshakes and suppresses its west inputs and credit pulses at once, and its
+state reset starts 5 cycles later. The delay lets the other side idle its
+ports before any pointer that it reads returns to zero. The state reset ends
+at the edge that raises ready.
 
 The generation is a GEN_BITS register in the lclk domain. It is cleared while
-``por_n`` is asserted, and advances by one whenever the lclk side leaves a
-datapath reset, the power-on reset included. The fclk side takes a copy during the reset, which stays
-static while ``w_up`` is high.
+``por_n`` is asserted, and advances by one whenever the lclk side becomes
+ready again, the power-on reset included. fclk copies the generation and the
+sampled flag limit (section 4.9) while its ports are idle and the lclk side is
+ready, so both are static while ``w_up`` is high.
 
 3.3 Divider and cclk domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The divider is reset only by the synchronised ``por_n`` and runs through
-datapath resets. The cclk domain reset is the synchronised ``cclk_rst_n`` or
-``por_n``. Because lclk runs through every reset, the cclk flops see their
-synchronous reset on cclk edges, and the domain leaves reset only after two
-cclk edges with the divider running. Without this, a divider stopped by
-another reset would give no cclk edge while ``cclk_rst_n`` is low, and the
-registers would stay unknown after power-on.
+The divider is held in reset only by the synchronised ``por_n``, from three
+lclk cycles after it is asserted until it is released, and runs through
+datapath resets. The delay lets a cclk edge take the reset into the AXI
+slave, whose handshake outputs are cclk flops cleared from the lclk register
+that the cclk reset is taken from, so they are low before cclk stops. The
+cclk domain reset is the synchronised ``cclk_rst_n`` or ``por_n``. Because
+lclk runs through every reset, the cclk flops see their synchronous reset on
+cclk edges, and the domain leaves reset only after two cclk edges with the
+divider running. Without this, a divider stopped by another reset would give
+no cclk edge while ``cclk_rst_n`` is low, and the registers would stay
+unknown after power-on.
 
 3.4 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each minimum length covers the synchronisers, the handshake between the clocks
-and the pipelines that the reset clears, counted in cycles of the slower clock
-involved. A cycle of the faster clock is counted as a whole cycle of the
-slower. The datapath reset is derived in the table below, in lclk cycles.
+Each minimum length is counted in cycles of the slower clock involved, and a
+cycle of the faster clock is counted as a whole cycle of the slower.
 
-======================================================  ===========
-Step                                                    lclk cycles
-======================================================  ===========
-pin synchroniser, with the wait for the first edge      3
-reset request to the other clock                        3
-reset counts carried through the pointer synchronisers  3
-acknowledge back to the first clock                     3
-sum                                                     12
-margin                                                  4
-minimum                                                 16
-======================================================  ===========
-
-The read pipelines and output stages clear in the first reset cycle, because
-their valid bits have synchronous resets. The minimum of 16 lclk cycles is
-16 ns, or 18 fclk cycles.
+A datapath reset input has to be held only until its synchroniser has taken
+it. From then on its side holds the request until it sees the other side's
+state reset, and each state reset runs to its end without the pin (section
+3.2). The read pipelines and output stages clear in the first cycle of the
+state reset, because their valid bits have synchronous resets. Each reset
+input needed at least 3 cycles of its synchronising clock, measured in the
+testbench. The specified minimum of 16 lclk cycles, which is 16 ns or 18 fclk
+cycles, covers this with a wide margin.
 
 The cclk reset is derived in the table below, in cclk cycles.
 
@@ -149,17 +150,16 @@ minimum                                                8
 =====================================================  ===========
 
 ``por_n`` is synchronised on lclk and then acts as a datapath reset, so it
-needs the 12 lclk cycles of the datapath sum. The divider is reset within that
-time, and the cclk domain is reset after the release, once the divider runs,
-which adds nothing to the pin length. The same margin gives 16 lclk cycles.
-All four inputs together need the longest of these, 16 ns.
+too needs only its synchroniser. The cclk domain takes the reset at a cclk
+edge before the divider stops (section 3.3) and leaves it after two cclk edges
+once the divider runs again, which adds nothing to the pin length. All four
+inputs together need the longest of these, 16 ns.
 
-The release is bounded in the same way. After the last datapath input is
-released, the own synchroniser (3 cycles), the notice to the other side (3),
-its up register (1), the notice back (3) and the last up register (1) add up
-to 11 cycles, at most 11 ns, and the Interface Specification allows 16 ns. On assertion, the own side is in reset after its synchroniser (3
-cycles), and the other side after a further synchroniser and register (4
-cycles), which is under 7 ns, against the 8 ns allowed.
+The time from the release of the last datapath input until both up outputs
+are high was at most 14.45 ns, measured in the testbench, against the 16 ns
+that the Interface Specification allows. On assertion, the own side idles its ports after its
+synchroniser (3 cycles), and the other side after a further synchroniser and
+register (4 cycles), which is under 7 ns, against the 8 ns allowed.
 
 -----------------------
 4. Units and Pipeline
@@ -201,14 +201,20 @@ clock mux and synchronisers sit behind the wrappers ``ord_sram_128x64``,
 ~~~~~~~~~~~
 
 The ingress registers every west input at the edge that samples it, with the
-register banks gated on their valids. In the next cycle it decodes the class,
-applies the checks of the Interface Specification, section 4, takes a free
-slot found first in the free bitmap, assigns the epoch and the stamps, and
-forms the CQID beat. At the following edge it writes the SRAMs and sideband
-flops and advances the write counts, and one edge later the counts are
-registered in Gray code for the crossing. Each credit output has a count of
+register banks gated on their valids. The request class, and whether the
+request is legal (a known opcode, with its data line for class W), are
+decoded from the pins and registered with the request, so the write enables
+of the request FIFO, its sideband and the data store fan out from flops. In
+the next cycle the ingress decodes the TLP class, applies the remaining checks
+of the Interface Specification, section 4, takes the lowest free slot of the
+free bitmap, assigns the epoch and the stamps, and forms the CQID beat. At
+the following edge it writes the SRAMs and sideband flops and advances the
+write counts, and one edge later the counts are registered in Gray code for
+the crossing. Each credit output has a count of
 credits owed and pulses while the count is not zero, so the pool after a reset
-and the returns of freed entries share one path.
+and the returns of freed entries share one path. ``w_flag_credit`` follows a
+Gray count of flags sent, which lclk advances at the ``e_io`` handshake of
+each flag.
 
 4.3 Queues
 ~~~~~~~~~~
@@ -249,13 +255,14 @@ Each slot holds busy, issued, its class, its epoch, and whether its GO, pull
 and data event have been seen. Each of the 16 epochs has a 9-bit count, which
 holds up to two events for each of the SLOTS slots. A class W request adds two
 to its epoch's count when it is issued, and its GO and its data event each
-subtract one. The count takes an issue, a GO and a data event in one cycle.
+subtract one, and a GO_WritePull_Drop subtracts two. The count takes an
+issue, a GO or drop and a line-sent event at one edge.
 
-Responses are registered at the pin and then looked up, checked and applied
-in the next cycle, so the lookup and the update of a slot fall in one cycle
-and no bypass is needed. ``e_rdone`` takes the same path. A slot whose events
-are complete sets its bit in a retire bitmap, and one slot per cycle, found
-first in the bitmap, is pushed into the slot-return FIFO.
+Responses and ``e_rdone`` beats are registered at the pin, looked up in the
+next cycle, and checked and applied from the registered lookup (section 4.6).
+In each cycle the lowest slot whose events are complete is selected and pushed
+into the slot-return FIFO. A selected slot leaves the busy set at once, so the
+filter treats it as idle before its number has returned to the allocator.
 
 4.5 Egress
 ~~~~~~~~~~
@@ -265,12 +272,15 @@ cycle on registered state, reads it from its SRAMs and loads it into an output
 stage of three entries. An entry is reserved at the choice and freed by the
 handshake. The read pipeline keeps a line in flight for three cycles, so three
 entries are needed to sustain one line per cycle, and two would carry only two
-lines in three cycles.
+lines in three cycles. The east readies reach only the clock-gate enables and
+next-state selects of the output stages and of the P left count, and the
+``e_io`` credit pulses are registered at the port before they are counted.
 
 The WritePull queue holds 32 entries of slot, UQID and a bogus bit, written in
-response order. ``e_rsp_ready`` falls while the queue has too few free entries
-for the responses already in flight through the pin register. The .io channel
-chooses among the eligible P, NP and Cpl heads by round robin.
+response order. ``e_rsp_ready`` is registered and keeps four entries free,
+because a response reaches the queue only through the pin and lookup
+registers. The .io channel chooses among the eligible P, NP and Cpl heads by
+round robin.
 
 4.6 lclk pipeline
 ~~~~~~~~~~~~~~~~~
@@ -289,19 +299,27 @@ cycle k  choice of the FIFO head below its  choice of the WritePull queue   choi
 k+1      header SRAM samples the read       data store samples the slot,    header and payload SRAMs sample
          address, entry reserved            entry reserved                  the entry, credit spent, P chosen
                                                                             count advances
-k+2      header word loaded, valid high,    line loaded (zeros if bogus),   TLP loaded, valid high
-         request issued                     valid high
-k+3      earliest handshake, entry freed    earliest handshake, data event  earliest handshake, P left count
-                                                                            advances
+k+2      header word loaded, valid high     line loaded (zeros if bogus),   TLP loaded, valid high
+                                            valid high
+k+3      earliest handshake, entry freed,   earliest handshake              earliest handshake, P left count
+         request issued                                                     advances
 =======  =================================  ==============================  ==================================
 
 At the issue, the scoreboard marks the slot issued with its class and epoch, a
 class W request adds two to its epoch's count, and the issued count advances,
-all at edge k+2. The request carries the CQID formed from its header word. The
-response path takes a response at edge h into the pin register, checks it in
-cycle h, and writes the slot, the epoch counts and the WritePull queue at edge
-h+1. A line pulled at edge h is chosen in cycle h+1 and handed over at edge
-h+4 at the earliest.
+all at edge k+3 from a register loaded with the header word. A line handed
+over reaches its slot and epoch count from a register in the same way, one
+edge after its handshake. The request carries the CQID formed from its header
+word.
+
+The response path registers a response at the pin and registers the slot
+lookup in the next cycle. The filter then checks the registered lookup, and
+the slot and the WritePull queue are written at the following edge, the epoch
+counts one edge later. An event applied to a slot in the cycle of a lookup of
+that slot is merged into the looked-up bits, so a second response to the slot
+in the next cycle sees the first. ``e_rdone`` takes the same path. A pulled
+line is chosen once it is the head of the WritePull queue and then follows
+the data channel of the table.
 
 4.7 Latency budget
 ~~~~~~~~~~~~~~~~~~
@@ -326,9 +344,12 @@ total                                            3 fclk, 7 lclk  9.727
 allowed                                          3 fclk, 8 lclk  10.727
 ===============================================  ==============  ========
 
-The spare lclk cycle is kept for timing fixes. A further pipeline stage in
-the ordering check would use it up, so the watermark step, the choice and the
-per-cycle epoch update must each close in one lclk cycle.
+The latency was at most 8.804 ns from the launch edge to the east handshake
+edge, measured in the testbench. The budget of 3 fclk plus 7 lclk cycles stays the design
+budget against the 3 fclk plus 8 lclk cycles allowed, and the spare lclk
+cycle is kept for timing fixes. A further pipeline stage in the ordering check
+would use it up, so the watermark step, the choice and the per-cycle epoch
+update must each close in one lclk cycle.
 
 4.8 Slot return
 ~~~~~~~~~~~~~~~
@@ -343,35 +364,44 @@ the slot and register the credit pulse, 4.636 ns in all.
 ~~~~~~~~~~~~~
 
 ``ord_regs`` is the AXI4-Lite slave on cclk with the registers of the
-Interface Specification, section 8. The CTRL enables pass to lclk as a
-synchronous path and are registered once in lclk. EPOCH_LIMIT passes to fclk
-by handshake and is taken while the datapath is in reset. Error events from
-fclk are held in sticky flops and passed by handshake, and those from lclk are
-taken directly. The event counters live in lclk, where the datapath reset
-clears them, and are read as a synchronous path.
+Interface Specification, section 8. Its handshake outputs and ``s_irq`` are
+cclk flops, so the south outputs are launched by cclk edges, the clock of
+their budget at ``s_cclk``. The CTRL enables pass to lclk as a synchronous path and
+are registered once in lclk. EPOCH_LIMIT is sampled in lclk, also as a
+synchronous path, one lclk cycle after the lclk side leaves a datapath reset,
+and the reset value is taken while the register block is still in reset.
+fclk copies the sampled value as it copies the generation (section 3.2).
+
+Error events from lclk are held sticky until cclk takes them. Error events
+from fclk are held in a pending register and passed by a toggle handshake, so
+repeated events merge until the handshake completes. The event counters live
+in lclk, where the datapath reset clears them, and are read as a synchronous
+path.
 
 4.10 Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The crossings and their schemes are given in the table below.
 
-=================================================  ==========  ==========  ===============================
+=================================================  ==========  ==========  =================================
 Signal                                             From        To          Scheme
-=================================================  ==========  ==========  ===============================
+=================================================  ==========  ==========  =================================
 request FIFO and partition write counts, 9 bits    fclk        lclk        Gray code, two-stage ``ord_sync``
 partition read counts, 9 bits                      lclk        fclk        Gray code, two-stage ``ord_sync``
-slot-return FIFO pointers                          both        both        Gray code, two-stage ``ord_sync``
 count of flags sent                                lclk        fclk        Gray code, two-stage ``ord_sync``
+slot-return FIFO pointers                          both        both        Gray code, two-stage ``ord_sync``
 SRAM contents and sideband arrays                  fclk        lclk        read only after the write count
                                                                            has crossed
-generation copy                                    lclk        fclk        taken in reset, static while
-                                                                           ``w_up`` is high
-datapath reset request and acknowledge             both        both        two-stage ``ord_sync``
+generation and sampled EPOCH_LIMIT                 lclk        fclk        copied while the fclk ports are
+                                                                           idle
+datapath reset request, state reset and ready      both        both        levels, two-stage ``ord_sync``
 reset inputs                                       pin         own domain  ``ord_reset_sync``
-EPOCH_LIMIT                                        cclk        fclk        handshake
-ingress error events                               fclk        cclk        sticky flops and handshake
+ingress error events                               fclk        cclk        pending register and toggle
+                                                                           handshake
+EPOCH_LIMIT                                        cclk        lclk        synchronous, sampled as lclk
+                                                                           leaves reset
 CTRL, counters, egress errors, STATUS              lclk, cclk  cclk, lclk  synchronous
-=================================================  ==========  ==========  ===============================
+=================================================  ==========  ==========  =================================
 
 -----------------
 5. Ordering Rules
@@ -455,9 +485,86 @@ Cpl partition  P write count        P TLPs chosen       16     -32     22
 
 Every difference stays inside -256 to 255, with at least 121 counts to spare
 on the upper side, so a stamp compare is right however long its entry waits.
+8-bit counts would not do, because the request FIFO reaches 134, beyond the
+127 that their window allows.
+
+-----------------
+6. Model Checking
+-----------------
+
+6.1 Models
+~~~~~~~~~~
+
+The message protocol and the lclk pipeline are each checked by a Murphi model
+with rumur. ``make model`` builds and runs both, outside CI. The models are
+given in the table below, with their sizes, state counts and run times.
+
+============  ==========================  ==============================================  =========  ==========
+Model         Level                       Size                                            States     Time
+============  ==========================  ==============================================  =========  ==========
+ord_messages  messages                    2 slots, 2 generations, 2 epochs with 1 flag    2,942,248  130 s
+                                          credit, P 2, NP 1, link buffer 1 per class,
+                                          WritePull queue 1
+ord_pipeline  lclk scoreboard and egress  2 slots, 3-entry output stages, WritePull       1,529,312  about 140 s
+              pipeline, cycle by cycle    queue 2, link P 2 and NP 1, at most 3 items
+                                          in the block, 2-bit counts
+============  ==========================  ==============================================  =========  ==========
+
+Both models pass every invariant (order, data, slot ownership, credits and
+counters), the deadlock check and a drain check, in which the block must be
+able to empty from every state if the host answers. The stamp window of
+section 5.2 agrees with both.
+
+6.2 What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model leaves out Cpl TLPs, which follow the rules of NP, the
+ordered bit of RC reads and the ``w_cqid`` beats. The pipeline model leaves
+out the RC and GN classes and the response filter apart from a repeated
+WritePull. It takes the slot-return FIFO crossing as one edge, has one
+synchroniser stage instead of two, and holds at most 3 items in the block.
+Liveness is checked as the reachability of a drained state, not under
+fairness. A message run with 3 slots did not finish in 600 s.
+
+6.3 Hazards
+~~~~~~~~~~~
+
+Each rule in the table below was changed in turn in a model, and the models
+caught every change. The table also gives the testbench run that covers the
+same case in the RTL.
+
+==============================================================  ========================
+Rule changed                                                    Testbench run
+==============================================================  ========================
+a request in the same fclk cycle as a flag takes the old epoch  ordering
+(R1)
+a flag is checked on its epoch count only                       epochs
+a flag is checked on the issued count only                      epochs
+a read slot retires on its GO alone (R4)                        workload
+the filter accepts a slot that is busy but not issued (S5)      errors
+the generation is not checked (R3)                              resets, errors
+retire is decided per event from the other event's registered   backpressure
+bit, so GO and ``e_rdone`` of one read in one cycle never
+retire the slot
+an epoch count takes one event per cycle                        epochs
+an ordered read is compared with the P chosen count instead of  ordering
+the P left count
+an NP TLP passes its watermark without the compare              ordering
+a 2-entry output stage (R5)                                     workload, writes_bound
+the data-stage reservation ignores the SRAM read register       backpressure
+1-bit counts                                                    ordering, epochs
+==============================================================  ========================
+
+Three changes were not caught at the model sizes, and the testbench alone
+covers them:
+
+- A flag stamp compared with the chosen count instead of the issued count
+  passes, but with no margin, so the issued count is kept (epochs).
+- The ``e_rsp_ready`` margin for responses in flight (workload).
+- The reservation of the io output stage (backpressure).
 
 -----------------------------------
-6. Throughput and Slot Lifetime
+7. Throughput and Slot Lifetime
 -----------------------------------
 
 The block carries one 64-byte line per lclk cycle across ``e_data`` and
@@ -469,37 +576,57 @@ WritePull and GO sent apart, each write needs two responses and writes alone
 reach 0.5 line per cycle, or 32 GB/s. Read GOs share the same channel, so
 mixed traffic must not need more than one response per cycle.
 
+The rate counts lines as the Interface Specification, section 7.2 defines
+them. A header-only TLP at the ``e_io`` head while ``e_data`` has no line
+costs that cycle's line, so the rate also depends on the share of TLPs that
+carry a line.
+
 A write holds its slot, and with it one request credit, for the times in the
-table below. Every step is taken at its worst case, including the full
-synchroniser wait.
+table below. The launch, the slot return and the fabric reuse are taken at
+their worst case, including the full synchroniser wait, and the pull is taken
+as measured in the testbench.
 
 ================================================  ==============  ==============
 Step                                              Cycles          Time, ns
 ================================================  ==============  ==============
 launch to the ``e_req`` handshake (section 4.7)   3 fclk, 7 lclk  9.727
 host round trip, ``e_req`` to GO_WritePull        R               R
-pull to the ``e_data`` handshake (section 4.6)    4 lclk          4.000
+pull to the ``e_data`` handshake (section 4.6)    6 lclk          6.000
 slot return and credit pulse (section 4.8)        1 lclk, 4 fclk  4.636
 fabric reuse of the credit                        2 fclk          1.818
-lifetime                                                          R + 20.181
+lifetime                                                          R + 22.181
 ================================================  ==============  ==============
 
 The fabric's reuse time is an estimate of its own logic. Writes alone at one
 line per ns need SLOTS lines in flight, so the lifetime must not exceed 128 ns.
 The largest round trip at which 128 slots hold full write rate is therefore
-128 - 20.181 = 107.8 ns. At a round trip of 127 ns the lifetime is 147.2 ns,
-and writes alone reach 128 / 147.2 = 0.870 line per cycle, which is 55.7 GB/s,
-or 87% of the full rate. The measured figures are given in the run records.
+128 - 22.181 = 105.8 ns. At a round trip of 127 ns the lifetime is 149.2 ns,
+and writes alone reach 128 / 149.2 = 0.858 line per cycle, which is 54.9 GB/s,
+or 86% of the full rate. In mixed traffic at that round trip the full rate
+holds when .io lines make up at least 14.2% of the lines, and the workload
+figure is taken there.
 
 The requirement's 128 ns cannot be met by any slot count from 64 to 128,
-because the bound is SLOTS nanoseconds less 20.2 ns and the slot must live
-from ingress to its last event. The shortfall at 127 ns stays listed as a miss with its
-measured figure. In mixed traffic at a 127 ns round trip, the full rate holds
-when .io lines make up at least 13% of the lines, and the workload figure is
-taken there.
+because the bound is SLOTS nanoseconds less 22.2 ns and the slot must live
+from ingress to its last event. The shortfall at 127 ns stays listed as a
+miss with its measured figure.
+
+The rates measured in the testbench are given in the table below. Launch to
+the ``e_req`` handshake took 8.8 ns, measured in the testbench, against
+9.727 ns in the table above, so writes alone still held full rate at a 107 ns
+round trip.
+
+============  =====================================================  ==========
+Run           Traffic                                                Rate, GB/s
+============  =====================================================  ==========
+writes_bound  writes alone, combined responses, 107 ns round trip    64.00
+writes_127    writes alone, combined responses, 127 ns round trip    55.68
+split_rsp     writes alone, WritePull and GO sent apart              32.02
+workload      mixed, 127 ns round trip, 40% of TLPs header-only      60.80
+============  =====================================================  ==========
 
 ------------
-7. Memories
+8. Memories
 ------------
 
 All 19 macros are the kit's two-clock register files, written on ``wclk`` =
@@ -530,30 +657,33 @@ behavioural models have the wrong ports, so the project writes its own, with
 the kit's pin names.
 
 -------------
-8. Floorplan
+9. Floorplan
 -------------
 
-8.1 Outline
+9.1 Outline
 ~~~~~~~~~~~
 
 The outline is a rectangle of about 2:1 with its long axis from west to east,
-sized for 54% utilization of standard cells and macros over the core. The core
-is derived from the estimate in the table below. The first synthesis replaces
-the cell estimate, and the outline is then set again by the same rule.
+sized for 54% utilization of standard cells and macros over the core. The
+floorplan stage derives the core from the synthesised netlist by the rule in
+the table below, whose figures are those of the netlist at SLOTS = 128
+(46,537 cells, run 002 of the run records).
 
 ============================================  ===============
 Item                                          Area, um\ :sup:`2`
 ============================================  ===============
-scan flops (estimate)                         3,100
-other standard cells (estimate)               3,200
-cells after clock tree and repair (estimate)  7,300
-macros                                        4,870
-cells and macros                              12,170
-core at 54%                                   22,540
-core of 212 x 106 um                          22,472
+synthesised standard cells                    6,239
+scan flop swap                                785
+allowance for clock tree and repair (10%)     702
+macros                                        4,869
+cells and macros                              12,595
+core at 54%                                   23,325
+core of 216.4 x 108.0 um                      23,374
 ============================================  ===============
 
-8.2 Macro rows
+Placed, the design fills 52.1% of the core (run 002).
+
+9.2 Macro rows
 ~~~~~~~~~~~~~~
 
 All macro pins lie along one long side, on M4, and M1 to M4 are blocked over
@@ -564,15 +694,15 @@ with the core edge. They are placed in facing pairs, MY then R0, so the two
 pin sides of a pair face one pin channel of 10 to 15 um, and the backs of
 neighbouring pairs abut. With 12 um channels the north row (four pairs and one
 single macro with its own channel) is 135 um long and the south row (five
-pairs) 144 um. Centred in the 212 um core, the rows leave at least 34 um at
-each end for the ingress and the egress. The band between the rows is 106 - 33.6 - 28.0 =
-44.4 um tall.
+pairs) 144 um. Centred in the 216 um core, the rows leave at least 34 um at
+each end for the ingress and the egress. The band between the rows is 108 - 33.6 - 28.0 =
+46.4 um tall.
 
 The ingress is placed at the west, the scoreboard and egress at the east, and
 the registers at the east end of the south edge, where the .io row leaves the
 edge free, next to the AXI pins.
 
-8.3 Routing of the datapath
+9.3 Routing of the datapath
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At any section from west to east, each macro brings one 64-bit bus, its write
@@ -587,7 +717,7 @@ local nets. No routing blockage above M4 is placed over the macros. The band
 and the rows together give about 2,580 raw tracks for the long wires, and
 global routing must keep the M4 and M6 use in the band below 80%.
 
-8.4 Pins and layers
+9.4 Pins and layers
 ~~~~~~~~~~~~~~~~~~~
 
 Signals use M1 to M7, and M8 and M9 carry power only. Pins are on M4 and M6 on
@@ -605,11 +735,11 @@ South  M5, M7  109    east end ``s_*``, ``s_cclk``, ``cclk_rst_n``
 North  M5, M7  66     ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 =====  ======  =====  =========================================================================
 
-The west and east edges each carry at most 645 pins per layer on 106 um, at
+The west and east edges each carry at most 645 pins per layer on 108 um, at
 least 0.16 um per pin, which is 3.4 M4 tracks or 2.6 M6 tracks.
 
 --------------
-9. Power Grid
+10. Power Grid
 --------------
 
 The grid has M1 and M2 rails along the standard-cell rows, sparse M5 and M6
@@ -621,7 +751,7 @@ figures are given in the run records, and those that rest on the SRAM power
 are estimates.
 
 ----------------
-10. Clock Trees
+11. Clock Trees
 ----------------
 
 Each of lclk and fclk has one balanced tree from its pin. The SRAM clock pins
@@ -636,10 +766,10 @@ A BUFx4 driving 23 fF gives an estimated 57 ps at the typical corner and
 91 ps at the slow corner, so a tree built to the typical corner would miss at
 the slow one. Each SRAM clock pin (25 fF) therefore has its own strong buffer. The
 project's clock script measures skew, insertion delay and slew over all
-sinks, macro clock pins included, against the limits of section 12.
+sinks, macro clock pins included, against the limits of section 13.
 
 ----------
-11. Scan
+12. Scan
 ----------
 
 Every flop is a scan flop. The flow swaps flops for ``SDFH`` cells after the
@@ -661,7 +791,7 @@ cclk    700          3       about 230
 ======  ===========  ======  ================
 
 ------------------------
-12. Sign-off Targets
+13. Sign-off Targets
 ------------------------
 
 The targets are given in the table below. Timing is signed off at SS (0.63 V,
@@ -686,7 +816,7 @@ DRC and LVS                                                no error class beyond
                                                            a stock block's
 west-to-east latency without contention                    10.727 ns              testbench
 throughput across ``e_data`` and ``e_io``                  64 GB/s                testbench
-writes alone at a 107.8 ns round trip                      full rate              testbench
+writes alone at the round trip bound of section 7          full rate              testbench
 writes alone at a 127 ns round trip                        reported, listed miss  testbench
 utilization                                                54%                    floorplan check
 outline                                                    about 2:1              floorplan check
