@@ -19,12 +19,20 @@ TIME      = /usr/bin/time -f "$@ %e s %M kB" -a -o $(BUILD_DIR)/logs/runtime.txt
 SDC      := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl flow/sram.tcl
 
-.PHONY: synth floorplan pdn place model clean ci ci-function ci-flow check-floorplan check-floorplan-faults
+.PHONY: synth floorplan pdn place cts route finish views model clean ci ci-function ci-flow \
+        check-floorplan check-floorplan-faults
+
+# Each stage after placement is reported in both modes at both corners.
+stage_reports = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD_DIR)/reports/$(1)_$(mode)_$(corner).txt))
 
 synth:     $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/floorplan.odb
 pdn:       $(BUILD_DIR)/pdn.odb
 place:     $(BUILD_DIR)/reports/timing_func.txt $(BUILD_DIR)/reports/timing_shift.txt $(BUILD_DIR)/placed.png
+cts:       $(call stage_reports,cts)
+route:     $(call stage_reports,grouted) $(call stage_reports,routed)
+finish:    $(call stage_reports,final) $(BUILD_DIR)/final.png
+views:     $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -40,6 +48,11 @@ INPUTS_pdn       := flow/pdn.tcl $(SETTINGS)
 INPUTS_place     := flow/place.tcl flow/scan_stitch.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
 INPUTS_timing    := flow/timing.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
 INPUTS_image     := flow/layout_image.py
+INPUTS_cts       := flow/cts.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
+INPUTS_route     := flow/route.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
+INPUTS_finish    := flow/finish.tcl flow/stream_gds.py $(SETTINGS)
+INPUTS_report    := flow/report.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
+INPUTS_views     := flow/views.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
 
 $(STAMPS)/%.sha: FORCE
 	@sh flow/stamp.sh $@ $(INPUTS_$*)
@@ -69,6 +82,56 @@ IMAGE_LEFS   := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(P
 $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb $(STAMPS)/image.sha
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD_DIR)/placed.def \
 	    -rd png_file=$@ -rd width=1200 -rd lefs="$(IMAGE_LEFS)"
+
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sha
+	$(TIME) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts.log
+
+# Global routing stops on overflow, and detailed routing starts only from
+# nearly met timing. grouted.odb is written on the way.
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/route.sha
+	$(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/route.log
+
+$(BUILD_DIR)/grouted.odb $(BUILD_DIR)/routed.spef: $(BUILD_DIR)/routed.odb ;
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/routed.odb $(STAMPS)/finish.sha
+	$(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
+
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.gds ;
+
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final.gds $(STAMPS)/image.sha
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD_DIR)/final.def \
+	    -rd png_file=$@ -rd width=1200 -rd lefs="$(IMAGE_LEFS)"
+
+# ------------------------------------------------------------------------------
+# Stage reports
+# ------------------------------------------------------------------------------
+
+# One session for each mode and corner, as sign-off times them
+define stage_report_rule
+$(BUILD_DIR)/reports/$(1)_%.txt: $(BUILD_DIR)/$(1).odb $(STAMPS)/report.sha
+	STAGE=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	    $$(TIME) $$(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD_DIR)/logs/report_$(1)_$$*.log
+endef
+$(foreach stage,cts grouted routed final,$(eval $(call stage_report_rule,$(stage))))
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS := $(BUILD_DIR)/views/lifford_ord.lef $(BUILD_DIR)/views/lifford_ord_slow.lib \
+         $(BUILD_DIR)/views/lifford_ord_fast.lib $(addprefix $(BUILD_DIR)/views/,$(notdir $(SDC)))
+
+views: $(VIEWS)
+
+$(BUILD_DIR)/views/lifford_ord.lef: $(BUILD_DIR)/final.gds $(STAMPS)/views.sha
+	VIEW=abstract $(TIME) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_abstract.log
+
+$(BUILD_DIR)/views/lifford_ord_%.lib: $(BUILD_DIR)/final.gds $(STAMPS)/views.sha
+	VIEW=$* $(TIME) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$*.log
+
+$(BUILD_DIR)/views/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # ------------------------------------------------------------------------------
 # Other targets

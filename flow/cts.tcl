@@ -1,0 +1,382 @@
+# ==============================================================================
+# cts.tcl   Clock trees, early clock branches and timing repair
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/clock_tree.tcl
+set_thread_count $threads
+
+read_db $build_dir/placed.odb
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# Setup is repaired at the slow corner and hold at both. The register files
+# have a typical view only, read at both corners under the SDC's derate.
+define_corners slow fast
+foreach lib [concat $slow_libs $sram_libs] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $sram_libs] {
+    read_liberty -corner fast $lib
+}
+source flow/constraints.tcl
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Helpers
+# ------------------------------------------------------------------------------
+
+# A buffer made by hand, since insert_buffer refuses to work on a netlist
+# edited after the parasitics were estimated (EST-0104). make_net appends a
+# number to the name that it is given.
+proc add_buffer {name master net loads location} {
+    make_instance $name $master
+    set output [make_net $name]
+    foreach load $loads {
+        set old [get_nets -quiet -of_objects $load]
+        if {[llength $old]} {
+            disconnect_pin $old $load
+        }
+        connect_pin $output $load
+    }
+    connect_pin $net [get_pins $name/A]
+    connect_pin $output [get_pins $name/Y]
+    place_inst -name $name -location $location -status PLACED
+}
+
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc location {inst} {
+    global dbu
+    lassign [$inst getLocation] x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc unescaped {name} {
+    return [string map {\\ {}} $name]
+}
+
+# ------------------------------------------------------------------------------
+# Early branches
+# ------------------------------------------------------------------------------
+
+# The tree builder would put the register-file clock pins on a macro tree of
+# their own, far from the registers' latency, and would clock the divider
+# with the registers, which leaves cclk a clock-to-output and a tree late.
+# These pins are taken off before the tree. Afterwards each group of them
+# gets a driver, fed from the tree net whose arrival brings the group onto
+# its target, and each pin a buffer of its own.
+#   register files  one group per clock, macro row and half row
+#   divider, mux A1 one group each
+lassign [clock_generators] mux_name divider_name
+set mux_name     [unescaped $mux_name]
+set divider_name [unescaped $divider_name]
+set core         [$block getCoreArea]
+set middle_x     [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y     [expr {([$core yMin] + [$core yMax]) / 2}]
+
+set groups {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set row  [expr {$y > $middle_y ? "north" : "south"}]
+    set half [expr {$x > $middle_x ? "east" : "west"}]
+    foreach pin {rclk wclk} {
+        set name  [unescaped [$inst getName]]/$pin
+        set clock [get_full_name [get_nets -of_objects [get_pins $name]]]
+        dict lappend groups [list $clock $row $half sram] $name
+    }
+}
+dict set groups {lclk - - divider} [list $divider_name/CLK]
+dict set groups {lclk - - mux} [list $mux_name/A1]
+
+dict for {group pins} $groups {
+    foreach name $pins {
+        disconnect_pin [get_nets -of_objects [get_pins $name]] [get_pins $name]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Dummy loads are left out: the tree builder picks them from the fast
+# corner's library too, whose cells have no layout (CTS-0118).
+repair_clock_inverters
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -sink_clustering_buffer $clock_sink_buffer -repair_clock_nets -dont_use_dummy_load
+report_cts
+
+# The divider, the inverter behind it and the mux are moved beside the cclk
+# root, so that the generated clock's own path is short. The mux drives the
+# root and the forwarded clock's port buffer through a buffer of its own.
+set mux_output [get_pins $mux_name/Y]
+set cclk_root  [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $mux_output] \
+    -filter "direction == input"] -filter "full_name =~ clkbuf_*"]
+set root_location [location [sta::sta_to_db_inst $cclk_root]]
+set generator [$block findInst $mux_name]
+set generator_pins {}
+while 1 {
+    place_inst -name [unescaped [$generator getName]] -location $root_location -status PLACED
+    if {[unescaped [$generator getName]] eq $divider_name} {
+        break
+    }
+    set input [expr {[string match AO22* [[$generator getMaster] getName]] ? "B1" : "A"}]
+    set net   [get_nets -of_objects [get_pins [unescaped [$generator getName]]/$input]]
+    lappend generator_pins {*}[get_pins -of_objects $net]
+    set generator [net_driver [sta::sta_to_db_net $net]]
+}
+add_buffer cclk_root $clock_root_buffer [get_nets -of_objects $mux_output] \
+    [get_pins -of_objects [get_nets -of_objects $mux_output] -filter "direction == input"] $root_location
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------------------
+
+# The tree builder sizes for Liberty's limit, not for the slew target at the
+# slow corner. The driver of each pin over the target climbs its ladder, and
+# a port gets a buffer beside it. The generator's own path counts as tree.
+proc next_size {cell} {
+    global clock_cell_ladders
+    regexp {^(.*)(_ASAP7_75t_\w+)$} $cell -> base flavour
+    foreach ladder $clock_cell_ladders {
+        set position [lsearch -exact $ladder $base]
+        if {$position >= 0 && $position < [llength $ladder] - 1} {
+            return [lindex $ladder [expr {$position + 1}]]$flavour
+        }
+    }
+    return ""
+}
+
+proc repair_clock_slew {} {
+    global block dbu clock_slew_target clock_slew_rounds clock_root_buffer generator_pins
+    for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
+        set drivers {}
+        foreach pin [concat [get_pins -hierarchical *] $generator_pins] {
+            if {(![llength [get_property $pin clocks]] && $pin ni $generator_pins) ||
+                [get_property $pin slew_max] <= $clock_slew_target} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            if {[get_property $pin direction] eq "output"} {
+                dict set drivers [get_full_name $pin] net [get_full_name $net]
+                continue
+            }
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            if {![llength $driver]} {
+                set driver [get_ports -of_objects $net]
+            }
+            dict set drivers [get_full_name $driver] net [get_full_name $net]
+        }
+        puts "clock slew round $round: [dict size $drivers] drivers above $clock_slew_target ps"
+        if {![dict size $drivers]} {
+            return
+        }
+        dict for {driver found} $drivers {
+            set net [get_nets [dict get $found net]]
+            set port [$block findBTerm $driver]
+            if {$port ne "NULL"} {
+                set box  [$port getBBox]
+                set core [$block getCoreArea]
+                set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax]) / double($dbu)}]
+                set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax]) / double($dbu)}]
+                add_buffer clock_port_buffer_[incr ::clock_repairs] $clock_root_buffer $net \
+                    [get_pins -of_objects $net -filter "direction == input"] [list $x $y]
+                continue
+            }
+            set cell   [get_cells -of_objects [get_pins $driver]]
+            set bigger [next_size [get_property $cell ref_name]]
+            if {$bigger ne ""} {
+                replace_cell $cell $bigger
+            } else {
+                puts "clock slew: $driver ([get_property $cell ref_name]) has no larger size"
+            }
+        }
+        estimate_parasitics -placement
+    }
+}
+
+set clock_repairs 0
+repair_clock_slew
+
+# ------------------------------------------------------------------------------
+# Branch taps
+# ------------------------------------------------------------------------------
+
+# Nets of a clock's tree that a branch can tap: the outputs of its buffers,
+# with their arrival and place
+proc tree_taps {clock} {
+    set taps {}
+    foreach cell [get_cells -filter "ref_name =~ BUF*" *] {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        if {[string match clock_branch_* [get_full_name $cell]] ||
+            [lmap found [get_property $output clocks] {get_name $found}] ne $clock} {
+            continue
+        }
+        lappend taps [list [get_full_name [get_nets -of_objects $output]] [get_property $output arrival_max_rise] \
+            {*}[location [sta::sta_to_db_inst $cell]]]
+    }
+    return $taps
+}
+
+# Each picometre off the target and each micrometre of new wire cost alike
+# (weighed by branch_wire_cost), as wire on a tree net delays its registers.
+proc best_tap {taps x y target} {
+    global branch_wire_cost
+    set best ""
+    set best_cost 1e9
+    foreach tap $taps {
+        lassign $tap net arrival tap_x tap_y
+        set cost [expr {abs($arrival - $target) + $branch_wire_cost * (abs($tap_x - $x) + abs($tap_y - $y))}]
+        if {$cost < $best_cost} {
+            set best $tap
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+# Targets at the pins:
+#   register files  register mean of their clock less the lead
+#   divider         early enough to bring the cclk mean onto the lclk mean
+#   mux A1          so that the lclk path in test mode matches the divider's
+# The first pass guesses the branch delays and the cclk insertion. Later
+# passes measure them and move each group's driver to a better tap.
+set branch_count 0
+set drivers {}
+for {set pass 1} {$pass <= $branch_passes} {incr pass} {
+    set means {}
+    dict for {clock pins} [clock_sink_arrivals] {
+        dict set means $clock [lindex [arrival_spread [dict values $pins]] 2]
+    }
+    set taps      [dict create lclk [tree_taps lclk] fclk [tree_taps fclk]]
+    set lclk_mean [dict get $means lclk]
+    set measured  [expr {$pass > 1 && [dict exists $means cclk]}]
+
+    dict for {group pins} $groups {
+        lassign $group clock row half kind
+        set first [lindex $pins 0]
+        switch $kind {
+            sram    { set target [expr {[dict get $means $clock] - $sram_clock_lead}] }
+            divider { set target [expr {$measured ? [arrival $first] + $lclk_mean - [dict get $means cclk] \
+                                                  : $lclk_mean - $cclk_insertion_guess}] }
+            mux     { set target [expr {$measured ? $lclk_mean - [dict get $means cclk] + [arrival $mux_name/B1] \
+                                                  : $lclk_mean - $cclk_insertion_guess + $divider_delay_guess}] }
+        }
+
+        # Pin that stands for the group, nearest the pins' centre
+        set points {}
+        foreach name $pins {
+            set iterm [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] findITerm [lindex [split $name /] end]]
+            lassign [$iterm getAvgXY] found x y
+            set inst [$iterm getInst]
+            set box  [$inst getBBox]
+            set side [expr {![[$inst getMaster] isBlock] ? 0 : ($x - [$box xMin] < [$box xMax] - $x ? -1 : 1)}]
+            lappend points [list [expr {double($x) / $dbu + $side * $sram_buffer_offset}] [expr {double($y) / $dbu}]]
+        }
+        set centre_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+        set centre_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+        set anchor [lindex [lsort -real -index 2 [lmap point $points {list {*}$point \
+            [expr {abs([lindex $point 0] - $centre_x) + abs([lindex $point 1] - $centre_y)}]}]] 0]
+        lassign $anchor anchor_x anchor_y
+
+        set times [lmap name $pins {expr {[llength [get_nets -quiet -of_objects [get_pins $name]]] ? [arrival $name] : 0}}]
+        if {![dict exists $drivers $group]} {
+            set delay $branch_delay_guess
+        } else {
+            set tap_driver [get_pins -of_objects [get_nets -of_objects [get_pins [dict get $drivers $group]/A]] \
+                -filter "direction == output"]
+            set delay [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [get_property $tap_driver arrival_max_rise]}]
+        }
+        lassign [best_tap [dict get $taps $clock] $anchor_x $anchor_y [expr {$target - $delay}]] net tap_arrival tap_x tap_y
+
+        # The driver stands halfway between the tap and the group, each pin's
+        # buffer beside the pin.
+        set driver_location [list [expr {($tap_x + $anchor_x) / 2}] [expr {($tap_y + $anchor_y) / 2}]]
+        if {![dict exists $drivers $group]} {
+            set driver clock_branch_[incr branch_count]
+            add_buffer $driver $clock_root_buffer [get_nets $net] {} $driver_location
+            dict set drivers $group $driver
+            foreach name $pins point $points {
+                add_buffer clock_branch_[incr branch_count] $branch_buffer [get_nets -of_objects [get_pins $driver/Y]] \
+                    [get_pins $name] $point
+            }
+        } else {
+            set driver [dict get $drivers $group]
+            set input  [get_pins $driver/A]
+            if {[get_full_name [get_nets -of_objects $input]] ne $net} {
+                disconnect_pin [get_nets -of_objects $input] $input
+                connect_pin [get_nets $net] $input
+            }
+            place_inst -name $driver -location $driver_location -status PLACED
+        }
+        dict set targets $group $target
+        dict set tapped $group $net
+    }
+    estimate_parasitics -placement
+}
+
+dict for {group pins} $groups {
+    foreach name $pins {
+        puts [format "branch %-54s %7.1f ps, target %7.1f ps, tap %s" $name [arrival $name] \
+            [dict get $targets $group] [dict get $tapped $group]]
+    }
+}
+
+repair_clock_slew
+detailed_placement
+estimate_parasitics -placement
+
+dict for {clock pins} [clock_sink_arrivals] {
+    lassign [arrival_spread [dict values $pins]] count earliest mean latest
+    puts [format "clock %-5s %6d sinks  %6.1f to %6.1f ps, mean %6.1f ps, skew %5.1f ps" \
+        $clock $count $earliest $latest $mean [expr {$latest - $earliest}]]
+}
+dict for {clock worst} [clock_tree_slews] {
+    puts [format "clock %-5s worst slew %5.1f ps at %s" $clock {*}$worst]
+}
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Port budgets follow the tree: the constraints are read again now that
+# at_mean_arrival finds one.
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# With both corners in one session, the forwarded clock takes its slow source
+# latency at the fast corner too, which shows hold misses at the south ports
+# that one corner at a time does not. Their hold is judged by the reports,
+# one corner a session, and not repaired here.
+set_false_path -hold -to [get_clocks s_cclk]
+set_false_path -hold -from [get_clocks s_cclk]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $build_dir/cts.odb
