@@ -18,8 +18,9 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 TIME      = /usr/bin/time -f "$@ %e s %M kB" -a -o $(BUILD_DIR)/logs/runtime.txt
 SDC      := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl flow/sram.tcl
+LAYOUT_SETTINGS := $(SETTINGS) flow/settings_layout.tcl
 
-.PHONY: synth floorplan pdn place cts route finish views model clean ci ci-function ci-flow \
+.PHONY: synth floorplan pdn place cts route finish views signoff model clean ci ci-function ci-flow \
         check-floorplan check-floorplan-faults
 
 # Each stage after placement is reported in both modes at both corners.
@@ -48,11 +49,12 @@ INPUTS_pdn       := flow/pdn.tcl $(SETTINGS)
 INPUTS_place     := flow/place.tcl flow/scan_stitch.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
 INPUTS_timing    := flow/timing.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
 INPUTS_image     := flow/layout_image.py
-INPUTS_cts       := flow/cts.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
-INPUTS_route     := flow/route.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
-INPUTS_finish    := flow/finish.tcl flow/stream_gds.py $(SETTINGS)
-INPUTS_report    := flow/report.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
-INPUTS_views     := flow/views.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
+INPUTS_cts       := flow/cts.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
+INPUTS_groute    := flow/global_route.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
+INPUTS_droute    := flow/detail_route.tcl $(LAYOUT_SETTINGS)
+INPUTS_finish    := flow/finish.tcl flow/stream_gds.py $(LAYOUT_SETTINGS)
+INPUTS_report    := flow/report.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
+INPUTS_views     := flow/views.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 
 $(STAMPS)/%.sha: FORCE
 	@sh flow/stamp.sh $@ $(INPUTS_$*)
@@ -87,11 +89,14 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sha
 	$(TIME) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts.log
 
 # Global routing stops on overflow, and detailed routing starts only from
-# nearly met timing. grouted.odb is written on the way.
-$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/route.sha
-	$(TIME) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/route.log
+# nearly met timing.
+$(BUILD_DIR)/grouted.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/groute.sha
+	$(TIME) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/global_route.log
 
-$(BUILD_DIR)/grouted.odb $(BUILD_DIR)/routed.spef: $(BUILD_DIR)/routed.odb ;
+$(BUILD_DIR)/routed.odb: $(BUILD_DIR)/grouted.odb $(STAMPS)/droute.sha
+	$(TIME) $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/logs/detail_route.log
+
+$(BUILD_DIR)/routed.spef: $(BUILD_DIR)/routed.odb ;
 
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/routed.odb $(STAMPS)/finish.sha
 	$(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
@@ -132,6 +137,25 @@ $(BUILD_DIR)/views/lifford_ord_%.lib: $(BUILD_DIR)/final.gds $(STAMPS)/views.sha
 $(BUILD_DIR)/views/%.sdc: constraints/%.sdc
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole sign-off run and the project's own checks on the final database.
+# Every check runs, and the target fails when any of them fails.
+SIGNOFF_OUT := build/signoff/full
+SIGNOFF_OWN := check-scan check-xprop check-clocks report-hold check-cells
+
+signoff: finish views
+	@status=0; \
+	signoff run signoff/lifford_ord.toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log || status=1; \
+	for check in $(SIGNOFF_OWN); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check TIMING_SPEF_SS=$(BUILD_DIR)/final.spef TIMING_SPEF_FF=$(BUILD_DIR)/final.spef \
+	        2>&1 | tee $(BUILD_DIR)/logs/$$check.log || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Other targets

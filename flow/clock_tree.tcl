@@ -13,7 +13,11 @@ proc net_driver {net} {
     error "net [$net getName] has no driver"
 }
 
+# The result is kept, as the flow later takes the port buffer off its net.
 proc clock_generators {} {
+    if {[info exists ::clock_generator_names]} {
+        return $::clock_generator_names
+    }
     set block [ord::get_db_block]
     set inst [net_driver [[$block findBTerm s_cclk] getNet]]
     while {![string match AO22* [[$inst getMaster] getName]]} {
@@ -23,19 +27,37 @@ proc clock_generators {} {
     while {[regexp {^(INV|BUF)} [[$divider getMaster] getName]]} {
         set divider [net_driver [[$divider findITerm A] getNet]]
     }
-    return [list [$inst getName] [$divider getName]]
+    set ::clock_generator_names [list [$inst getName] [$divider getName]]
+    return $::clock_generator_names
 }
 
-# Rising-edge arrival at every sink of each clock: register and macro clock
-# pins. Clock gates and the divider belong to the tree and are left out.
-proc clock_sink_arrivals {} {
+# Rising-edge arrival at every sink of each clock: register clock pins and,
+# when asked, the macros' clock pins. Clock gates and the divider belong to
+# the tree and are left out.
+proc clock_sink_arrivals {{with_macros 0}} {
     set skip [lmap name [clock_generators] {string map {\\ {}} $name}]
-    set arrivals {}
+    set pins {}
     foreach pin [all_registers -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[string match ICG* [get_property $cell ref_name]] || [get_full_name $cell] in $skip} {
+        if {[string match ICG* [get_property $cell ref_name]] || [get_full_name $cell] in $skip ||
+            [[sta::sta_to_db_inst $cell] getMaster] ne "NULL" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
             continue
         }
+        lappend pins $pin
+    }
+    if {$with_macros} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                foreach iterm [$inst getITerms] {
+                    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {rclk wclk}} {
+                        lappend pins [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+                    }
+                }
+            }
+        }
+    }
+    set arrivals {}
+    foreach pin $pins {
         foreach clock [get_property $pin clocks] {
             dict set arrivals [get_name $clock] [get_full_name $pin] [get_property $pin arrival_max_rise]
         }

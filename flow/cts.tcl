@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source flow/settings_layout.tcl
 source flow/clock_tree.tcl
 set_thread_count $threads
 
@@ -67,18 +68,14 @@ proc unescaped {name} {
 # ------------------------------------------------------------------------------
 
 # The tree builder would put the register-file clock pins on a macro tree of
-# their own, far from the registers' latency, and would clock the divider
-# with the registers, which leaves cclk a clock-to-output and a tree late.
-# These pins are taken off before the tree. Afterwards each group of them
-# gets a driver, fed from the tree net whose arrival brings the group onto
-# its target, and each pin a buffer of its own.
-#   register files  one group per clock, macro row and half row
-#   divider, mux A1 one group each
+# their own, far from the registers' latency. These pins are taken off before
+# the tree. Afterwards each group of them gets a driver, fed from the tree
+# net whose arrival brings the group onto its target, and each pin a buffer
+# of its own, one group per clock, macro row and quarter of the core.
 lassign [clock_generators] mux_name divider_name
 set mux_name     [unescaped $mux_name]
 set divider_name [unescaped $divider_name]
 set core         [$block getCoreArea]
-set middle_x     [expr {([$core xMin] + [$core xMax]) / 2}]
 set middle_y     [expr {([$core yMin] + [$core yMax]) / 2}]
 
 set groups {}
@@ -87,21 +84,32 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [$inst getLocation] x y
-    set row  [expr {$y > $middle_y ? "north" : "south"}]
-    set half [expr {$x > $middle_x ? "east" : "west"}]
+    set row     [expr {$y > $middle_y ? "north" : "south"}]
+    set section [expr {int(4.0 * ($x - [$core xMin]) / [$core dx])}]
     foreach pin {rclk wclk} {
         set name  [unescaped [$inst getName]]/$pin
         set clock [get_full_name [get_nets -of_objects [get_pins $name]]]
-        dict lappend groups [list $clock $row $half sram] $name
+        dict lappend groups [list $clock $row $section sram] $name
     }
 }
-dict set groups {lclk - - divider} [list $divider_name/CLK]
-dict set groups {lclk - - mux} [list $mux_name/A1]
+# The forwarded clock's port buffer would be a macro sink to the tree
+# builder, which pads it with delay buffers that it balances at one corner
+# only. It is hung on the cclk tree instead, level with the registers.
+set forward [unescaped [[net_driver [[$block findBTerm s_cclk] getNet]] getName]]
+dict set groups {cclk - - forward} [list $forward/A]
+
+# The tree builder would clock the divider with the registers, which leaves
+# cclk a clock-to-output and a second tree late. The divider and the mux's
+# lclk input are taken off too and later driven from the root.
+set generator_inputs [list $divider_name/CLK $mux_name/A1]
 
 dict for {group pins} $groups {
     foreach name $pins {
         disconnect_pin [get_nets -of_objects [get_pins $name]] [get_pins $name]
     }
+}
+foreach name $generator_inputs {
+    disconnect_pin [get_nets -of_objects [get_pins $name]] [get_pins $name]
 }
 
 # ------------------------------------------------------------------------------
@@ -116,30 +124,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_max_diameter $clock_cluster_diameter \
     -sink_clustering_buffer $clock_sink_buffer -repair_clock_nets -dont_use_dummy_load
 report_cts
-
-# The divider, the inverter behind it and the mux are moved beside the cclk
-# root, so that the generated clock's own path is short. The mux drives the
-# root and the forwarded clock's port buffer through a buffer of its own.
-set mux_output [get_pins $mux_name/Y]
-set cclk_root  [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $mux_output] \
-    -filter "direction == input"] -filter "full_name =~ clkbuf_*"]
-set root_location [location [sta::sta_to_db_inst $cclk_root]]
-set generator [$block findInst $mux_name]
-set generator_pins {}
-while 1 {
-    place_inst -name [unescaped [$generator getName]] -location $root_location -status PLACED
-    if {[unescaped [$generator getName]] eq $divider_name} {
-        break
-    }
-    set input [expr {[string match AO22* [[$generator getMaster] getName]] ? "B1" : "A"}]
-    set net   [get_nets -of_objects [get_pins [unescaped [$generator getName]]/$input]]
-    lappend generator_pins {*}[get_pins -of_objects $net]
-    set generator [net_driver [sta::sta_to_db_net $net]]
-}
-add_buffer cclk_root $clock_root_buffer [get_nets -of_objects $mux_output] \
-    [get_pins -of_objects [get_nets -of_objects $mux_output] -filter "direction == input"] $root_location
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Clock slew
@@ -161,9 +145,11 @@ proc next_size {cell} {
 }
 
 proc repair_clock_slew {} {
-    global block dbu clock_slew_target clock_slew_rounds clock_root_buffer generator_pins
+    global block dbu clock_slew_target clock_slew_rounds clock_root_buffer generator_pins \
+        clock_repeater clock_wire_slew_share
     for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
         set drivers {}
+        set far_loads {}
         foreach pin [concat [get_pins -hierarchical *] $generator_pins] {
             if {(![llength [get_property $pin clocks]] && $pin ni $generator_pins) ||
                 [get_property $pin slew_max] <= $clock_slew_target} {
@@ -178,11 +164,30 @@ proc repair_clock_slew {} {
             if {![llength $driver]} {
                 set driver [get_ports -of_objects $net]
             }
+            # A pin whose driver switches fast sits at the end of a long
+            # wire, which a larger driver does not help.
+            set driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+            if {[llength $driver_pin] && [get_property $driver_pin slew_max] <= $clock_wire_slew_share * $clock_slew_target} {
+                dict lappend far_loads [get_full_name $net] [get_full_name $pin]
+                continue
+            }
             dict set drivers [get_full_name $driver] net [get_full_name $net]
         }
-        puts "clock slew round $round: [dict size $drivers] drivers above $clock_slew_target ps"
-        if {![dict size $drivers]} {
+        puts "clock slew round $round: [dict size $drivers] drivers and [dict size $far_loads] long wires above $clock_slew_target ps"
+        if {![dict size $drivers] && ![dict size $far_loads]} {
             return
+        }
+
+        # A repeater halfway from the driver to the far pins takes them over
+        dict for {name loads} $far_loads {
+            set net    [get_nets $name]
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            lassign [location [sta::sta_to_db_inst [get_cells -of_objects $driver]]] driver_x driver_y
+            set points [lmap load $loads {location [sta::sta_to_db_inst [get_cells -of_objects [get_pins $load]]]}]
+            set far_x  [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+            set far_y  [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+            add_buffer clock_repeater_[incr ::clock_repairs] $clock_repeater $net [get_pins $loads] \
+                [list [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]]
         }
         dict for {driver found} $drivers {
             set net [get_nets [dict get $found net]]
@@ -200,15 +205,71 @@ proc repair_clock_slew {} {
             set bigger [next_size [get_property $cell ref_name]]
             if {$bigger ne ""} {
                 replace_cell $cell $bigger
-            } else {
-                puts "clock slew: $driver ([get_property $cell ref_name]) has no larger size"
+                continue
             }
+
+            # At the largest size, a repeater takes the far half of the loads
+            lassign [location [sta::sta_to_db_inst $cell]] driver_x driver_y
+            set loads {}
+            foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                lassign [location [sta::sta_to_db_inst [get_cells -of_objects $load]]] x y
+                lappend loads [list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+            }
+            set far [lrange [lsort -real -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+            if {![llength $far]} {
+                puts "clock slew: $driver ([get_property $cell ref_name]) has no larger size"
+                continue
+            }
+            set far_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+            set far_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / [llength $far]}]
+            puts "clock slew: $driver at its largest size, [llength $far] of [llength $loads] loads moved to a repeater"
+            add_buffer clock_repeater_[incr ::clock_repairs] $clock_repeater $net [lmap load $far {lindex $load 0}] \
+                [list [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]]
         }
         estimate_parasitics -placement
     }
 }
 
 set clock_repairs 0
+set generator_pins {}
+repair_clock_slew
+
+# ------------------------------------------------------------------------------
+# cclk generator
+# ------------------------------------------------------------------------------
+
+# The divider, the inverter behind it and the mux are clocked from the buffer
+# at the lclk port, the earliest point of the tree. They stand halfway from
+# there to the cclk tree's roots, and the mux drives the roots through a
+# buffer of its own, so that each half of the way has one driver.
+set port_load   [lindex [get_cells -of_objects [get_pins -of_objects \
+    [get_nets [unescaped [[[$block findBTerm lclk] getNet] getName]]] -filter "direction == input"]] 0]
+set start_net   [get_nets -of_objects [get_pins -of_objects $port_load -filter "direction == output"]]
+set roots       [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $mux_name/Y]] \
+    -filter "direction == input"]]
+set points      [lmap root $roots {location [sta::sta_to_db_inst $root]}]
+lassign [location [sta::sta_to_db_inst $port_load]] port_x port_y
+set start_place [list \
+    [expr {($port_x + [tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]) / 2}] \
+    [expr {($port_y + [tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]) / 2}]]
+foreach name $generator_inputs {
+    connect_pin $start_net [get_pins $name]
+}
+set generator [$block findInst $mux_name]
+while 1 {
+    place_inst -name [unescaped [$generator getName]] -location $start_place -status PLACED
+    if {[unescaped [$generator getName]] eq $divider_name} {
+        break
+    }
+    set input [expr {[string match AO22* [[$generator getMaster] getName]] ? "B1" : "A"}]
+    set net   [get_nets -of_objects [get_pins [unescaped [$generator getName]]/$input]]
+    lappend generator_pins {*}[get_pins -of_objects $net]
+    set generator [net_driver [sta::sta_to_db_net $net]]
+}
+set mux_output [get_nets -of_objects [get_pins $mux_name/Y]]
+add_buffer cclk_root $clock_root_buffer $mux_output \
+    [get_pins -of_objects $mux_output -filter "direction == input"] $start_place
+estimate_parasitics -placement
 repair_clock_slew
 
 # ------------------------------------------------------------------------------
@@ -233,27 +294,31 @@ proc tree_taps {clock} {
 
 # Each picometre off the target and each micrometre of new wire cost alike
 # (weighed by branch_wire_cost), as wire on a tree net delays its registers.
+# Each branch already on a net costs branch_tap_cost, so that no tree net
+# carries so many branches that its slew fails.
 proc best_tap {taps x y target} {
-    global branch_wire_cost
+    global branch_wire_cost branch_tap_cost tap_use
     set best ""
     set best_cost 1e9
     foreach tap $taps {
         lassign $tap net arrival tap_x tap_y
-        set cost [expr {abs($arrival - $target) + $branch_wire_cost * (abs($tap_x - $x) + abs($tap_y - $y))}]
+        set used [expr {[dict exists $tap_use $net] ? [dict get $tap_use $net] : 0}]
+        set cost [expr {abs($arrival - $target) + $branch_wire_cost * (abs($tap_x - $x) + abs($tap_y - $y)) +
+                        $branch_tap_cost * $used}]
         if {$cost < $best_cost} {
             set best $tap
             set best_cost $cost
         }
     }
+    dict incr tap_use [lindex $best 0]
     return $best
 }
 
 # Targets at the pins:
 #   register files  register mean of their clock less the lead
-#   divider         early enough to bring the cclk mean onto the lclk mean
-#   mux A1          so that the lclk path in test mode matches the divider's
-# The first pass guesses the branch delays and the cclk insertion. Later
-# passes measure them and move each group's driver to a better tap.
+#   s_cclk buffer   cclk register mean less the port buffer's own delay
+# The first pass guesses the branch delays. Later passes measure them and
+# move each group's driver to a better tap.
 set branch_count 0
 set drivers {}
 for {set pass 1} {$pass <= $branch_passes} {incr pass} {
@@ -261,19 +326,15 @@ for {set pass 1} {$pass <= $branch_passes} {incr pass} {
     dict for {clock pins} [clock_sink_arrivals] {
         dict set means $clock [lindex [arrival_spread [dict values $pins]] 2]
     }
-    set taps      [dict create lclk [tree_taps lclk] fclk [tree_taps fclk]]
-    set lclk_mean [dict get $means lclk]
-    set measured  [expr {$pass > 1 && [dict exists $means cclk]}]
+    set taps      [dict create lclk [tree_taps lclk] fclk [tree_taps fclk] cclk [tree_taps cclk]]
+    set tap_use   {}
 
     dict for {group pins} $groups {
-        lassign $group clock row half kind
+        lassign $group clock row section kind
         set first [lindex $pins 0]
         switch $kind {
             sram    { set target [expr {[dict get $means $clock] - $sram_clock_lead}] }
-            divider { set target [expr {$measured ? [arrival $first] + $lclk_mean - [dict get $means cclk] \
-                                                  : $lclk_mean - $cclk_insertion_guess}] }
-            mux     { set target [expr {$measured ? $lclk_mean - [dict get $means cclk] + [arrival $mux_name/B1] \
-                                                  : $lclk_mean - $cclk_insertion_guess + $divider_delay_guess}] }
+            forward { set target [expr {[dict get $means cclk] - $forward_lead}] }
         }
 
         # Pin that stands for the group, nearest the pins' centre
@@ -302,9 +363,8 @@ for {set pass 1} {$pass <= $branch_passes} {incr pass} {
         }
         lassign [best_tap [dict get $taps $clock] $anchor_x $anchor_y [expr {$target - $delay}]] net tap_arrival tap_x tap_y
 
-        # The driver stands halfway between the tap and the group, each pin's
-        # buffer beside the pin.
-        set driver_location [list [expr {($tap_x + $anchor_x) / 2}] [expr {($tap_y + $anchor_y) / 2}]]
+        # The driver stands amid the group, each pin's buffer beside its pin.
+        set driver_location [list $anchor_x $anchor_y]
         if {![dict exists $drivers $group]} {
             set driver clock_branch_[incr branch_count]
             add_buffer $driver $clock_root_buffer [get_nets $net] {} $driver_location
@@ -358,12 +418,15 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 
+# scan_en is left free, so that the scan chains' shift paths get hold repair
+# along with the functional ones.
+unset_case_analysis [get_ports scan_en]
+
 # With both corners in one session, the forwarded clock takes its slow source
-# latency at the fast corner too, which shows hold misses at the south ports
-# that one corner at a time does not. Their hold is judged by the reports,
-# one corner a session, and not repaired here.
+# latency at the fast corner too, which shows hold misses at the south
+# outputs that one corner at a time does not. Their hold is judged by the
+# reports, one corner a session, and not repaired here.
 set_false_path -hold -to [get_clocks s_cclk]
-set_false_path -hold -from [get_clocks s_cclk]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

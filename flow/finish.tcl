@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source flow/settings_layout.tcl
 set_thread_count $threads
 
 read_db $build_dir/routed.odb

@@ -47,7 +47,12 @@ source flow/scan_stitch.tcl
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# repair_design leaves a net under case analysis alone, and scan_en is held
+# in both modes, so its case is lifted while its 11,000 loads get a buffer tree.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source flow/settings_layout.tcl
 source flow/clock_tree.tcl
 set_thread_count $threads
 
@@ -58,13 +59,17 @@ line "$design  stage $stage  mode $mode  corner $corner"
 
 line ""
 line [format "%-8s %-6s %10s %12s %8s" clock check "WNS (ps)" "TNS (ps)" failing]
+set worst_slacks {}
 set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
 foreach clock $clocks {
     foreach {check delay} {setup max hold min} {
+        # A path object lives only until the next search, so the worst slack
+        # is read at once.
         set worst [find_timing_paths -to [get_clocks $clock] -path_delay $delay -sort_by_slack]
         if {![llength $worst]} {
             continue
         }
+        set wns [[lindex $worst 0] slack]
         set ends [find_timing_paths -to [get_clocks $clock] -path_delay $delay \
             -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
         set tns 0.0
@@ -72,21 +77,24 @@ foreach clock $clocks {
             set tns [expr {$tns + [$end slack]}]
         }
         line [format "%-8s %-6s %10.1f %12.1f %8d" $clock $check \
-            [sta::time_sta_ui [[lindex $worst 0] slack]] [sta::time_sta_ui $tns] [llength $ends]]
+            [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [llength $ends]]
+        dict lappend worst_slacks $check [sta::time_sta_ui $wns]
     }
 }
-line [format "%-8s %-6s %10.1f" all setup [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-line [format "%-8s %-6s %10.1f" all hold [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+foreach check {setup hold} {
+    line [format "%-8s %-6s %10.1f" all $check [tcl::mathfunc::min {*}[dict get $worst_slacks $check]]]
+}
 
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
 line ""
+# Sinks include the register files' clock pins.
 line [format "%-8s %6s %10s %10s %10s %10s %10s  %s" clock sinks "min (ps)" "mean (ps)" \
     "max (ps)" "skew (ps)" "slew (ps)" "worst slew at"]
 set slews [clock_tree_slews]
-dict for {clock pins} [clock_sink_arrivals] {
+dict for {clock pins} [clock_sink_arrivals 1] {
     lassign [arrival_spread [dict values $pins]] count earliest mean latest
     lassign [dict get $slews $clock] slew where
     line [format "%-8s %6d %10.1f %10.1f %10.1f %10.1f %10.1f  %s" $clock $count \
@@ -147,9 +155,12 @@ line [format "SLVT cells        %8d   %10.2f %% of cells" $slvt [expr {100.0 * $
 # ------------------------------------------------------------------------------
 
 line ""
-line [format "max slew violations         %6d" [sta::max_slew_violation_count]]
-line [format "max capacitance violations  %6d" [sta::max_capacitance_violation_count]]
-line [format "max fanout violations       %6d" [sta::max_fanout_violation_count]]
+foreach check {max_slew max_capacitance max_fanout} {
+    utl::redirectStringBegin
+    report_check_types -$check -violators
+    set text [utl::redirectStringEnd]
+    line [format "%-16s violations %6d" $check [regexp -all {VIOLATED} $text]]
+}
 close $handle
 
 # ------------------------------------------------------------------------------

@@ -1,8 +1,9 @@
 # ==============================================================================
-# route.tcl   Global routing, repair on its wires and detailed routing
+# global_route.tcl   Global routing and repair on its wires
 # ==============================================================================
 
 source flow/settings.tcl
+source flow/settings_layout.tcl
 set_thread_count $threads
 
 read_db $build_dir/cts.odb
@@ -22,12 +23,15 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 
+# scan_en is left free, so that the scan chains' shift paths get hold repair
+# along with the functional ones.
+unset_case_analysis [get_ports scan_en]
+
 # With both corners in one session, the forwarded clock takes its slow source
-# latency at the fast corner too, which shows hold misses at the south ports
-# that one corner at a time does not. Their hold is judged by the reports,
-# one corner a session, and not repaired here.
+# latency at the fast corner too, which shows hold misses at the south
+# outputs that one corner at a time does not. Their hold is judged by the
+# reports, one corner a session, and not repaired here.
 set_false_path -hold -to [get_clocks s_cclk]
-set_false_path -hold -from [get_clocks s_cclk]
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -59,41 +63,17 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-write_db $build_dir/grouted.odb
 
 # Detailed routing starts only from timing close to met.
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+proc worst_slack {delay} {
+    set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
+    return [sta::time_sta_ui [$path slack]]
+}
+set setup_slack [worst_slack max]
+set hold_slack  [worst_slack min]
 if {$setup_slack < -$route_slack_limit || $hold_slack < -$route_slack_limit} {
+    write_db $build_dir/grouted_slow.odb
     error [format "global route: setup %.1f ps, hold %.1f ps; detailed routing needs %.0f ps at worst" \
         $setup_slack $hold_slack -$route_slack_limit]
 }
-
-# ------------------------------------------------------------------------------
-# Detailed route
-# ------------------------------------------------------------------------------
-
-# ASAP7's technology LEF has no antenna rules, so no diodes are placed.
-detailed_route -output_drc $build_dir/reports/route_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-check_antennas
-
-set violations 0
-if {[file exists $build_dir/reports/route_drc.rpt]} {
-    set handle [open $build_dir/reports/route_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-puts "detailed route: $violations violations"
-if {$violations} {
-    write_db $build_dir/routed_violations.odb
-    error "detailed route left $violations violations"
-}
-write_db $build_dir/routed.odb
-
-# extract_parasitics drops the router's patches, so it comes after the
-# database is written.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/routed.spef
+write_db $build_dir/grouted.odb

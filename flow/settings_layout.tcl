@@ -1,0 +1,71 @@
+# ==============================================================================
+# settings_layout.tcl   Flow settings from the clock tree to GDS
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock tree and timing repair
+# ------------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# to M7, and M5, at 19 ohm/um, stands for them. The tree's buffers are SLVT,
+# as the insertion limit is tight in LVT. Sinks take the narrow-input BUFx8
+# and BUFx12, since the upper levels' slew is set by their pin load.
+set clock_wire_layer       M5
+set clock_buffers          {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer      BUFx16f_ASAP7_75t_SL
+set clock_sink_buffer      BUFx8_ASAP7_75t_SL
+set clock_cluster_size     8
+set clock_cluster_diameter 20
+
+# Early branches off the tree (ps, um): register-file clock pins lead the
+# register mean, and the forwarded clock's port buffer leads the cclk mean by
+# its own delay. A micrometre of new wire on a tree net weighs as much as
+# branch_wire_cost ps off the target. The delay guess serves the first pass.
+set branch_buffer          BUFx12_ASAP7_75t_SL
+set branch_passes          3
+set branch_wire_cost       0.5
+set branch_tap_cost        20
+set sram_clock_lead        40
+set sram_buffer_offset     1.5
+set branch_delay_guess     60
+set forward_lead           20
+
+# Slew target of every clock-tree pin at the slow corner (ps), kept under the
+# specification's 60 ps for the change from estimate to extraction, and the
+# sizes that a driver above it climbs (any Vt flavour)
+set clock_slew_target      50
+set clock_slew_rounds      6
+set clock_wire_slew_share  0.6
+set clock_repeater         BUFx12f_ASAP7_75t_SL
+set clock_cell_ladders {
+    {BUFx2 BUFx4 BUFx8 BUFx12 BUFx12f BUFx16f BUFx24}
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8}
+    {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
+}
+
+set setup_margin           0
+set hold_margin            10
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Detailed routing starts only when global routing leaves both setup and
+# hold within this of met (ps).
+set route_slack_limit      20
+set rcx_rules              $platform_dir/rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set gds_files          {}
+foreach vt $vt_tags {
+    lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
+# The kit has no layout of the register files, so the GDS holds them as
+# empty cells, which the DRC and LVS decks treat as black boxes.
+set black_box_pattern  [join $sram_masters |]
