@@ -49,7 +49,7 @@ INPUTS_pdn       := flow/pdn.tcl $(SETTINGS)
 INPUTS_place     := flow/place.tcl flow/scan_stitch.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
 INPUTS_timing    := flow/timing.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
 INPUTS_image     := flow/layout_image.py
-INPUTS_cts       := flow/cts.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
+INPUTS_cts       := flow/cts.tcl flow/cts_shift_hold.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 INPUTS_groute    := flow/global_route.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 INPUTS_droute    := flow/detail_route.tcl $(LAYOUT_SETTINGS)
 INPUTS_finish    := flow/finish.tcl flow/stream_gds.py $(LAYOUT_SETTINGS)
@@ -85,8 +85,10 @@ $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb $(STAMPS)/image.sha
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD_DIR)/placed.def \
 	    -rd png_file=$@ -rd width=1200 -rd lefs="$(IMAGE_LEFS)"
 
+# The functional repair comes first, then hold repair in shift.
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sha
 	$(TIME) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts.log
+	$(TIME) $(OPENROAD) flow/cts_shift_hold.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts_shift_hold.log
 
 # Global routing stops on overflow, and detailed routing starts only from
 # nearly met timing.

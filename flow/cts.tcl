@@ -276,14 +276,33 @@ repair_clock_slew
 # Branch taps
 # ------------------------------------------------------------------------------
 
-# Nets of a clock's tree that a branch can tap: the outputs of its buffers,
-# with their arrival and place
+# A buffer below a clock gate passes the clock only when the gate is open
+proc behind_clock_gate {inst} {
+    while 1 {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [$net getBTermCount]} {
+            return 0
+        }
+        set inst [net_driver $net]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return 1
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            return 0
+        }
+    }
+}
+
+# Nets of a clock's tree that a branch can tap: the outputs of its buffers
+# above every clock gate, with their arrival and place
 proc tree_taps {clock} {
     set taps {}
     foreach cell [get_cells -filter "ref_name =~ BUF*" *] {
         set output [get_pins -of_objects $cell -filter "direction == output"]
-        if {[string match clock_branch_* [get_full_name $cell]] ||
-            [lmap found [get_property $output clocks] {get_name $found}] ne $clock} {
+        if {[regexp {^clock_(branch|repeater)_} [get_full_name $cell]] ||
+            [lmap found [get_property $output clocks] {get_name $found}] ne $clock ||
+            [behind_clock_gate [sta::sta_to_db_inst $cell]]} {
             continue
         }
         lappend taps [list [get_full_name [get_nets -of_objects $output]] [get_property $output arrival_max_rise] \
@@ -363,8 +382,10 @@ for {set pass 1} {$pass <= $branch_passes} {incr pass} {
         }
         lassign [best_tap [dict get $taps $clock] $anchor_x $anchor_y [expr {$target - $delay}]] net tap_arrival tap_x tap_y
 
-        # The driver stands amid the group, each pin's buffer beside its pin.
-        set driver_location [list $anchor_x $anchor_y]
+        # The driver stands beside its tap, so that the tree net takes one
+        # short stub, and drives the wire to the group. Each pin's buffer
+        # stands beside its pin.
+        set driver_location [list $tap_x $tap_y]
         if {![dict exists $drivers $group]} {
             set driver clock_branch_[incr branch_count]
             add_buffer $driver $clock_root_buffer [get_nets $net] {} $driver_location
@@ -386,6 +407,7 @@ for {set pass 1} {$pass <= $branch_passes} {incr pass} {
         dict set tapped $group $net
     }
     estimate_parasitics -placement
+    repair_clock_slew
 }
 
 dict for {group pins} $groups {
@@ -395,7 +417,6 @@ dict for {group pins} $groups {
     }
 }
 
-repair_clock_slew
 detailed_placement
 estimate_parasitics -placement
 
@@ -442,4 +463,4 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-write_db $build_dir/cts.odb
+write_db $build_dir/cts_func.odb

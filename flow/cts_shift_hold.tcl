@@ -1,0 +1,39 @@
+# ==============================================================================
+# cts_shift_hold.tcl   Hold repair under the scan shift constraints
+# ==============================================================================
+
+source flow/settings.tcl
+source flow/settings_layout.tcl
+set_thread_count $threads
+
+read_db $build_dir/cts_func.odb
+
+define_corners slow fast
+foreach lib [concat $slow_libs $sram_libs] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $fast_libs $sram_libs] {
+    read_liberty -corner fast $lib
+}
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+
+# In shift the cclk registers take lclk through the clock mux, one divider
+# earlier than in func, so paths from lclk registers into them lose hold that
+# the functional repair did not see.
+set ::env(MODE) shift
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $build_dir/cts.odb
