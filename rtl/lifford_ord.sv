@@ -452,7 +452,6 @@ module lifford_ord #(
     .source_reset       (fclk_reset),
     .source_events      (fclk_errors),
     .destination_clk    (cclk),
-    .destination_reset  (cclk_reset),
     .destination_events (fclk_errors_in_cclk)
   );
 

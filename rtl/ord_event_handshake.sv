@@ -8,7 +8,6 @@ module ord_event_handshake #(
   input  logic             source_reset,
   input  logic [WIDTH-1:0] source_events,
   input  logic             destination_clk,
-  input  logic             destination_reset,
   output logic [WIDTH-1:0] destination_events
 );
 
@@ -63,12 +62,10 @@ module ord_event_handshake #(
     .q   (request_synced)
   );
 
+  // No reset: a destination reset that cleared acknowledge would turn a
+  // toggle already taken into a new event, and replay old bits after it.
   always_ff @(posedge destination_clk) begin
-    if (destination_reset) begin
-      acknowledge <= 1'b0;
-    end else begin
-      acknowledge <= request_synced;
-    end
+    acknowledge <= request_synced;
   end
 
   assign destination_events = (request_synced != acknowledge) ? held : '0;
