@@ -1326,6 +1326,127 @@ module lifford_ord_tb;
       u_link.credit_hold = '{0, 0, 0};
       drain("credits after reset");
     end
+
+    err_status_cclk_reset();
+  endtask
+
+  // Class W requests without their line. Each is taken on its own and waits
+  // out the 16 cclk cycles in which its bit is set, so every one is a
+  // separate event, whatever the traffic around it.
+  task automatic inject_write_without_data(int count);
+    west_beat_t beat;
+    int         waited;
+    for (int i = 0; i < count; i++) begin
+      beat = request_beat(random_opcode(KIND_W));
+      beat.data_valid = 0;
+      send(beat);
+      waited = 0;
+      while (env.west_queue.size() > 0 && waited < 2000) begin
+        @(negedge fclk);
+        waited++;
+      end
+      if (env.west_queue.size() > 0)
+        fail("write without data not sent within 2000 fclk cycles");
+      repeat (2)
+        @(negedge fclk);
+      lclk_wait(40);
+    end
+  endtask
+
+  // AR is offered from the first s_cclk falling edge after the release, so
+  // the first read is taken in the first cycle in which s_arready is high
+  task automatic err_status_zero_after_reset(realtime released, string label);
+    logic [31:0] data;
+    logic [31:0] first_bad;
+    realtime     first_read_at;
+    realtime     first_bad_at;
+    int          reads;
+    int          bad_reads;
+    int          first_bad_read;
+    fork
+      begin
+        @(negedge s_cclk);
+        if (s_arready)
+          fail($sformatf("%s: bench offered the first read after s_arready rose", label));
+      end
+    join_none
+    reads          = 0;
+    bad_reads      = 0;
+    first_bad      = '0;
+    first_bad_at   = 0;
+    first_bad_read = 0;
+    first_read_at  = 0;
+    do begin
+      reg_read(REG_ERR_STATUS, data);
+      reads++;
+      if (reads == 1)
+        first_read_at = $realtime;
+      if (data !== 32'h0) begin
+        if (bad_reads == 0) begin
+          first_bad      = data;
+          first_bad_read = reads;
+          first_bad_at   = $realtime - released;
+        end
+        bad_reads++;
+      end
+    end while ($realtime - first_read_at < 64 * 2.0 * lclk_period);
+    phase($sformatf("%s: %0d reads of ERR_STATUS over %0.1f ns from the release", label, reads,
+                    $realtime - released));
+    if (bad_reads > 0)
+      fail($sformatf("%s: ERR_STATUS reads %h in read %0d, %0.1f ns after the cclk reset ended, and nonzero in %0d of %0d reads, expected 0",
+                     label, first_bad, first_bad_read, first_bad_at, bad_reads, reads));
+  endtask
+
+  // ERR_STATUS set from the fclk side, then a minimum-length cclk reset alone
+  // in traffic. The error count before the reset runs odd and even, and the
+  // release falls in both halves of the cclk cycle, because an event crossing
+  // to the register side can be replayed at the end of the reset.
+  task automatic err_status_cclk_reset();
+    logic [31:0] data;
+    realtime     released;
+    string       label;
+    string       half;
+    watchdog_ns = $realtime + 9000.0;
+    traffic_for_reset(50);
+    lclk_wait(lclk_cycles_of(200.0));
+    check_errors("ERR_STATUS before the cclk resets");
+
+    for (int cclk_phase = 0; cclk_phase < 2; cclk_phase++) begin
+      for (int count = 1; count <= 4; count++) begin
+        half  = cclk_phase == 0 ? string'("high") : string'("low");
+        label = $sformatf("cclk reset after %0d write%s without data, released with s_cclk %s", count,
+                          count == 1 ? string'("") : string'("s"), half);
+        inject_write_without_data(count);
+        reg_read(REG_ERR_STATUS, data);
+        if (data !== 32'h1 << ERR_WRITE_NO_DATA)
+          fail($sformatf("%s: ERR_STATUS reads %h before the reset, expected %h", label, data,
+                         32'h1 << ERR_WRITE_NO_DATA));
+
+        // The reset lasts 8 cclk cycles, so it ends in the half cycle where it starts
+        if (cclk_phase == 0)
+          @(posedge s_cclk);
+        else
+          @(negedge s_cclk);
+        #(lclk_period / 4.0);
+        apply_reset(0, 0, 1, 0);
+        released = $realtime;
+        if (s_cclk !== (cclk_phase == 0))
+          fail($sformatf("%s: bench released the reset with s_cclk %b", label, s_cclk));
+        fork
+          wait_control_up();
+          err_status_zero_after_reset(released, label);
+        join
+
+        // The path still reports an error after the reset
+        inject_write_without_data(1);
+        check_errors({label, ", error after the reset"});
+      end
+    end
+
+    env.stop_traffic = 1;
+    drain("ERR_STATUS across cclk resets");
+    check_counters("ERR_STATUS across cclk resets");
+    check_errors("ERR_STATUS across cclk resets");
   endtask
 
   // ------------------------------------------------------------------ reset_random

@@ -465,9 +465,12 @@ package ord_tb_pkg;
       count_flag        = 0;
       count_rsp         = 0;
       lifetime++;
+      // A lifetime with no request still ends with a new generation
       if (generation_known) begin
         generation_expected       = (generation + 1) % GENERATIONS;
         generation_expected_known = 1;
+      end else if (generation_expected_known) begin
+        generation_expected = (generation_expected + 1) % GENERATIONS;
       end
       generation_known = 0;
     endfunction
