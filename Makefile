@@ -20,7 +20,7 @@ SDC      := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl flow/sram.tcl
 LAYOUT_SETTINGS := $(SETTINGS) flow/settings_layout.tcl
 
-.PHONY: synth floorplan pdn place cts route finish views signoff model clean ci ci-function ci-flow \
+.PHONY: synth floorplan pdn place cts route eco finish views signoff model clean ci ci-function ci-flow \
         check-floorplan check-floorplan-faults
 
 # Each stage after placement is reported in both modes at both corners.
@@ -32,6 +32,7 @@ pdn:       $(BUILD_DIR)/pdn.odb
 place:     $(BUILD_DIR)/reports/timing_func.txt $(BUILD_DIR)/reports/timing_shift.txt $(BUILD_DIR)/placed.png
 cts:       $(call stage_reports,cts)
 route:     $(call stage_reports,grouted) $(call stage_reports,routed)
+eco:       $(call stage_reports,eco)
 finish:    $(call stage_reports,final) $(BUILD_DIR)/final.png
 views:     $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef
 
@@ -52,6 +53,7 @@ INPUTS_image     := flow/layout_image.py
 INPUTS_cts       := flow/cts.tcl flow/cts_shift_hold.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 INPUTS_groute    := flow/global_route.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 INPUTS_droute    := flow/detail_route.tcl $(LAYOUT_SETTINGS)
+INPUTS_eco       := flow/eco.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 INPUTS_finish    := flow/finish.tcl flow/stream_gds.py $(LAYOUT_SETTINGS)
 INPUTS_report    := flow/report.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 INPUTS_views     := flow/views.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
@@ -100,7 +102,12 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/grouted.odb $(STAMPS)/droute.sha
 
 $(BUILD_DIR)/routed.spef: $(BUILD_DIR)/routed.odb ;
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/routed.odb $(STAMPS)/finish.sha
+# Repair on the extracted parasitics of the routed design, rerouting only the
+# wires that it changes
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMPS)/eco.sha
+	$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(STAMPS)/finish.sha
 	$(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.gds ;
@@ -119,7 +126,7 @@ $(BUILD_DIR)/reports/$(1)_%.txt: $(BUILD_DIR)/$(1).odb $(STAMPS)/report.sha
 	STAGE=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) \
 	    $$(TIME) $$(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD_DIR)/logs/report_$(1)_$$*.log
 endef
-$(foreach stage,cts grouted routed final,$(eval $(call stage_report_rule,$(stage))))
+$(foreach stage,cts grouted routed eco final,$(eval $(call stage_report_rule,$(stage))))
 
 # ------------------------------------------------------------------------------
 # Hand-off views

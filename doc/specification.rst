@@ -754,19 +754,43 @@ are estimates.
 11. Clock Trees
 ----------------
 
-Each of lclk and fclk has one balanced tree from its pin. The SRAM clock pins
-sit on a short branch of their domain's tree that arrives about 40 ps ahead of
-the register mean. This covers the 50 ps hold at the write pins without hold
-buffers and gives the read side the same margin for setup, inside the 80 ps
-skew budget. The cclk tree is built from the divider to the register block and
-balanced against lclk, so that lclk-to-cclk hold needs few buffers.
+Each of lclk and fclk has one balanced tree from its pin, built by the tree
+builder with SLVT buffers and estimated on M5 wire. The builder puts its own
+non-default rule (double spacing) on the root net of each tree and each gated
+subtree. The register-file clock pins, the forwarded clock's port buffer and
+the cclk generator are taken off before the tree and hung on early branches
+afterwards, because the builder would otherwise give the macros a tree of
+their own and clock the divider with the registers.
+
+Each early branch has a driver beside its tap and a buffer beside each pin,
+one group per clock, macro row and quarter of the core. A tap is a tree net
+above every clock gate, so that no macro is clocked through a gate. The tap of
+each group is chosen, in three passes that measure the built branch, so that
+the pins arrive at a target given in the table below.
+
+=============  =================================================  ===================================
+Pins           Target                                             Reason
+=============  =================================================  ===================================
+``wclk``       40 ps before the fclk register mean                50 ps hold at the write pins
+``rclk``       20 ps before the lclk register mean                read-side setup, inside the spread
+s_cclk buffer  20 ps before the cclk register mean                forwarded clock level with cclk
+=============  =================================================  ===================================
+
+The divider, its inverter and the clock mux are clocked from the buffer at
+the lclk port and stand halfway to the cclk tree's roots, so that the cclk
+registers arrive about 60 ps after the lclk mean at SS. Paths from lclk into
+cclk registers take hold buffers for that difference. In shift the mux passes
+lclk without the divider, and hold is repaired in that mode too.
 
 The tree is built to a 60 ps slew at every clock-tree pin at the slow corner.
 A BUFx4 driving 23 fF gives an estimated 57 ps at the typical corner and
 91 ps at the slow corner, so a tree built to the typical corner would miss at
-the slow one. Each SRAM clock pin (25 fF) therefore has its own strong buffer. The
-project's clock script measures skew, insertion delay and slew over all
-sinks, macro clock pins included, against the limits of section 13.
+the slow one. The flow repairs every clock-tree pin above 50 ps by estimate.
+A driver first takes the next size. A pin at the end of a long wire, whose
+driver already switches fast, gets a repeater halfway along the wire, or its
+driver moves to the centre of its loads when it is the only load on its own
+input. The project's clock script measures skew, insertion delay and slew over
+all sinks, macro clock pins included, against the limits of section 13.
 
 ----------
 12. Scan
@@ -778,17 +802,17 @@ never mix clock domains, so no lockup latch is needed, and each holds at most
 about 400 flops. Synchroniser stages are not placed on chains. The chain count
 is fixed in the RTL ports as SCAN_CHAINS = 32.
 
-The planned split is given in the table below. It follows the flop estimates
-of section 4.1, with the queue sideband flops counted in fclk, and is set again
-from the synthesised counts.
+The split, set from the synthesised flop counts of the full design, is given
+in the table below. The flops of each domain are ordered along a serpentine
+over bands of the core and cut into chains of equal length.
 
-======  ===========  ======  ================
-Domain  Flops, est.  Chains  Flops per chain
-======  ===========  ======  ================
-fclk    3,700        12      about 310
-lclk    5,200        17      about 310
-cclk    700          3       about 230
-======  ===========  ======  ================
+======  ======  ======  ================
+Domain  Flops   Chains  Flops per chain
+======  ======  ======  ================
+fclk    3,623   10      362 or 363
+lclk    7,055   20      352 or 353
+cclk    103     2       51 or 52
+======  ======  ======  ================
 
 ------------------------
 13. Sign-off Targets
