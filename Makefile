@@ -33,7 +33,7 @@ place:     $(BUILD_DIR)/reports/timing_func.txt $(BUILD_DIR)/reports/timing_shif
 cts:       $(call stage_reports,cts)
 route:     $(call stage_reports,grouted) $(call stage_reports,routed)
 eco:       $(call stage_reports,eco)
-finish:    $(call stage_reports,final) $(BUILD_DIR)/final.png
+finish:    $(call stage_reports,final) $(BUILD_DIR)/final.png $(BUILD_DIR)/routed.png
 views:     $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef
 
 # ------------------------------------------------------------------------------
@@ -103,14 +103,19 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/grouted.odb $(STAMPS)/droute.sha
 $(BUILD_DIR)/routed.spef: $(BUILD_DIR)/routed.odb ;
 
 # Repair on the extracted parasitics of the routed design, rerouting only the
-# wires that it changes
+# wires that it changes. It stands outside the chain to GDS until its
+# detailed routing passes (DRT-1231 in run 004).
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMPS)/eco.sha
 	$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(STAMPS)/finish.sha
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/routed.odb $(STAMPS)/finish.sha
 	$(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.gds ;
+
+# The routed picture of the README, doc/images/routed.png
+$(BUILD_DIR)/routed.png: $(BUILD_DIR)/final.gds flow/routed_image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/routed_image.py -rd gds_file=$< -rd png_file=$@ -rd width=1200
 
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.gds $(STAMPS)/image.sha
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD_DIR)/final.def \

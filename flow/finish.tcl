@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/settings_layout.tcl
 set_thread_count $threads
 
-read_db $build_dir/eco.odb
+read_db $build_dir/routed.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
@@ -14,8 +14,8 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # Plain fillers only: their layout holds nothing but the rails, so the routed
-# wires stay clean.
-filler_placement $fill_cells
+# wires stay clean. Each Vt flavour fills the gaps beside its own cells.
+filler_placement [lmap cell [lsort [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]] {set cell}]
 check_placement -verbose
 
 global_connect

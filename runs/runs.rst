@@ -9,19 +9,49 @@ Run table
 
 Each row is one run of the flow on a committed state of the design. Timing is
 at SS with 5% OCV and the specification's uncertainties, in func, with ideal
-clocks before the clock tree. Hold is the worst hold slack at SS. The record
-of each run gives its reports and the fix that followed.
+clocks before the clock tree and propagated clocks after it. Hold is the worst
+hold slack at SS up to placement and the worst at SS and FF in either mode
+after the clock tree. From detailed routing on, timing rests on the flow's
+own extraction. Cell area is the standard-cell area without fill and taps.
+The record of each run gives its reports and the fix that followed.
 
-===  =======  ========  ===============  =========  ========  ========  ===  ==========
-Run  Commit   Stage     WNS (ps)         TNS (ps)   Hold      Overflow  DRC  Cell area
-===  =======  ========  ===============  =========  ========  ========  ===  ==========
-001  e7c9fd5  placement -203.4 (s_cclk)  -1,126.5   +9.0 ps   0         -    7,200 um2
-002  73ca410  placement +70.4 (fclk)     0          +8.9 ps   0         -    7,321 um2
-===  =======  ========  ===============  =========  ========  ========  ===  ==========
+===  =======  =========  ===============  ========  =========  ========  ===  ===============
+Run  Commit   Stage      WNS (ps)         TNS (ps)  Hold (ps)  Overflow  DRC  Cell area (um2)
+===  =======  =========  ===============  ========  =========  ========  ===  ===============
+001  e7c9fd5  placement  -203.4 (s_cclk)  -1,126.5  +9.0       0         -    7,200
+002  73ca410  placement  +70.4 (fclk)     0         +8.9       0         -    7,321
+003  c7e3053  cts        +6.1 (lclk)      0         -20.4      -         -    8,194
+004  5f73433  routed     +4.1 (lclk)      0         +2.1       0         0    8,342
+005  2691143  routed     -3.1 (lclk)      -4.7      -0.3       0         0    8,306
+===  =======  =========  ===============  ========  =========  ========  ===  ===============
 
 Records:
 
 - Run 001: first synthesis and place
 - Run 002: placement after the RTL fixes
+- Run 003: first clock tree
+- Run 004: first full pass, to GDS and the whole sign-off run
+- Run 005: clock tree rework, routed
 
-No run has reached the clock tree stage on a committed state of the design.
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5f73433``, the last commit that changes
+``rtl/``. Runs 004 and 005 called for no further RTL change. The routed
+areas of run 004, from which the outline at 54% utilization is fixed, are
+given in the table below.
+
+==========================================  ============
+Item                                        Area (um2)
+==========================================  ============
+Standard cells, routed (run 004)            8,341.5
+Macros (19 register files)                  4,868.9
+Total                                       13,210.4
+Core at 54% utilization                     24,463.7
+Core of runs 002 to 005, 216.4 x 108.0      23,367.4
+==========================================  ============
+
+The present core holds the routed design at 56.5%. A core of 24,463.7 um2 at
+2:1 is about 221.2 x 110.6 um, which the floorplan's growth allowance must
+give (cells grew 18.4% from the scan netlist, 7,045.0 um2, to routing,
+against the 10% allowed).

@@ -1,0 +1,78 @@
+.. ===========================================================================
+.. 004_first_full_pass.rst
+.. First pass from synthesis to GDS and the whole sign-off run
+.. ===========================================================================
+
+=================================
+Run 004: first full pass
+=================================
+
+1. Run
+------
+
+The flow ran from synthesis to detailed routing on 8 threads at commit
+``5f73433`` (the RTL with the error-handshake fix, the clock tree of commit
+``2b0deb4``), stage by stage with ``make cts`` and ``make route``. The ECO,
+finishing, hand-off views and ``signoff run`` followed with ``make signoff``
+at commit ``9bcef1c`` with the ECO script's wire-RC fix, on the same routed
+database. No stage of this run started from a clean checkout, because the
+stages were started as their scripts were written.
+
+2. Stages
+---------
+
+The stage figures are given in the table below. Timing is the worst slack of
+the stage's own report, one session per mode and corner: estimates up to
+global routing, the flow's extraction from detailed routing on.
+
+==============  ===========  ===========  ==========  =========  ==========
+Stage           Setup, SS    Hold, FF     Overflow    DRC        Cells
+==============  ===========  ===========  ==========  =========  ==========
+clock tree      +22.2 ps     +5.5 ps      -           -          57,009
+global route    +2.9 ps      +8.7 ps      0           -          58,874
+detailed route  +4.1 ps      +2.1 ps      0           0          58,874
+==============  ===========  ===========  ==========  =========  ==========
+
+Global routing found setup at -269.4 ps and hold at -46.1 ps on its own
+wires before repair, which inserted 1,809 hold buffers and left both met
+(+6.3 ps and +8.4 ps with both corners in one session, +2.9 ps and +8.7 ps in
+the stage reports).
+Detailed routing took 4,535 s, with 18,605 violations after the first pass
+and none after the seventh. The routed design has 624,179 um of wire and
+635,050 vias (M2 105 mm, M3 160 mm, M4 157 mm, M5 64 mm, M6 127 mm, M7 11 mm).
+
+3. Clock tree after routing
+---------------------------
+
+The tree was built to 50 ps of slew by estimate, with clock wires estimated
+on M5. Extracted, it is much slower, as the table below shows (SS, func, all
+sinks including the register-file clock pins).
+
+=======  ==========  ===========  =========  ==============================
+Clock    Skew        Insertion    Slew       Worst slew at
+=======  ==========  ===========  =========  ==============================
+lclk     126.8 ps    345.7 ps     154.7 ps   a leaf buffer of an io stage
+fclk     86.6 ps     246.9 ps     98.5 ps    an ingress register
+cclk     48.2 ps     396.4 ps     122.5 ps   a register of the south port
+=======  ==========  ===========  =========  ==============================
+
+The worst net, ``clknet_3_5__leaf_u_egress.u_io_stage.entry_clk[1]``, drives
+16 leaf buffers 15 to 35 um from a BUFx16f. Extracted, it carries 24.8 fF of
+wire and 4.0 kohm over its 87 resistor segments, where the estimate took
+19 ohm/um on M5. Its global-route guides put 20.1 mm of the 35.2 mm of clock
+wiring on M2 and M3, although the clock layers were set to M4 to M7. The
+slew limit of the specification therefore needs a tree built against the
+routed wire's resistance, or clock wires held on M4 and above. Neither was
+done in this run.
+
+Hold buffers take 9.10% of the standard-cell area after routing (10,408
+cells, 758.7 um2). SLVT cells are 15.92% of the cells.
+
+4. ECO
+------
+
+The ECO stage read the routed extraction (setup +6.6 ps, hold +2.1 ps with a
+5 ps margin), repaired 27 slew violations with 25 buffers and 14 hold
+endpoints with 14 buffers, and routed the 45 changed wires again. Its first
+attempt stopped with RSZ-0089, since the stage had no wire RC for the
+buffers it adds; the platform's values were then loaded.
