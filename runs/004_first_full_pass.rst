@@ -76,3 +76,63 @@ The ECO stage read the routed extraction (setup +6.6 ps, hold +2.1 ps with a
 endpoints with 14 buffers, and routed the 45 changed wires again. Its first
 attempt stopped with RSZ-0089, since the stage had no wire RC for the
 buffers it adds; the platform's values were then loaded.
+
+5. Sign-off
+-----------
+
+``make signoff`` then placed fill, wrote the final database, GDS, netlist,
+SPEF and views, and started ``signoff run signoff/lifford_ord.toml -j 8``.
+Fill needed fillers of every Vt flavour (``DPL-0050 No fillers found for
+RVTN`` with the LVT ones alone). The checks that had ended at the close of
+the session are given in the table below.
+
+=============  =======  ===================================================
+Check          Result   Tool's line
+=============  =======  ===================================================
+bench          pass     16 of 16 items
+coverage       pass     3 of 3 items
+mutants        pass     2 of 2 items
+gatesim        pass     24 of 24 items
+equiv, rtl     pass     6 of 6 items each
+structure      pass     7 of 7 items
+crossings      pass     13 of 13 items
+placement      pass     4 of 4 items
+grid, macros   pass     7 of 7, 11 of 11 items
+routing        pass     6 of 6 items
+drc, lvs       pass     3 of 3, 7 of 7 items
+power          pass     4 of 4 items
+corners        pass     11 of 11 items
+parasitics     pass     3 of 3 items
+slack          pass     36 of 36 items
+electrical     fail     slew/func/SS: 49 pins over; worst
+                        u_egress.u_io_stage.g_entry[0].value[241]_reg/D
+                        0.384 ns (at most 0.32)
+ir             fail     drop/VDD: 11.573 % (at most 3), 72.9 mV at
+                        u_io_queue.g_payload[3].u_payload.u_macro;
+                        drop/VSS: 9.2663 %
+=============  =======  ===================================================
+
+The checks clocks, sdc, constrained, exceptions, goals, faults, levels and
+record had not ended, so the run has no verdict line. The project's checks on
+the same database gave the results below.
+
+===============  =======================================================
+Check            Result
+===============  =======================================================
+check-scan       SCAN PASS, 32 chains, 790 shifts at 100 MHz, 0 failing
+check-xprop      XPROP PASS, 0 of 31 outputs unknown
+check-cells      CHECK CELLS PASS, SLVT 15.59%, utilization 57.29%
+check-clocks     FAIL, lclk skew 126.8 ps (SS) and 91.8 ps (FF), fclk
+                 86.6 ps (SS), 57 clock-tree pins over 60 ps at SS
+report-hold      not finished
+===============  =======================================================
+
+6. Next
+-------
+
+The clock tree must be built against the routed wires' resistance, or with
+its upper levels held on M4 and above, before skew and slew can meet their
+limits. The drop sits at the south payload macros, so the grid over the
+macro rows and the feed points need rework. The ECO stage needs the
+DRT-1231 recovery (take up the wires of the nets on the pin that has no
+access point and route again) before it can clear the signal slews.

@@ -7,23 +7,28 @@ them in 19 two-clock register files, applies the fence-epoch, ordered-read
 and PCIe ordering rules on lclk (1.0 GHz), and hands them to the CXL link
 layer on the east edge. H2D GO and WritePull responses retire a 128-slot
 scoreboard. An AXI4-Lite register port on the south edge runs on cclk, lclk
-divided by two. The design is one flat ASAP7 block of 46,537 cells at
-SLOTS = 128, with full scan in 32 chains, signed off in the modes func and
-shift.
+divided by two. The design is one flat ASAP7 block of 46,716 cells at
+SLOTS = 128 (58,874 cells after routing), with full scan in 32 chains, built
+for sign-off in the modes func and shift.
 
-![Placed layout, run 002](doc/images/placed.png)
+![Routed layout, run 004](doc/images/routed.png)
 
-The picture is the placed design of run 002 (commit `73ca410`): the nine
-128x64 macros stand on the north edge and the ten 64x64 macros on the south
-edge, in facing pairs.
+The picture is the routed design of run 004 (commit `4f9e850`), drawn from
+its GDS with M4 (green), M5 (orange), M6 (blue) and M7 (red): the nine 128x64
+macros stand on the north edge and the ten 64x64 macros on the south edge,
+in facing pairs, with the datapath on M4 in the band between them and the
+buses of each macro row on M6 above it.
 
 ## Status
 
-The design is not signed off. The RTL, testbench, models, constraints and the
-flow to placement are complete at full size, and placement meets timing in
-both modes. The clock tree, routing, GDS and the whole `signoff run` are open.
-Figures below come from the runs named; the function figures are from
-`signoff run --only lock,design,bench,mutants,coverage` on commit `73ca410`.
+The design is not signed off. The RTL is frozen at commit `5f73433`. Run 004
+took it from synthesis to GDS, and `make signoff` then ran the whole
+`signoff run` and the project's checks on that database. The flow figures
+below come from run 004's own stage reports (the flow's extraction, one
+session per mode and corner), the function figures from `signoff run` on the
+same commit. The routed clock tree misses the skew and slew limits, and the
+ECO stage could not yet route its changes (see `runs/004_first_full_pass.rst`).
+No stage of run 004 started from a clean checkout.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -32,21 +37,32 @@ Figures below come from the runs named; the function figures are from
 | Writes alone at 127 ns round trip | full rate | 55.68 GB/s | bench writes_127 | open (derived bound 105.8 ns) |
 | Writes alone at 107 ns round trip | full rate | 64.00 GB/s | bench writes_bound | met |
 | Bench runs | all pass | 12 of 12 | signoff bench | met |
-| Coverage, lines and branches | 90% | passed | signoff coverage | met |
-| Mutants, general / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | signoff mutants | met |
-| Cells at synthesis | planned 50,000 | 46,537 | run 002 | met |
-| Utilization | 54% | 52.1% placed | run 002 | met at placement |
-| Setup, func, placed (SS, 5% OCV) | no negative slack | fclk +70.4, lclk +96.3, cclk +400.7, s_cclk +729.4 ps | run 002 | met at placement |
-| Setup, shift, placed | no negative slack | fclk +240.0, lclk +226.6 ps | run 002 | met at placement |
-| Hold at SS and FF, routed | no negative slack | not run | - | open |
-| Clock skew per domain | at most 80 ps | not run | - | open |
-| Insertion delay | at most 350 ps, 420 ps on cclk | not run | - | open |
-| Clock-tree slew at SS | at most 60 ps | not run | - | open |
-| Hold buffers | at most 10% of cell area | not run | - | open |
-| SLVT share | at most 32% of cells | 3.33% placed | check-cells on run 002 | met at placement |
-| Static IR drop per rail | at most 3% | 4.1% VDD, 3.2% VSS (flow estimate at SS, SRAMs at their Liberty power) | pdn stage | open |
-| Global route overflow | none | 0 | run 002 | met at placement |
-| DRC, LVS, antennas | clean | not run | - | open |
+| Scan shift through every chain of the final netlist | no error | 32 chains, 790 shifts, 0 failing | check-scan on run 004 | met |
+| Four-state reset, control outputs known | none unknown | 0 of 31 | check-xprop | met |
+| Setup, func and shift, SS with 5% OCV | no negative slack | func +4.1 ps (lclk), shift +306.2 ps | run 004 final reports | met by the flow's extraction |
+| Hold, func and shift, SS and FF | no negative slack | +2.1 ps (lclk, FF) | run 004 final reports | met by the flow's extraction |
+| Clock skew per domain, macro pins included | at most 80 ps | lclk 126.8, fclk 86.6, cclk 48.2 ps (SS); lclk 91.8 ps (FF) | check-clocks on run 004 | open |
+| Insertion delay | at most 350 ps, 420 ps on cclk | lclk 345.7, fclk 246.9, cclk 396.4 ps (SS) | check-clocks on run 004 | met |
+| Clock-tree slew, every corner and mode | at most 60 ps | 154.7 ps worst at SS, 57 pins over | check-clocks on run 004 | open |
+| Hold buffers | at most 10% of cell area | 9.10% (10,408 cells, 758.7 um2) | run 004 final reports | met |
+| SLVT share | at most 32% of cells | 15.59% | check-cells on run 004 | met |
+| Utilization | 54% | 57.29% routed | check-cells on run 004 | open (outline in `runs/runs.rst`) |
+| Global route overflow | none | 0 | run 004 | met |
+| Detailed-route DRC | none | 0 | run 004 | met |
+| Static IR drop per rail, SRAM at 3 mW | at most 3% | VDD 11.57%, VSS 9.27% (at the south payload macros) | `signoff run` ir | open |
+| DRC, LVS | clean | passed | `signoff run` drc, lvs | met |
+| Slew of signal pins (Liberty 320 ps) | none over | 49 pins at SS, worst 384 ps | `signoff run` electrical | open |
+| Setup and hold, sign-off extraction, SS, TT, FF, both modes | no negative slack | passed (36 of 36 items) | `signoff run` slack | met |
+
+The whole `signoff run signoff/lifford_ord.toml` on run 004 (started by
+`make signoff` at 18:59 UTC, output in `build/signoff/full`) had, when this
+page was written, passed lock, design, bench, coverage, mutants, gatesim,
+size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+power, drc, lvs, corners, parasitics and slack, and failed ir and
+electrical. The checks clocks, sdc, constrained, exceptions, goals, faults,
+levels and record were still running, so no verdict line is recorded here.
+The project's checks gave SCAN PASS, XPROP PASS, CHECK CELLS PASS and CHECK
+CLOCKS FAIL; the hold-buffer report by cause had not finished.
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -64,7 +80,10 @@ placement, the floorplan and scan check with its planted faults, and
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `place` | one flow stage each, with a database in `build/flow` |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, with a database in `build/flow` and reports per mode and corner |
+| `make eco` | timing repair on the routed design (outside the chain to GDS, see the status) |
+| `make views` | hand-off views: GDS, netlist, SPEF, abstract LEF, Liberty per corner, SDC |
+| `make signoff` | rebuilds to GDS, then the whole `signoff run` and the project's checks; fails where one fails |
 | `make model` | the Murphi models, outside CI |
 | `make check-floorplan` | placed design against the floorplan and scan plan |
 | `make check-scan`, `check-xprop` | scan shift through every chain, four-state reset simulation |
