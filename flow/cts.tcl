@@ -178,11 +178,28 @@ proc repair_clock_slew {} {
             return
         }
 
-        # A repeater halfway from the driver to the far pins takes them over
+        # A tree buffer that alone loads its input net moves to the centre of
+        # its loads, which costs no stage. Otherwise a repeater halfway from
+        # the driver to the far pins takes them over.
         dict for {name loads} $far_loads {
             set net    [get_nets $name]
             set driver [get_pins -of_objects $net -filter "direction == output"]
-            lassign [location [sta::sta_to_db_inst [get_cells -of_objects $driver]]] driver_x driver_y
+            set cell   [get_cells -of_objects $driver]
+            lassign [location [sta::sta_to_db_inst $cell]] driver_x driver_y
+            set input  [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+            if {[regexp {^(clkbuf|clock_repeater)_} [get_full_name $cell]] &&
+                [llength [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == input"]] == 1 &&
+                ![dict exists $::moved_drivers [get_full_name $cell]]} {
+                set all    [lmap load [get_pins -of_objects $net -filter "direction == input"] \
+                    {location [sta::sta_to_db_inst [get_cells -of_objects $load]]}]
+                set centre [list [expr {[tcl::mathop::+ {*}[lmap point $all {lindex $point 0}]] / [llength $all]}] \
+                                 [expr {[tcl::mathop::+ {*}[lmap point $all {lindex $point 1}]] / [llength $all]}]]
+                set inst [sta::sta_to_db_inst $cell]
+                $inst setLocation [expr {round([lindex $centre 0] * $dbu)}] [expr {round([lindex $centre 1] * $dbu)}]
+                $inst setPlacementStatus PLACED
+                dict set ::moved_drivers [get_full_name $cell] 1
+                continue
+            }
             set points [lmap load $loads {location [sta::sta_to_db_inst [get_cells -of_objects [get_pins $load]]]}]
             set far_x  [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
             set far_y  [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
@@ -231,6 +248,7 @@ proc repair_clock_slew {} {
 }
 
 set clock_repairs 0
+set moved_drivers {}
 set generator_pins {}
 repair_clock_slew
 
@@ -352,7 +370,7 @@ for {set pass 1} {$pass <= $branch_passes} {incr pass} {
         lassign $group clock row section kind
         set first [lindex $pins 0]
         switch $kind {
-            sram    { set target [expr {[dict get $means $clock] - $sram_clock_lead}] }
+            sram    { set target [expr {[dict get $means $clock] - [dict get $sram_clock_lead $clock]}] }
             forward { set target [expr {[dict get $means cclk] - $forward_lead}] }
         }
 

@@ -25,7 +25,7 @@ set branch_buffer          BUFx12_ASAP7_75t_SL
 set branch_passes          3
 set branch_wire_cost       0.5
 set branch_tap_cost        20
-set sram_clock_lead        40
+set sram_clock_lead        {fclk 40 lclk 20}
 set sram_buffer_offset     1.5
 set branch_delay_guess     60
 set forward_lead           20
