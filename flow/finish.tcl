@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 
 # Plain fillers only: their layout holds nothing but the rails, so the routed
 # wires stay clean. Each Vt flavour fills the gaps beside its own cells.
-filler_placement [lmap cell [lsort [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]] {set cell}]
+filler_placement [concat {*}[lmap vt $vt_tags {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement -verbose
 
 global_connect

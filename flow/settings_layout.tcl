@@ -17,9 +17,10 @@ set clock_sink_buffer      BUFx8_ASAP7_75t_SL
 set clock_cluster_size     8
 set clock_cluster_diameter 20
 
-# Early branches off the tree (ps, um): register-file clock pins lead the
-# register mean, and the forwarded clock's port buffer leads the cclk mean by
-# its own delay. A micrometre of new wire on a tree net weighs as much as
+# Early branches off the tree (ps, um): register-file clock pins lead their
+# register mean (wclk for the write pins' hold, rclk by less, to stay inside
+# the register spread), and the forwarded clock's port buffer leads the cclk
+# mean by its own delay. A micrometre of new wire on a tree net weighs as much as
 # branch_wire_cost ps off the target. The delay guess serves the first pass.
 set branch_buffer          BUFx12_ASAP7_75t_SL
 set branch_passes          3
@@ -60,7 +61,6 @@ set rcx_rules              $platform_dir/rcx_patterns.rules
 # Finish
 # ------------------------------------------------------------------------------
 
-set fill_cells         {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set gds_files          {}
 foreach vt $vt_tags {
     lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
