@@ -81,10 +81,12 @@ buffers it adds; the platform's values were then loaded.
 -----------
 
 ``make signoff`` then placed fill, wrote the final database, GDS, netlist,
-SPEF and views, and started ``signoff run signoff/lifford_ord.toml -j 8``.
+SPEF and views, and ran ``signoff run signoff/lifford_ord.toml -j 8``, which
+ended with::
+
+    SIGNOFF FAIL lifford_ord (not signed off): 25 passed; failed: ir, clocks, electrical, record
 Fill needed fillers of every Vt flavour (``DPL-0050 No fillers found for
-RVTN`` with the LVT ones alone). The checks that had ended at the close of
-the session are given in the table below.
+RVTN`` with the LVT ones alone). The checks are given in the table below.
 
 =============  =======  ===================================================
 Check          Result   Tool's line
@@ -110,11 +112,16 @@ electrical     fail     slew/func/SS: 49 pins over; worst
 ir             fail     drop/VDD: 11.573 % (at most 3), 72.9 mV at
                         u_io_queue.g_payload[3].u_payload.u_macro;
                         drop/VSS: 9.2663 %
+sdc            pass     23 of 23 items
+constrained    pass     19 of 19 items
+exceptions     pass     3 of 3 items
+goals          pass     2 of 2 items
+clocks         fail     port_skew/func/SS/lclk: 0.055241 ns (at most 0.05);
+                        2 of 1480 port registers over
+record         error    runs/signoff.csv has no row for lifford_ord
 =============  =======  ===================================================
 
-The checks clocks, sdc, constrained, exceptions, goals, faults, levels and
-record had not ended, so the run has no verdict line. The project's checks on
-the same database gave the results below.
+The project's checks on the same database gave the results below.
 
 ===============  =======================================================
 Check            Result

@@ -53,16 +53,19 @@ No stage of run 004 started from a clean checkout.
 | DRC, LVS | clean | passed | `signoff run` drc, lvs | met |
 | Slew of signal pins (Liberty 320 ps) | none over | 49 pins at SS, worst 384 ps | `signoff run` electrical | open |
 | Setup and hold, sign-off extraction, SS, TT, FF, both modes | no negative slack | passed (36 of 36 items) | `signoff run` slack | met |
+| Port registers near their clock's mean arrival | within 50 ps | 55.2 ps at 2 of 1,480 (lclk) | `signoff run` clocks | open |
 
 The whole `signoff run signoff/lifford_ord.toml` on run 004 (started by
-`make signoff` at 18:59 UTC, output in `build/signoff/full`) had, when this
-page was written, passed lock, design, bench, coverage, mutants, gatesim,
-size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
-power, drc, lvs, corners, parasitics and slack, and failed ir and
-electrical. The checks clocks, sdc, constrained, exceptions, goals, faults,
-levels and record were still running, so no verdict line is recorded here.
-The project's checks gave SCAN PASS, XPROP PASS, CHECK CELLS PASS and CHECK
-CLOCKS FAIL; the hold-buffer report by cause had not finished.
+`make signoff`, output in `build/signoff/full`) ended with
+`SIGNOFF FAIL lifford_ord (not signed off): 25 passed; failed: ir, clocks,
+electrical, record`. It passed lock, design, bench, coverage, mutants,
+gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, power, drc, lvs, corners, parasitics, slack, sdc, constrained,
+exceptions and goals. clocks failed on port skew (55.2 ps against 50 ps at 2
+of 1,480 port registers, lclk, func, SS), and record because
+`runs/signoff.csv` has not been written. The project's checks gave SCAN
+PASS, XPROP PASS, CHECK CELLS PASS and CHECK CLOCKS FAIL; the hold-buffer
+report by cause had not finished at the close of the session.
 
 Open items stand in `signoff/pending` with their figures.
 
