@@ -85,6 +85,7 @@ SPEF and views, and ran ``signoff run signoff/lifford_ord.toml -j 8``, which
 ended with::
 
     SIGNOFF FAIL lifford_ord (not signed off): 25 passed; failed: ir, clocks, electrical, record
+
 Fill needed fillers of every Vt flavour (``DPL-0050 No fillers found for
 RVTN`` with the LVT ones alone). The checks are given in the table below.
 
