@@ -163,7 +163,7 @@ SIGNOFF_OWN := check-scan check-xprop check-clocks report-hold check-cells
 
 signoff: finish views
 	@status=0; \
-	signoff run signoff/lifford_ord.toml -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log || status=1; \
+	signoff run signoff/lifford_ord.toml --record -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	    echo "== $$check"; \
 	    $(MAKE) --no-print-directory $$check TIMING_SPEF_SS=$(BUILD_DIR)/final.spef TIMING_SPEF_FF=$(BUILD_DIR)/final.spef \
