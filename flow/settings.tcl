@@ -82,8 +82,9 @@ set core_margin_x      0.432
 set core_margin_y      2.160
 
 # Cells that the later stages add (clock tree, repair buffers), as a share of
-# the scan netlist's area. The core is sized on the total.
-set growth_allowance   0.10
+# the scan netlist's area. The core is sized on the total. 18.4% is the
+# growth from the scan netlist to the routed design of run 004.
+set growth_allowance   0.184
 
 set macro_channel      12.0
 set macro_halo         1.08
