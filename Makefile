@@ -156,20 +156,25 @@ $(BUILD_DIR)/views/%.sdc: constraints/%.sdc
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole sign-off run and the project's own checks on the final database.
-# Every check runs, and the target fails when any of them fails.
+# The whole sign-off run and the project's own checks on the final database,
+# side by side. Every check runs, and the target fails when any of them fails.
 SIGNOFF_OUT := build/signoff/full
 SIGNOFF_OWN := check-scan check-xprop check-clocks report-hold check-cells
+SIGNOFF_JOBS := signoff-run $(addprefix signoff-own-,$(SIGNOFF_OWN))
+
+.PHONY: signoff-run $(addprefix signoff-own-,$(SIGNOFF_OWN))
 
 signoff: finish views
-	@status=0; \
-	signoff run signoff/lifford_ord.toml --record -j $(THREADS) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD_DIR)/logs/signoff.log || status=1; \
-	for check in $(SIGNOFF_OWN); do \
-	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory $$check TIMING_SPEF_SS=$(BUILD_DIR)/final.spef TIMING_SPEF_FF=$(BUILD_DIR)/final.spef \
-	        2>&1 | tee $(BUILD_DIR)/logs/$$check.log || { echo "$$check FAILED"; status=1; }; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_JOBS)) $(SIGNOFF_JOBS)
+
+signoff-run:
+	signoff run signoff/lifford_ord.toml --record -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD_DIR)/logs/signoff.log 2>&1; \
+	status=$$?; tail -40 $(BUILD_DIR)/logs/signoff.log; exit $$status
+
+$(addprefix signoff-own-,$(SIGNOFF_OWN)): signoff-own-%:
+	@$(MAKE) --no-print-directory $* TIMING_SPEF_SS=$(BUILD_DIR)/final.spef TIMING_SPEF_FF=$(BUILD_DIR)/final.spef \
+	    > $(BUILD_DIR)/logs/$*.log 2>&1; \
+	status=$$?; echo "== $*"; cat $(BUILD_DIR)/logs/$*.log; [ $$status -eq 0 ] || echo "$* FAILED"; exit $$status
 
 # ------------------------------------------------------------------------------
 # Other targets
