@@ -666,22 +666,21 @@ the kit's pin names.
 The outline is a rectangle of about 2:1 with its long axis from west to east,
 sized for 54% utilization of standard cells and macros over the core. The
 floorplan stage derives the core from the synthesised netlist by the rule in
-the table below, whose figures are those of the netlist at SLOTS = 128
-(46,537 cells, run 002 of the run records).
+the table below, whose figures are those of the frozen RTL at SLOTS = 128.
+The allowance for the clock tree and repair is the growth from the scan
+netlist to the routed design of run 004 (7,045.0 to 8,341.5 um\ :sup:`2`).
 
 ============================================  ===============
 Item                                          Area, um\ :sup:`2`
 ============================================  ===============
-synthesised standard cells                    6,239
-scan flop swap                                785
-allowance for clock tree and repair (10%)     702
+synthesised standard cells                    6,259
+scan flop swap                                786
+allowance for clock tree and repair (18.4%)   1,296
 macros                                        4,869
-cells and macros                              12,595
-core at 54%                                   23,325
-core of 216.4 x 108.0 um                      23,374
+cells and macros                              13,210
+core at 54%                                   24,463
+core of 222.5 x 110.2 um                      24,508
 ============================================  ===============
-
-Placed, the design fills 52.1% of the core (run 002).
 
 9.2 Macro rows
 ~~~~~~~~~~~~~~
@@ -694,9 +693,9 @@ with the core edge. They are placed in facing pairs, MY then R0, so the two
 pin sides of a pair face one pin channel of 10 to 15 um, and the backs of
 neighbouring pairs abut. With 12 um channels the north row (four pairs and one
 single macro with its own channel) is 135 um long and the south row (five
-pairs) 144 um. Centred in the 216 um core, the rows leave at least 34 um at
-each end for the ingress and the egress. The band between the rows is 108 - 33.6 - 28.0 =
-46.4 um tall.
+pairs) 144 um. Centred in the 222.5 um core, the rows leave at least 39 um at
+each end for the ingress and the egress. The band between the rows is
+110.2 - 33.6 - 28.0 = 48.6 um tall.
 
 The ingress is placed at the west, the scoreboard and egress at the east, and
 the registers at the east end of the south edge, where the .io row leaves the
@@ -735,7 +734,7 @@ South  M5, M7  109    east end ``s_*``, ``s_cclk``, ``cclk_rst_n``
 North  M5, M7  66     ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 =====  ======  =====  =========================================================================
 
-The west and east edges each carry at most 645 pins per layer on 108 um, at
+The west and east edges each carry at most 645 pins per layer on 110 um, at
 least 0.16 um per pin, which is 3.4 M4 tracks or 2.6 M6 tracks.
 
 --------------
