@@ -32,9 +32,19 @@ set_false_path -hold -to [get_clocks s_cclk]
 # router's patches from the database that this stage writes
 read_spef -corner slow $build_dir/routed.spef
 read_spef -corner fast $build_dir/routed.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+
+proc report_electrical {title} {
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    foreach corner {slow fast} {
+        utl::redirectStringBegin
+        report_check_types -max_slew -max_capacitance -corner $corner -violators
+        set text [utl::redirectStringEnd]
+        puts "eco $title: [regexp -all {VIOLATED} $text] slew and capacitance violations at $corner"
+    }
+}
+report_electrical "before repair"
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -52,12 +62,15 @@ foreach net [$block getNets] {
     dict set before_pins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 
-# The margins cover the step from this extraction to sign-off's (ps).
+# Margins in ps cover the step from this extraction to sign-off's. The slew
+# and capacitance margin is in percent of the Liberty limit, because the
+# buffers that repair_design adds drive wires that only the new route has.
 set eco_setup_margin 5
 set eco_hold_margin  5
+set eco_slew_margin  10
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
@@ -122,9 +135,20 @@ if {[file exists $build_dir/reports/eco_drc.rpt]} {
     close $handle
 }
 puts "eco detailed route: $violations violations"
-if {$violations} {
+
+# Every signal net with more than one pin carries wire.
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        lappend open_nets [$net getName]
+    }
+}
+if {$violations || [llength $open_nets]} {
     write_db $build_dir/eco_violations.odb
-    error "eco detailed route left $violations violations"
+    error "eco detailed route left $violations violations and [llength $open_nets] nets without wire"
 }
 
 write_db $build_dir/eco.odb
@@ -132,6 +156,6 @@ write_db $build_dir/eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/eco.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+read_spef -corner slow $build_dir/eco.spef
+read_spef -corner fast $build_dir/eco.spef
+report_electrical "after route"
