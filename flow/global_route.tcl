@@ -52,7 +52,9 @@ report_tns -digits 1
 # Repair on global wires
 # ------------------------------------------------------------------------------
 
-repair_design
+# Routed wires come out more resistive than their global estimate, so long
+# nets are repaired to within 10% of Liberty's slew and capacitance limits.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental

@@ -55,6 +55,10 @@ set hold_margin            10
 # Detailed routing starts only when global routing leaves both setup and
 # hold within this of met (ps).
 set route_slack_limit      20
+
+# Slew and capacitance margin of the repair on global wires (%). Run 004 left
+# 49 pins over the 320 ps limit at SS after detailed routing without one.
+set route_slew_margin      10
 set rcx_rules              $platform_dir/rcx_patterns.rules
 
 # ------------------------------------------------------------------------------
