@@ -10,7 +10,7 @@ BUILD_DIR ?= build/flow
 RTL_FILES ?= $(wildcard rtl/*.sv)
 THREADS   := 8
 
-export FLOW_HOME BUILD_DIR RTL_FILES
+export FLOW_HOME BUILD_DIR RTL_FILES THREADS
 export TMPDIR := /tmp
 
 YOSYS    := yosys -q -l

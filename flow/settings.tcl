@@ -12,7 +12,7 @@ set flow_home     [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/
 set platform_dir  $flow_home/platforms/asap7
 set lib_dir       $platform_dir/lib/NLDM
 set lef_dir       $platform_dir/lef
-set threads       8
+set threads       [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # LVT comes first: it gives the flops, the clock gates and the clock buffers.
 set vt_tags       {L R SL}
