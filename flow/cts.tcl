@@ -22,7 +22,7 @@ foreach lib [concat $fast_libs $sram_libs] {
 }
 source flow/constraints.tcl
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 estimate_parasitics -placement

@@ -16,7 +16,7 @@ foreach lib [concat $fast_libs $sram_libs] {
     read_liberty -corner fast $lib
 }
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 set ::clock_tree_built 1

@@ -16,7 +16,7 @@ foreach lib [concat [set ${corner}_libs] $sram_libs] {
     read_liberty $lib
 }
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 
 # ------------------------------------------------------------------------------
 # Parasitics
