@@ -144,7 +144,7 @@ proc next_size {cell} {
     return ""
 }
 
-proc repair_clock_slew {} {
+proc repair_clock_slew_rounds {} {
     global block dbu clock_slew_target clock_slew_rounds clock_root_buffer generator_pins \
         clock_repeater clock_wire_slew_share
     for {set round 1} {$round <= $clock_slew_rounds} {incr round} {
@@ -245,6 +245,17 @@ proc repair_clock_slew {} {
         }
         estimate_parasitics -placement
     }
+}
+
+# Slew is judged with the leaf nets' resistance, the highest measured, and
+# the tree's own RC is restored for its arrivals.
+proc repair_clock_slew {} {
+    global clock_wire_resistance clock_wire_capacitance clock_leaf_resistance clock_leaf_capacitance
+    set_wire_rc -clock -resistance $clock_leaf_resistance -capacitance $clock_leaf_capacitance
+    estimate_parasitics -placement
+    repair_clock_slew_rounds
+    set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+    estimate_parasitics -placement
 }
 
 set clock_repairs 0

@@ -37,7 +37,10 @@ set_false_path -hold -to [get_clocks s_cclk]
 # Global route
 # ------------------------------------------------------------------------------
 
-# global_route stops on any overflow that its extra iterations leave.
+# global_route stops on any overflow that its extra iterations leave. The
+# router applies the clock layers only to clock nets that drive no register.
+# Leaf clock nets take the signal layers, mostly M2 and M3, and the clock
+# wire RC of the tree allows for that.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 pin_access
