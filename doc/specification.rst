@@ -755,12 +755,12 @@ are estimates.
 ----------------
 
 Each of lclk and fclk has one balanced tree from its pin, built by the tree
-builder with SLVT buffers and estimated on M5 wire. The builder puts its own
-non-default rule (double spacing) on the root net of each tree and each gated
-subtree. The register-file clock pins, the forwarded clock's port buffer and
-the cclk generator are taken off before the tree and hung on early branches
-afterwards, because the builder would otherwise give the macros a tree of
-their own and clock the divider with the registers.
+builder with SLVT buffers against the clock wire RC of section 11.1. The
+builder puts its own non-default rule (double spacing) on the root net of each
+tree and each gated subtree. The register-file clock pins, the forwarded
+clock's port buffer and the cclk generator are taken off before the tree and
+hung on early branches afterwards, because the builder would otherwise give
+the macros a tree of their own and clock the divider with the registers.
 
 Each early branch has a driver beside its tap and a buffer beside each pin,
 one group per clock, macro row and quarter of the core. A tap is a tree net
@@ -791,6 +791,31 @@ driver already switches fast, gets a repeater halfway along the wire, or its
 driver moves to the centre of its loads when it is the only load on its own
 input. The project's clock script measures skew, insertion delay and slew over
 all sinks, macro clock pins included, against the limits of section 13.
+
+11.1 Clock wire RC
+~~~~~~~~~~~~~~~~~~
+
+The tree is built against 35.8 ohm and 0.183 fF per micrometre of estimated
+clock wire. These figures come from the extraction of the routed clock nets of
+run 004, divided by the wire length that the placement estimate gives the same
+nets, with the estimate's own via stacks at the pins kept. The measured
+figures are given in the table below, per micrometre of estimated wire.
+
+=========  ==========  ==========  =========  =============================
+Nets       Routed mm   ohm/um      fF/um      Layers of the routed wire
+=========  ==========  ==========  =========  =============================
+Leaf       19.5        43.6        0.179      M2 44%, M3 42%, M4 10%
+Trunk      12.6        22.7        0.189      M4 47%, M5 44%, M6 5%
+All        32.1        35.8        0.183
+=========  ==========  ==========  =========  =============================
+
+An M5 estimate (19.3 ohm/um, 0.172 fF/um) is 1.6 times short of the leaf
+resistance. The global router holds only the clock nets that drive no
+register to the clock layers M4 to M7. A leaf net, which drives register or
+macro clock pins, takes the signal layers and lands mostly on M2 and M3, at
+about 31 ohm/um with 17 ohm for each via. The tree and its branch taps are
+built on the figures of all clock wire. The slew repair of section 11 uses
+the leaf figures, the highest measured, to keep the leaves under the limit.
 
 ----------
 12. Scan

@@ -7,13 +7,13 @@
 # ------------------------------------------------------------------------------
 
 # Clock wire RC per micrometre of estimated wire (kohm, fF), fitted to the
-# extraction of run 004. An M5 estimate (19 ohm/um) was 1.6 times short of
-# the extracted resistance on the leaf nets, which the global router keeps on
-# the signal layers and so mostly on M2 and M3, and 1.1 times on the trunks.
-# The tree is built on the average over all clock wire, and its slew is
-# repaired on the leaf figures. The tree's buffers are SLVT,
-# as the insertion limit is tight in LVT. Sinks take the narrow-input BUFx8
-# and BUFx12, since the upper levels' slew is set by their pin load.
+# extraction of run 004. An M5 estimate (19 ohm/um) was 1.6 times short of the
+# extracted resistance on the leaf nets, which the global router keeps on the
+# signal layers and so mostly on M2 and M3, and 1.1 times on the trunks. The
+# tree is built on the average over all clock wire, and its slew is repaired
+# on the leaf figures. The tree's buffers are SLVT, as the insertion limit is
+# tight in LVT. Sinks take the narrow-input BUFx8 and BUFx12, since the upper
+# levels' slew is set by their pin load.
 set clock_wire_resistance  0.0358
 set clock_wire_capacitance 0.183
 set clock_leaf_resistance  0.0436
