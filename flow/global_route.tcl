@@ -16,7 +16,7 @@ foreach lib [concat $fast_libs $sram_libs] {
     read_liberty -corner fast $lib
 }
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -37,7 +37,10 @@ set_false_path -hold -to [get_clocks s_cclk]
 # Global route
 # ------------------------------------------------------------------------------
 
-# global_route stops on any overflow that its extra iterations leave.
+# global_route stops on any overflow that its extra iterations leave. The
+# router applies the clock layers only to clock nets that drive no register.
+# Leaf clock nets take the signal layers, mostly M2 and M3, and the clock
+# wire RC of the tree allows for that.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 pin_access
