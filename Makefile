@@ -20,7 +20,7 @@ SDC      := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl flow/sram.tcl
 LAYOUT_SETTINGS := $(SETTINGS) flow/settings_layout.tcl
 
-.PHONY: synth floorplan pdn place cts route eco finish views signoff model clean ci ci-function ci-flow \
+.PHONY: synth floorplan pdn place cts route eco finish views ir signoff model clean ci ci-function ci-flow \
         check-floorplan check-floorplan-faults
 
 # Each stage after placement is reported in both modes at both corners.
@@ -57,6 +57,7 @@ INPUTS_eco       := flow/eco.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 INPUTS_finish    := flow/finish.tcl flow/stream_gds.py $(LAYOUT_SETTINGS)
 INPUTS_report    := flow/report.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 INPUTS_views     := flow/views.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
+INPUTS_ir        := flow/ir.tcl flow/constraints.tcl signoff/lifford_ord.toml signoff/lifford_ord.limits.toml $(SDC) $(SETTINGS)
 
 $(STAMPS)/%.sha: FORCE
 	@sh flow/stamp.sh $@ $(INPUTS_$*)
@@ -132,6 +133,19 @@ $(BUILD_DIR)/reports/$(1)_%.txt: $(BUILD_DIR)/$(1).odb $(STAMPS)/report.sha
 	    $$(TIME) $$(OPENROAD) flow/report.tcl 2>&1 | tee $(BUILD_DIR)/logs/report_$(1)_$$*.log
 endef
 $(foreach stage,cts grouted routed eco final,$(eval $(call stage_report_rule,$(stage))))
+
+# ------------------------------------------------------------------------------
+# IR drop estimate
+# ------------------------------------------------------------------------------
+
+# Static drop of both rails on the final database, fed at the sign-off feed
+# points. The target fails above the specification's limit, and its report is
+# then removed so that the next make runs it again.
+ir: $(BUILD_DIR)/reports/ir.txt
+
+$(BUILD_DIR)/reports/ir.txt: $(BUILD_DIR)/final.odb $(STAMPS)/ir.sha
+	@mkdir -p $(BUILD_DIR)/reports $(BUILD_DIR)/logs
+	$(TIME) $(OPENROAD) flow/ir.tcl 2>&1 | tee $(BUILD_DIR)/logs/ir.log || { rm -f $@; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -742,13 +742,36 @@ least 0.16 um per pin, which is 3.4 M4 tracks or 2.6 M6 tracks.
 10. Power Grid
 --------------
 
-The grid has M1 and M2 rails along the standard-cell rows, sparse M5 and M6
-straps that tie the rails together and cross the macros' M4 supply pins, and
-an M8/M9 mesh that forms the block's power pins. Static IR drop must stay
+The grid has M1 and M2 rails along the standard-cell rows, M5 and M6 straps
+that tie the rails together and cross the macros' M4 supply pins, M7 straps,
+and an M8/M9 mesh that forms the block's power pins. Static IR drop must stay
 within 3% of the supply on each rail, with each SRAM taken at 3 mW (57 mW for
 the 19 macros) and the standard cells at the power of the workload run. The
 figures are given in the run records, and those that rest on the SRAM power
 are estimates.
+
+The straps of each rail are listed in the table below. Every layer carries
+one VDD and one VSS strap per pitch.
+
+=====  ===========  ============  ==========  ===================================
+Layer  Width (um)   Spacing (um)  Pitch (um)  Use
+=====  ===========  ============  ==========  ===================================
+M5     0.120        0.072         5.4         core, ties the rails
+M5     0.216        0.072         2.16        over each macro, crosses its M4 bars
+M6     0.288        0.096         5.4         core
+M7     1.088        0.160         5.4         core
+M8     2.000        0.700         5.4         core, power pins
+M9     2.000        0.700         5.4         core, power pins
+=====  ===========  ============  ==========  ===================================
+
+The block is fed from the parent through micro-bumps on M9, 27 um apart
+along a row and 54 um between rows, with the rails alternating along a row
+and from row to row. Each rail therefore has a bump every 54 um. Each bump is
+taken as a 16 um square pad that contacts every strap of its rail lying
+wholly under it, and it is centred between a VDD and a VSS strap so that it
+covers three straps of its rail. The sign-off configuration feeds each net
+at points along those straps. The drop is estimated by ``make ir`` and
+judged by sign-off with the same feed points.
 
 ----------------
 11. Clock Trees
