@@ -157,9 +157,14 @@ puts $handle [format "%-24s %.2f mW" "SRAM power" [expr {$sram_watts * 1e3}]]
 set failed {}
 foreach net_name {VDD VSS} {
     utl::redirectStringBegin
-    analyze_power_grid -net $net_name -voltage_file [file rootname $report]_$net_name.csv
+    set solve_failed [catch {
+        analyze_power_grid -net $net_name -voltage_file [file rootname $report]_$net_name.csv
+    } solve_error]
     set messages [utl::redirectStringEnd]
     puts $messages
+    if {$solve_failed} {
+        error "$net_name: $solve_error"
+    }
     if {![regexp {Worstcase IR drop: *(\S+) V} $messages -> drop]} {
         error "no drop reported for $net_name"
     }

@@ -32,6 +32,7 @@ Records:
 - Run 003: first clock tree
 - Run 004: first full pass, to GDS and the whole sign-off run
 - Run 005: clock tree rework, routed
+- Run 006: power grid rework for IR drop, on run 004's routing (no table row, as no stage of the flow ran)
 
 RTL freeze
 ----------

@@ -220,11 +220,94 @@ workload = "test=workload"
 from_ns  = 1000
 to_ns    = 3000
 
-# The parent reaches the M8/M9 mesh only where its bumps land, not along every
-# strap, so each net is fed at eight points on its own M9 straps, a 54 um array
-# (five strap pitches) centred on the core. Move them to the accelerator's bump
-# map once it is fixed.
-sources.VDD = [["M9",  29.432, 29.160], ["M9",  83.432, 29.160], ["M9", 137.432, 29.160], ["M9", 191.432, 29.160],
-               ["M9",  29.432, 83.160], ["M9",  83.432, 83.160], ["M9", 137.432, 83.160], ["M9", 191.432, 83.160]]
-sources.VSS = [["M9",  27.432, 29.160], ["M9",  81.432, 29.160], ["M9", 135.432, 29.160], ["M9", 189.432, 29.160],
-               ["M9",  27.432, 83.160], ["M9",  81.432, 83.160], ["M9", 135.432, 83.160], ["M9", 189.432, 83.160]]
+# The parent feeds the block through micro-bumps on its M9 straps, 27 um
+# apart along a row and 54 um between rows with the rails alternating, so each
+# rail has a bump every 54 um. Each bump lands on a 16 um square pad, centred
+# between a VDD and a VSS strap, and is taken as points along every strap of
+# its rail that lies wholly under the pad. flow/bump_sources.tcl writes the
+# points below from the grid. Move them to the accelerator's bump map once it
+# is fixed.
+sources.VDD = [
+    ["M9", 11.232, 22.760], ["M9", 11.232, 25.960], ["M9", 11.232, 29.160],
+    ["M9", 11.232, 32.360], ["M9", 11.232, 35.560], ["M9", 16.632, 22.760],
+    ["M9", 16.632, 25.960], ["M9", 16.632, 29.160], ["M9", 16.632, 32.360],
+    ["M9", 16.632, 35.560], ["M9", 22.032, 22.760], ["M9", 22.032, 25.960],
+    ["M9", 22.032, 29.160], ["M9", 22.032, 32.360], ["M9", 22.032, 35.560],
+    ["M9", 65.232, 22.760], ["M9", 65.232, 25.960], ["M9", 65.232, 29.160],
+    ["M9", 65.232, 32.360], ["M9", 65.232, 35.560], ["M9", 70.632, 22.760],
+    ["M9", 70.632, 25.960], ["M9", 70.632, 29.160], ["M9", 70.632, 32.360],
+    ["M9", 70.632, 35.560], ["M9", 76.032, 22.760], ["M9", 76.032, 25.960],
+    ["M9", 76.032, 29.160], ["M9", 76.032, 32.360], ["M9", 76.032, 35.560],
+    ["M9", 119.232, 22.760], ["M9", 119.232, 25.960], ["M9", 119.232, 29.160],
+    ["M9", 119.232, 32.360], ["M9", 119.232, 35.560], ["M9", 124.632, 22.760],
+    ["M9", 124.632, 25.960], ["M9", 124.632, 29.160], ["M9", 124.632, 32.360],
+    ["M9", 124.632, 35.560], ["M9", 130.032, 22.760], ["M9", 130.032, 25.960],
+    ["M9", 130.032, 29.160], ["M9", 130.032, 32.360], ["M9", 130.032, 35.560],
+    ["M9", 173.232, 22.760], ["M9", 173.232, 25.960], ["M9", 173.232, 29.160],
+    ["M9", 173.232, 32.360], ["M9", 173.232, 35.560], ["M9", 178.632, 22.760],
+    ["M9", 178.632, 25.960], ["M9", 178.632, 29.160], ["M9", 178.632, 32.360],
+    ["M9", 178.632, 35.560], ["M9", 184.032, 22.760], ["M9", 184.032, 25.960],
+    ["M9", 184.032, 29.160], ["M9", 184.032, 32.360], ["M9", 184.032, 35.560],
+    ["M9", 38.232, 76.760], ["M9", 38.232, 79.960], ["M9", 38.232, 83.160],
+    ["M9", 38.232, 86.360], ["M9", 38.232, 89.560], ["M9", 43.632, 76.760],
+    ["M9", 43.632, 79.960], ["M9", 43.632, 83.160], ["M9", 43.632, 86.360],
+    ["M9", 43.632, 89.560], ["M9", 49.032, 76.760], ["M9", 49.032, 79.960],
+    ["M9", 49.032, 83.160], ["M9", 49.032, 86.360], ["M9", 49.032, 89.560],
+    ["M9", 92.232, 76.760], ["M9", 92.232, 79.960], ["M9", 92.232, 83.160],
+    ["M9", 92.232, 86.360], ["M9", 92.232, 89.560], ["M9", 97.632, 76.760],
+    ["M9", 97.632, 79.960], ["M9", 97.632, 83.160], ["M9", 97.632, 86.360],
+    ["M9", 97.632, 89.560], ["M9", 103.032, 76.760], ["M9", 103.032, 79.960],
+    ["M9", 103.032, 83.160], ["M9", 103.032, 86.360], ["M9", 103.032, 89.560],
+    ["M9", 146.232, 76.760], ["M9", 146.232, 79.960], ["M9", 146.232, 83.160],
+    ["M9", 146.232, 86.360], ["M9", 146.232, 89.560], ["M9", 151.632, 76.760],
+    ["M9", 151.632, 79.960], ["M9", 151.632, 83.160], ["M9", 151.632, 86.360],
+    ["M9", 151.632, 89.560], ["M9", 157.032, 76.760], ["M9", 157.032, 79.960],
+    ["M9", 157.032, 83.160], ["M9", 157.032, 86.360], ["M9", 157.032, 89.560],
+    ["M9", 200.232, 76.760], ["M9", 200.232, 79.960], ["M9", 200.232, 83.160],
+    ["M9", 200.232, 86.360], ["M9", 200.232, 89.560], ["M9", 205.632, 76.760],
+    ["M9", 205.632, 79.960], ["M9", 205.632, 83.160], ["M9", 205.632, 86.360],
+    ["M9", 205.632, 89.560], ["M9", 211.032, 76.760], ["M9", 211.032, 79.960],
+    ["M9", 211.032, 83.160], ["M9", 211.032, 86.360], ["M9", 211.032, 89.560],
+]
+sources.VSS = [
+    ["M9", 35.532, 22.760], ["M9", 35.532, 25.960], ["M9", 35.532, 29.160],
+    ["M9", 35.532, 32.360], ["M9", 35.532, 35.560], ["M9", 40.932, 22.760],
+    ["M9", 40.932, 25.960], ["M9", 40.932, 29.160], ["M9", 40.932, 32.360],
+    ["M9", 40.932, 35.560], ["M9", 46.332, 22.760], ["M9", 46.332, 25.960],
+    ["M9", 46.332, 29.160], ["M9", 46.332, 32.360], ["M9", 46.332, 35.560],
+    ["M9", 89.532, 22.760], ["M9", 89.532, 25.960], ["M9", 89.532, 29.160],
+    ["M9", 89.532, 32.360], ["M9", 89.532, 35.560], ["M9", 94.932, 22.760],
+    ["M9", 94.932, 25.960], ["M9", 94.932, 29.160], ["M9", 94.932, 32.360],
+    ["M9", 94.932, 35.560], ["M9", 100.332, 22.760], ["M9", 100.332, 25.960],
+    ["M9", 100.332, 29.160], ["M9", 100.332, 32.360], ["M9", 100.332, 35.560],
+    ["M9", 143.532, 22.760], ["M9", 143.532, 25.960], ["M9", 143.532, 29.160],
+    ["M9", 143.532, 32.360], ["M9", 143.532, 35.560], ["M9", 148.932, 22.760],
+    ["M9", 148.932, 25.960], ["M9", 148.932, 29.160], ["M9", 148.932, 32.360],
+    ["M9", 148.932, 35.560], ["M9", 154.332, 22.760], ["M9", 154.332, 25.960],
+    ["M9", 154.332, 29.160], ["M9", 154.332, 32.360], ["M9", 154.332, 35.560],
+    ["M9", 197.532, 22.760], ["M9", 197.532, 25.960], ["M9", 197.532, 29.160],
+    ["M9", 197.532, 32.360], ["M9", 197.532, 35.560], ["M9", 202.932, 22.760],
+    ["M9", 202.932, 25.960], ["M9", 202.932, 29.160], ["M9", 202.932, 32.360],
+    ["M9", 202.932, 35.560], ["M9", 208.332, 22.760], ["M9", 208.332, 25.960],
+    ["M9", 208.332, 29.160], ["M9", 208.332, 32.360], ["M9", 208.332, 35.560],
+    ["M9", 8.532, 76.760], ["M9", 8.532, 79.960], ["M9", 8.532, 83.160],
+    ["M9", 8.532, 86.360], ["M9", 8.532, 89.560], ["M9", 13.932, 76.760],
+    ["M9", 13.932, 79.960], ["M9", 13.932, 83.160], ["M9", 13.932, 86.360],
+    ["M9", 13.932, 89.560], ["M9", 19.332, 76.760], ["M9", 19.332, 79.960],
+    ["M9", 19.332, 83.160], ["M9", 19.332, 86.360], ["M9", 19.332, 89.560],
+    ["M9", 62.532, 76.760], ["M9", 62.532, 79.960], ["M9", 62.532, 83.160],
+    ["M9", 62.532, 86.360], ["M9", 62.532, 89.560], ["M9", 67.932, 76.760],
+    ["M9", 67.932, 79.960], ["M9", 67.932, 83.160], ["M9", 67.932, 86.360],
+    ["M9", 67.932, 89.560], ["M9", 73.332, 76.760], ["M9", 73.332, 79.960],
+    ["M9", 73.332, 83.160], ["M9", 73.332, 86.360], ["M9", 73.332, 89.560],
+    ["M9", 116.532, 76.760], ["M9", 116.532, 79.960], ["M9", 116.532, 83.160],
+    ["M9", 116.532, 86.360], ["M9", 116.532, 89.560], ["M9", 121.932, 76.760],
+    ["M9", 121.932, 79.960], ["M9", 121.932, 83.160], ["M9", 121.932, 86.360],
+    ["M9", 121.932, 89.560], ["M9", 127.332, 76.760], ["M9", 127.332, 79.960],
+    ["M9", 127.332, 83.160], ["M9", 127.332, 86.360], ["M9", 127.332, 89.560],
+    ["M9", 170.532, 76.760], ["M9", 170.532, 79.960], ["M9", 170.532, 83.160],
+    ["M9", 170.532, 86.360], ["M9", 170.532, 89.560], ["M9", 175.932, 76.760],
+    ["M9", 175.932, 79.960], ["M9", 175.932, 83.160], ["M9", 175.932, 86.360],
+    ["M9", 175.932, 89.560], ["M9", 181.332, 76.760], ["M9", 181.332, 79.960],
+    ["M9", 181.332, 83.160], ["M9", 181.332, 86.360], ["M9", 181.332, 89.560],
+]
