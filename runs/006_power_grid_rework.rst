@@ -111,11 +111,12 @@ With the final grid fed at every M7 strap, VDD drops 10.3 mV, so the M8/M9
 mesh and the bumps still give over half of the worst drop. With M7 at 0.544 um
 and the rest unchanged, VDD read 28.6 mV in place of 27.7 mV.
 
-Sign-off (``signoff run --only ir,grid``) ran on the grid of the fifth row,
-with the pads not yet centred, on the copy of run 004's routed database. The
-grid check passed, and both rails met the limit::
+Sign-off (``signoff run --only ir,grid``) ran twice on the grid of the fifth
+row, on the copy of run 004's routed database, first with the pads not yet
+centred and then with the committed feed points. The grid check passed both
+times, and both rails met the limit. The second run read::
 
-    drop/VDD pass 2.8081 % (at most 3), 17.7 mV at u_io_queue.g_payload[1].u_payload.u_macro (89.98, 16.08)
+    drop/VDD pass 2.5456 % (at most 3), 16 mV at u_io_queue.g_payload[1].u_payload.u_macro (89.98, 16.08)
     drop/VSS pass 2.1563 % (at most 3), 13.6 mV at u_io_queue.g_payload[3].u_payload.u_macro (118.7, 16.08)
 
 The ir check itself failed only on its pending row, which still lists run
@@ -126,7 +127,7 @@ Grid                                   Estimate, VDD / VSS  Sign-off, VDD / VSS
 =====================================  ===================  ===================
 run 004                                17.62% / 14.13%      11.57% / 9.27%
 reworked, pads not centred             4.40% / 3.37%        2.81% / 2.16%
-reworked, pads centred                 4.00% / 3.37%        not run
+reworked, pads centred                 4.00% / 3.37%        2.55% / 2.16%
 =====================================  ===================  ===================
 
 6. Open
@@ -134,6 +135,7 @@ reworked, pads centred                 4.00% / 3.37%        not run
 
 The estimate still reads 4.0% for VDD and 3.4% for VSS, over the 3% limit,
 so ``make ir`` fails where sign-off passes. The margin under sign-off's 3% is
-0.2% on VDD. The new grid has not been routed, and no timing, routing or DRC check has run
-on it. The wider M5 macro straps and the denser M5 and M6 straps take tracks
+0.45% on VDD. The new grid has not been routed, and no timing, routing or
+DRC check has run on it. The grid script itself ran clean from run 004's
+floorplan with the new settings. The wider M5 macro straps and the denser M5 and M6 straps take tracks
 that the buses used in run 004.
