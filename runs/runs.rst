@@ -34,6 +34,7 @@ Records:
 - Run 004: first full pass, to GDS and the whole sign-off run
 - Run 005: clock tree rework, routed
 - Run 006: clock trees on the measured wire RC, to global route
+- Run 007: power grid rework for IR drop, on run 004's routing (no table row, as no stage of the flow ran)
 
 RTL freeze
 ----------
