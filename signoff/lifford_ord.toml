@@ -228,86 +228,86 @@ to_ns    = 3000
 # points below from the grid. Move them to the accelerator's bump map once it
 # is fixed.
 sources.VDD = [
-    ["M9", 11.232, 22.760], ["M9", 11.232, 25.960], ["M9", 11.232, 29.160],
-    ["M9", 11.232, 32.360], ["M9", 11.232, 35.560], ["M9", 16.632, 22.760],
-    ["M9", 16.632, 25.960], ["M9", 16.632, 29.160], ["M9", 16.632, 32.360],
-    ["M9", 16.632, 35.560], ["M9", 22.032, 22.760], ["M9", 22.032, 25.960],
-    ["M9", 22.032, 29.160], ["M9", 22.032, 32.360], ["M9", 22.032, 35.560],
-    ["M9", 65.232, 22.760], ["M9", 65.232, 25.960], ["M9", 65.232, 29.160],
-    ["M9", 65.232, 32.360], ["M9", 65.232, 35.560], ["M9", 70.632, 22.760],
-    ["M9", 70.632, 25.960], ["M9", 70.632, 29.160], ["M9", 70.632, 32.360],
-    ["M9", 70.632, 35.560], ["M9", 76.032, 22.760], ["M9", 76.032, 25.960],
-    ["M9", 76.032, 29.160], ["M9", 76.032, 32.360], ["M9", 76.032, 35.560],
-    ["M9", 119.232, 22.760], ["M9", 119.232, 25.960], ["M9", 119.232, 29.160],
-    ["M9", 119.232, 32.360], ["M9", 119.232, 35.560], ["M9", 124.632, 22.760],
-    ["M9", 124.632, 25.960], ["M9", 124.632, 29.160], ["M9", 124.632, 32.360],
-    ["M9", 124.632, 35.560], ["M9", 130.032, 22.760], ["M9", 130.032, 25.960],
-    ["M9", 130.032, 29.160], ["M9", 130.032, 32.360], ["M9", 130.032, 35.560],
-    ["M9", 173.232, 22.760], ["M9", 173.232, 25.960], ["M9", 173.232, 29.160],
-    ["M9", 173.232, 32.360], ["M9", 173.232, 35.560], ["M9", 178.632, 22.760],
-    ["M9", 178.632, 25.960], ["M9", 178.632, 29.160], ["M9", 178.632, 32.360],
-    ["M9", 178.632, 35.560], ["M9", 184.032, 22.760], ["M9", 184.032, 25.960],
-    ["M9", 184.032, 29.160], ["M9", 184.032, 32.360], ["M9", 184.032, 35.560],
-    ["M9", 38.232, 76.760], ["M9", 38.232, 79.960], ["M9", 38.232, 83.160],
-    ["M9", 38.232, 86.360], ["M9", 38.232, 89.560], ["M9", 43.632, 76.760],
-    ["M9", 43.632, 79.960], ["M9", 43.632, 83.160], ["M9", 43.632, 86.360],
-    ["M9", 43.632, 89.560], ["M9", 49.032, 76.760], ["M9", 49.032, 79.960],
-    ["M9", 49.032, 83.160], ["M9", 49.032, 86.360], ["M9", 49.032, 89.560],
-    ["M9", 92.232, 76.760], ["M9", 92.232, 79.960], ["M9", 92.232, 83.160],
-    ["M9", 92.232, 86.360], ["M9", 92.232, 89.560], ["M9", 97.632, 76.760],
-    ["M9", 97.632, 79.960], ["M9", 97.632, 83.160], ["M9", 97.632, 86.360],
-    ["M9", 97.632, 89.560], ["M9", 103.032, 76.760], ["M9", 103.032, 79.960],
-    ["M9", 103.032, 83.160], ["M9", 103.032, 86.360], ["M9", 103.032, 89.560],
-    ["M9", 146.232, 76.760], ["M9", 146.232, 79.960], ["M9", 146.232, 83.160],
-    ["M9", 146.232, 86.360], ["M9", 146.232, 89.560], ["M9", 151.632, 76.760],
-    ["M9", 151.632, 79.960], ["M9", 151.632, 83.160], ["M9", 151.632, 86.360],
-    ["M9", 151.632, 89.560], ["M9", 157.032, 76.760], ["M9", 157.032, 79.960],
-    ["M9", 157.032, 83.160], ["M9", 157.032, 86.360], ["M9", 157.032, 89.560],
-    ["M9", 200.232, 76.760], ["M9", 200.232, 79.960], ["M9", 200.232, 83.160],
-    ["M9", 200.232, 86.360], ["M9", 200.232, 89.560], ["M9", 205.632, 76.760],
-    ["M9", 205.632, 79.960], ["M9", 205.632, 83.160], ["M9", 205.632, 86.360],
-    ["M9", 205.632, 89.560], ["M9", 211.032, 76.760], ["M9", 211.032, 79.960],
-    ["M9", 211.032, 83.160], ["M9", 211.032, 86.360], ["M9", 211.032, 89.560],
+    ["M9", 11.232, 23.840], ["M9", 11.232, 27.040], ["M9", 11.232, 30.240],
+    ["M9", 11.232, 33.440], ["M9", 11.232, 36.640], ["M9", 16.632, 23.840],
+    ["M9", 16.632, 27.040], ["M9", 16.632, 30.240], ["M9", 16.632, 33.440],
+    ["M9", 16.632, 36.640], ["M9", 22.032, 23.840], ["M9", 22.032, 27.040],
+    ["M9", 22.032, 30.240], ["M9", 22.032, 33.440], ["M9", 22.032, 36.640],
+    ["M9", 65.232, 23.840], ["M9", 65.232, 27.040], ["M9", 65.232, 30.240],
+    ["M9", 65.232, 33.440], ["M9", 65.232, 36.640], ["M9", 70.632, 23.840],
+    ["M9", 70.632, 27.040], ["M9", 70.632, 30.240], ["M9", 70.632, 33.440],
+    ["M9", 70.632, 36.640], ["M9", 76.032, 23.840], ["M9", 76.032, 27.040],
+    ["M9", 76.032, 30.240], ["M9", 76.032, 33.440], ["M9", 76.032, 36.640],
+    ["M9", 119.232, 23.840], ["M9", 119.232, 27.040], ["M9", 119.232, 30.240],
+    ["M9", 119.232, 33.440], ["M9", 119.232, 36.640], ["M9", 124.632, 23.840],
+    ["M9", 124.632, 27.040], ["M9", 124.632, 30.240], ["M9", 124.632, 33.440],
+    ["M9", 124.632, 36.640], ["M9", 130.032, 23.840], ["M9", 130.032, 27.040],
+    ["M9", 130.032, 30.240], ["M9", 130.032, 33.440], ["M9", 130.032, 36.640],
+    ["M9", 173.232, 23.840], ["M9", 173.232, 27.040], ["M9", 173.232, 30.240],
+    ["M9", 173.232, 33.440], ["M9", 173.232, 36.640], ["M9", 178.632, 23.840],
+    ["M9", 178.632, 27.040], ["M9", 178.632, 30.240], ["M9", 178.632, 33.440],
+    ["M9", 178.632, 36.640], ["M9", 184.032, 23.840], ["M9", 184.032, 27.040],
+    ["M9", 184.032, 30.240], ["M9", 184.032, 33.440], ["M9", 184.032, 36.640],
+    ["M9", 38.232, 77.840], ["M9", 38.232, 81.040], ["M9", 38.232, 84.240],
+    ["M9", 38.232, 87.440], ["M9", 38.232, 90.640], ["M9", 43.632, 77.840],
+    ["M9", 43.632, 81.040], ["M9", 43.632, 84.240], ["M9", 43.632, 87.440],
+    ["M9", 43.632, 90.640], ["M9", 49.032, 77.840], ["M9", 49.032, 81.040],
+    ["M9", 49.032, 84.240], ["M9", 49.032, 87.440], ["M9", 49.032, 90.640],
+    ["M9", 92.232, 77.840], ["M9", 92.232, 81.040], ["M9", 92.232, 84.240],
+    ["M9", 92.232, 87.440], ["M9", 92.232, 90.640], ["M9", 97.632, 77.840],
+    ["M9", 97.632, 81.040], ["M9", 97.632, 84.240], ["M9", 97.632, 87.440],
+    ["M9", 97.632, 90.640], ["M9", 103.032, 77.840], ["M9", 103.032, 81.040],
+    ["M9", 103.032, 84.240], ["M9", 103.032, 87.440], ["M9", 103.032, 90.640],
+    ["M9", 146.232, 77.840], ["M9", 146.232, 81.040], ["M9", 146.232, 84.240],
+    ["M9", 146.232, 87.440], ["M9", 146.232, 90.640], ["M9", 151.632, 77.840],
+    ["M9", 151.632, 81.040], ["M9", 151.632, 84.240], ["M9", 151.632, 87.440],
+    ["M9", 151.632, 90.640], ["M9", 157.032, 77.840], ["M9", 157.032, 81.040],
+    ["M9", 157.032, 84.240], ["M9", 157.032, 87.440], ["M9", 157.032, 90.640],
+    ["M9", 200.232, 77.840], ["M9", 200.232, 81.040], ["M9", 200.232, 84.240],
+    ["M9", 200.232, 87.440], ["M9", 200.232, 90.640], ["M9", 205.632, 77.840],
+    ["M9", 205.632, 81.040], ["M9", 205.632, 84.240], ["M9", 205.632, 87.440],
+    ["M9", 205.632, 90.640], ["M9", 211.032, 77.840], ["M9", 211.032, 81.040],
+    ["M9", 211.032, 84.240], ["M9", 211.032, 87.440], ["M9", 211.032, 90.640],
 ]
 sources.VSS = [
-    ["M9", 35.532, 22.760], ["M9", 35.532, 25.960], ["M9", 35.532, 29.160],
-    ["M9", 35.532, 32.360], ["M9", 35.532, 35.560], ["M9", 40.932, 22.760],
-    ["M9", 40.932, 25.960], ["M9", 40.932, 29.160], ["M9", 40.932, 32.360],
-    ["M9", 40.932, 35.560], ["M9", 46.332, 22.760], ["M9", 46.332, 25.960],
-    ["M9", 46.332, 29.160], ["M9", 46.332, 32.360], ["M9", 46.332, 35.560],
-    ["M9", 89.532, 22.760], ["M9", 89.532, 25.960], ["M9", 89.532, 29.160],
-    ["M9", 89.532, 32.360], ["M9", 89.532, 35.560], ["M9", 94.932, 22.760],
-    ["M9", 94.932, 25.960], ["M9", 94.932, 29.160], ["M9", 94.932, 32.360],
-    ["M9", 94.932, 35.560], ["M9", 100.332, 22.760], ["M9", 100.332, 25.960],
-    ["M9", 100.332, 29.160], ["M9", 100.332, 32.360], ["M9", 100.332, 35.560],
-    ["M9", 143.532, 22.760], ["M9", 143.532, 25.960], ["M9", 143.532, 29.160],
-    ["M9", 143.532, 32.360], ["M9", 143.532, 35.560], ["M9", 148.932, 22.760],
-    ["M9", 148.932, 25.960], ["M9", 148.932, 29.160], ["M9", 148.932, 32.360],
-    ["M9", 148.932, 35.560], ["M9", 154.332, 22.760], ["M9", 154.332, 25.960],
-    ["M9", 154.332, 29.160], ["M9", 154.332, 32.360], ["M9", 154.332, 35.560],
-    ["M9", 197.532, 22.760], ["M9", 197.532, 25.960], ["M9", 197.532, 29.160],
-    ["M9", 197.532, 32.360], ["M9", 197.532, 35.560], ["M9", 202.932, 22.760],
-    ["M9", 202.932, 25.960], ["M9", 202.932, 29.160], ["M9", 202.932, 32.360],
-    ["M9", 202.932, 35.560], ["M9", 208.332, 22.760], ["M9", 208.332, 25.960],
-    ["M9", 208.332, 29.160], ["M9", 208.332, 32.360], ["M9", 208.332, 35.560],
-    ["M9", 8.532, 76.760], ["M9", 8.532, 79.960], ["M9", 8.532, 83.160],
-    ["M9", 8.532, 86.360], ["M9", 8.532, 89.560], ["M9", 13.932, 76.760],
-    ["M9", 13.932, 79.960], ["M9", 13.932, 83.160], ["M9", 13.932, 86.360],
-    ["M9", 13.932, 89.560], ["M9", 19.332, 76.760], ["M9", 19.332, 79.960],
-    ["M9", 19.332, 83.160], ["M9", 19.332, 86.360], ["M9", 19.332, 89.560],
-    ["M9", 62.532, 76.760], ["M9", 62.532, 79.960], ["M9", 62.532, 83.160],
-    ["M9", 62.532, 86.360], ["M9", 62.532, 89.560], ["M9", 67.932, 76.760],
-    ["M9", 67.932, 79.960], ["M9", 67.932, 83.160], ["M9", 67.932, 86.360],
-    ["M9", 67.932, 89.560], ["M9", 73.332, 76.760], ["M9", 73.332, 79.960],
-    ["M9", 73.332, 83.160], ["M9", 73.332, 86.360], ["M9", 73.332, 89.560],
-    ["M9", 116.532, 76.760], ["M9", 116.532, 79.960], ["M9", 116.532, 83.160],
-    ["M9", 116.532, 86.360], ["M9", 116.532, 89.560], ["M9", 121.932, 76.760],
-    ["M9", 121.932, 79.960], ["M9", 121.932, 83.160], ["M9", 121.932, 86.360],
-    ["M9", 121.932, 89.560], ["M9", 127.332, 76.760], ["M9", 127.332, 79.960],
-    ["M9", 127.332, 83.160], ["M9", 127.332, 86.360], ["M9", 127.332, 89.560],
-    ["M9", 170.532, 76.760], ["M9", 170.532, 79.960], ["M9", 170.532, 83.160],
-    ["M9", 170.532, 86.360], ["M9", 170.532, 89.560], ["M9", 175.932, 76.760],
-    ["M9", 175.932, 79.960], ["M9", 175.932, 83.160], ["M9", 175.932, 86.360],
-    ["M9", 175.932, 89.560], ["M9", 181.332, 76.760], ["M9", 181.332, 79.960],
-    ["M9", 181.332, 83.160], ["M9", 181.332, 86.360], ["M9", 181.332, 89.560],
+    ["M9", 40.932, 23.840], ["M9", 40.932, 27.040], ["M9", 40.932, 30.240],
+    ["M9", 40.932, 33.440], ["M9", 40.932, 36.640], ["M9", 46.332, 23.840],
+    ["M9", 46.332, 27.040], ["M9", 46.332, 30.240], ["M9", 46.332, 33.440],
+    ["M9", 46.332, 36.640], ["M9", 51.732, 23.840], ["M9", 51.732, 27.040],
+    ["M9", 51.732, 30.240], ["M9", 51.732, 33.440], ["M9", 51.732, 36.640],
+    ["M9", 94.932, 23.840], ["M9", 94.932, 27.040], ["M9", 94.932, 30.240],
+    ["M9", 94.932, 33.440], ["M9", 94.932, 36.640], ["M9", 100.332, 23.840],
+    ["M9", 100.332, 27.040], ["M9", 100.332, 30.240], ["M9", 100.332, 33.440],
+    ["M9", 100.332, 36.640], ["M9", 105.732, 23.840], ["M9", 105.732, 27.040],
+    ["M9", 105.732, 30.240], ["M9", 105.732, 33.440], ["M9", 105.732, 36.640],
+    ["M9", 148.932, 23.840], ["M9", 148.932, 27.040], ["M9", 148.932, 30.240],
+    ["M9", 148.932, 33.440], ["M9", 148.932, 36.640], ["M9", 154.332, 23.840],
+    ["M9", 154.332, 27.040], ["M9", 154.332, 30.240], ["M9", 154.332, 33.440],
+    ["M9", 154.332, 36.640], ["M9", 159.732, 23.840], ["M9", 159.732, 27.040],
+    ["M9", 159.732, 30.240], ["M9", 159.732, 33.440], ["M9", 159.732, 36.640],
+    ["M9", 202.932, 23.840], ["M9", 202.932, 27.040], ["M9", 202.932, 30.240],
+    ["M9", 202.932, 33.440], ["M9", 202.932, 36.640], ["M9", 208.332, 23.840],
+    ["M9", 208.332, 27.040], ["M9", 208.332, 30.240], ["M9", 208.332, 33.440],
+    ["M9", 208.332, 36.640], ["M9", 213.732, 23.840], ["M9", 213.732, 27.040],
+    ["M9", 213.732, 30.240], ["M9", 213.732, 33.440], ["M9", 213.732, 36.640],
+    ["M9", 13.932, 77.840], ["M9", 13.932, 81.040], ["M9", 13.932, 84.240],
+    ["M9", 13.932, 87.440], ["M9", 13.932, 90.640], ["M9", 19.332, 77.840],
+    ["M9", 19.332, 81.040], ["M9", 19.332, 84.240], ["M9", 19.332, 87.440],
+    ["M9", 19.332, 90.640], ["M9", 24.732, 77.840], ["M9", 24.732, 81.040],
+    ["M9", 24.732, 84.240], ["M9", 24.732, 87.440], ["M9", 24.732, 90.640],
+    ["M9", 67.932, 77.840], ["M9", 67.932, 81.040], ["M9", 67.932, 84.240],
+    ["M9", 67.932, 87.440], ["M9", 67.932, 90.640], ["M9", 73.332, 77.840],
+    ["M9", 73.332, 81.040], ["M9", 73.332, 84.240], ["M9", 73.332, 87.440],
+    ["M9", 73.332, 90.640], ["M9", 78.732, 77.840], ["M9", 78.732, 81.040],
+    ["M9", 78.732, 84.240], ["M9", 78.732, 87.440], ["M9", 78.732, 90.640],
+    ["M9", 121.932, 77.840], ["M9", 121.932, 81.040], ["M9", 121.932, 84.240],
+    ["M9", 121.932, 87.440], ["M9", 121.932, 90.640], ["M9", 127.332, 77.840],
+    ["M9", 127.332, 81.040], ["M9", 127.332, 84.240], ["M9", 127.332, 87.440],
+    ["M9", 127.332, 90.640], ["M9", 132.732, 77.840], ["M9", 132.732, 81.040],
+    ["M9", 132.732, 84.240], ["M9", 132.732, 87.440], ["M9", 132.732, 90.640],
+    ["M9", 175.932, 77.840], ["M9", 175.932, 81.040], ["M9", 175.932, 84.240],
+    ["M9", 175.932, 87.440], ["M9", 175.932, 90.640], ["M9", 181.332, 77.840],
+    ["M9", 181.332, 81.040], ["M9", 181.332, 84.240], ["M9", 181.332, 87.440],
+    ["M9", 181.332, 90.640], ["M9", 186.732, 77.840], ["M9", 186.732, 81.040],
+    ["M9", 186.732, 84.240], ["M9", 186.732, 87.440], ["M9", 186.732, 90.640],
 ]
