@@ -746,6 +746,8 @@ that tie the rails together and cross the macros' M4 supply pins, M7 straps,
 and an M8/M9 mesh that forms the block's power pins. Static IR drop must stay
 within 3% of the supply on each rail, with each SRAM taken at 3 mW (57 mW for
 the 19 macros) and the standard cells at the power of the workload run. The
+sign-off configuration adds the 3 mW to the power that each macro's Liberty
+view gives (about 5.8 mW), so the drop is judged at about 8.8 mW a macro. The
 figures are given in the run records, and those that rest on the SRAM power
 are estimates.
 
