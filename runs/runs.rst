@@ -23,8 +23,8 @@ Run  Commit   Stage      WNS (ps)         TNS (ps)  Hold (ps)  Overflow  DRC  Ce
 003  c7e3053  cts        +6.1 (lclk)      0         -20.4      -         -    8,194
 004  5f73433  routed     +4.1 (lclk)      0         +2.1       0         0    8,342
 005  2691143  routed     -3.1 (lclk)      -4.7      -0.3       0         0    8,306
-008  7577f78  signoff    -3.1 (lclk)      -4.7      -0.3       0         0    8,359
 006  052c265  grouted    +1.8 (fclk)      0         +4.6       0         -    8,321
+008  7577f78  signoff    -3.1 (lclk)      -4.7      -0.3       0         0    8,359
 ===  =======  =========  ===============  ========  =========  ========  ===  ===============
 
 Records:
