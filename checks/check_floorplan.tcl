@@ -36,6 +36,7 @@ proc microns {value} {
 
 set target_utilization 0.54
 set utilization_window 0.04
+set die_area_limit     25600.0
 set aspect_window      {1.8 2.2}
 set top_signal_layer   M7
 set pin_layer_sets     {west {M4 M6} east {M4 M6} north {M5 M7} south {M5 M7}}
@@ -46,10 +47,11 @@ set chain_longest      400
 # Flow settings
 # ------------------------------------------------------------------------------
 
-if {$utilization != $target_utilization} {
-    fail "settings: utilization $utilization, planned $target_utilization"
+set die_area_setting [expr {($core_width + 2 * $core_margin_x) * ($core_height + 2 * $core_margin_y)}]
+if {$die_area_setting > $die_area_limit} {
+    fail [format "settings: die %.1f um2 over %.0f um2" $die_area_setting $die_area_limit]
 } else {
-    pass "settings: utilization $utilization"
+    pass [format "settings: core %.3f x %.3f um, die %.1f um2" $core_width $core_height $die_area_setting]
 }
 if {[lindex [split $signal_layers -] end] ne $top_signal_layer} {
     fail "settings: signal layers $signal_layers end above or below $top_signal_layer"
@@ -80,10 +82,15 @@ set die    [$block getDieArea]
 set width  [microns [$core dx]]
 set height [microns [$core dy]]
 set aspect [expr {$width / $height}]
+set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
 if {$aspect < [lindex $aspect_window 0] || $aspect > [lindex $aspect_window 1]} {
     fail [format "outline: core %.2f x %.2f um, aspect %.2f" $width $height $aspect]
+} elseif {$die_area > $die_area_limit} {
+    fail [format "outline: die %.1f um2 over %.0f um2" $die_area $die_area_limit]
+} elseif {abs($width - $core_width) > 1e-3 || abs($height - $core_height) > 1e-3} {
+    fail [format "outline: core %.3f x %.3f um, set to %.3f x %.3f um" $width $height $core_width $core_height]
 } else {
-    pass [format "outline: core %.2f x %.2f um, aspect %.2f, long axis west to east" $width $height $aspect]
+    pass [format "outline: core %.2f x %.2f um, die %.1f um2, aspect %.2f, long axis west to east" $width $height $die_area $aspect]
 }
 
 set cell_area  0.0

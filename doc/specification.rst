@@ -663,12 +663,15 @@ the kit's pin names.
 9.1 Outline
 ~~~~~~~~~~~
 
-The outline is a rectangle of about 2:1 with its long axis from west to east,
-sized for 54% utilization of standard cells and macros over the core. The
-floorplan stage derives the core from the synthesised netlist by the rule in
-the table below, whose figures are those of the frozen RTL at SLOTS = 128.
-The allowance for the clock tree and repair is the growth from the scan
-netlist to the routed design of run 004 (7,045.0 to 8,341.5 um\ :sup:`2`).
+The outline is a rectangle of about 2:1 with its long axis from west to east.
+It was fixed at RTL freeze as a constant of the floorplan, so that the block's
+size does not move with a netlist change. The core holds the frozen netlist
+at SLOTS = 128 at 54% utilization of standard cells and macros, with an
+allowance for the clock tree and repair equal to the growth from the scan
+netlist to the routed design of run 004 (7,045.0 to 8,341.5 um\ :sup:`2`,
+18.4%). The die adds a margin of 0.432 um at the west and east and 2.16 um at
+the south and north, and must not exceed 25,600 um\ :sup:`2`. The routed
+utilization is measured against this core by the cell check.
 
 ============================================  ===============
 Item                                          Area, um\ :sup:`2`
@@ -678,8 +681,8 @@ scan flop swap                                786
 allowance for clock tree and repair (18.4%)   1,296
 macros                                        4,869
 cells and macros                              13,210
-core at 54%                                   24,463
-core of 222.5 x 110.2 um                      24,508
+core of 222.480 x 110.160 um                  24,508
+die of 223.344 x 114.480 um                   25,568
 ============================================  ===============
 
 9.2 Macro rows
@@ -747,12 +750,14 @@ and an M8/M9 mesh that forms the block's power pins. Static IR drop must stay
 within 3% of the supply on each rail, with each SRAM taken at 3 mW (57 mW for
 the 19 macros) and the standard cells at the power of the workload run. The
 sign-off configuration adds the 3 mW to the power that each macro's Liberty
-view gives (about 5.8 mW), so the drop is judged at about 8.8 mW a macro. The
-figures are given in the run records, and those that rest on the SRAM power
+view gives (about 5.8 mW), so the drop is judged at about 8.8 mW a macro.
+That bounds the 3 mW of this section from above, and the sign-off limit is
+kept as it stands. The figures are given in the run records, and those that rest on the SRAM power
 are estimates.
 
 The straps of each rail are listed in the table below. Every layer carries
-one VDD and one VSS strap per pitch.
+one VDD and one VSS strap per pitch. M7 allows at most 0.64 um of width, so
+its straps are half as wide as the current needs and run at half the pitch.
 
 =====  ===========  ============  ==========  ===================================
 Layer  Width (um)   Spacing (um)  Pitch (um)  Use
@@ -760,7 +765,7 @@ Layer  Width (um)   Spacing (um)  Pitch (um)  Use
 M5     0.120        0.072         5.4         core, ties the rails
 M5     0.216        0.072         2.16        over each macro, crosses its M4 bars
 M6     0.288        0.096         5.4         core
-M7     1.088        0.160         5.4         core
+M7     0.544        0.160         2.7         core
 M8     2.000        0.700         5.4         core, power pins
 M9     2.000        0.700         5.4         core, power pins
 =====  ===========  ============  ==========  ===================================

@@ -54,17 +54,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-set placed_area [expr {($cell_area + $scan_area) * (1.0 + $growth_allowance)}]
-set core_area   [expr {($placed_area + $macro_area) / $utilization}]
-set core_height [expr {$core_step_y * round(sqrt($core_area / $aspect_ratio) / $core_step_y)}]
-set core_width  [expr {$core_step_x * ceil($core_area / $core_height / $core_step_x)}]
+# The outline is a constant of the floorplan. Its fill by the scan netlist is
+# reported, and the routed utilization is judged by check-cells.
+foreach {name step} [list core_width $core_step_x core_height $core_step_y] {
+    set size [set $name]
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+        error "$name $size um is off its $step um grid"
+    }
+}
+set core_area [expr {$core_width * $core_height}]
 
 puts [format "Synthesised cells   %10.1f um2 (%d flops, %d synchroniser stages)" $cell_area $flops [dict size $synchronisers]]
 puts [format "Scan swap           %10.1f um2" $scan_area]
-puts [format "Growth allowance    %10.1f um2 (%.0f%%)" [expr {$placed_area - $cell_area - $scan_area}] [expr {100 * $growth_allowance}]]
 puts [format "Macros              %10.1f um2" $macro_area]
-puts [format "Core at %.0f%%        %10.1f um2, %.3f x %.3f um (%.2f:1)" [expr {100 * $utilization}] $core_area \
+puts [format "Core                %10.1f um2, %.3f x %.3f um (%.2f:1)" $core_area \
     $core_width $core_height [expr {$core_width / $core_height}]]
+puts [format "Scan netlist fill   %10.1f%%" [expr {100 * ($cell_area + $scan_area + $macro_area) / $core_area}]]
 
 set die_width  [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

@@ -67,8 +67,6 @@ set port_buffer        {BUFx2_ASAP7_75t_L A Y}
 # Floorplan
 # ------------------------------------------------------------------------------
 
-set utilization        0.54
-set aspect_ratio       2.0
 set site               asap7sc7p5t
 
 # Width and height are kept to multiples of these steps, so that rows, the M4
@@ -81,10 +79,10 @@ set core_step_y        2.160
 set core_margin_x      0.432
 set core_margin_y      2.160
 
-# Cells that the later stages add (clock tree, repair buffers), as a share of
-# the scan netlist's area. The core is sized on the total. 18.4% is the
-# growth from the scan netlist to the routed design of run 004.
-set growth_allowance   0.184
+# The core is fixed at RTL freeze: the frozen netlist at 54% with an 18.4%
+# allowance for the clock tree and repair, on the row and pin grids above.
+set core_width         222.480
+set core_height        110.160
 
 set macro_channel      12.0
 set macro_halo         1.08
@@ -112,12 +110,13 @@ set rail_width         0.018
 # and their straps take about 7% and 14% of the tracks, twice as many as at a
 # 10.8 um pitch. With the wider macro straps, that took the estimated drop
 # below M7 at the south register files from 27 mV to 10 mV. M7 is nearly free
-# of signals. M8 and M9 carry power only, at the 2 um width limit of the
-# kit's deck.
+# of signals, and its straps keep to the deck's 0.64 um width limit at twice
+# the pitch of the layers around it. M8 and M9 carry power only, at the 2 um
+# width limit of the kit's deck.
 set core_straps {
     M5  {0.120  0.072   5.400  2.700}
     M6  {0.288  0.096   5.400  2.700}
-    M7  {1.088  0.160   5.400  2.700}
+    M7  {0.544  0.160   2.700  1.350}
     M8  {2.000  0.700   5.400  2.700}
     M9  {2.000  0.700   5.400  2.700}
 }
