@@ -33,7 +33,7 @@ place:     $(BUILD_DIR)/reports/timing_func.txt $(BUILD_DIR)/reports/timing_shif
 cts:       $(call stage_reports,cts)
 route:     $(call stage_reports,grouted) $(call stage_reports,routed)
 eco:       $(call stage_reports,eco)
-finish:    $(call stage_reports,final) $(BUILD_DIR)/final.png $(BUILD_DIR)/routed.png
+finish:    $(call stage_reports,final) $(BUILD_DIR)/final.png $(BUILD_DIR)/routed.png $(BUILD_DIR)/clock_tree.png
 views:     $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef
 
 # ------------------------------------------------------------------------------
@@ -114,9 +114,16 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/routed.odb $(STAMPS)/finish.sha
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.gds ;
 
-# The routed picture of the README, doc/images/routed.png
-$(BUILD_DIR)/routed.png: $(BUILD_DIR)/final.gds flow/routed_image.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/routed_image.py -rd gds_file=$< -rd png_file=$@ -rd width=1200
+# Floorplan and clock-tree pictures of the final database, copied by hand to
+# doc/images. KLayout draws them inside OpenROAD's Python, which reads the
+# database, so Qt needs its offscreen platform.
+PICTURE := openroad -python -no_splash -threads 1 -exit
+
+$(BUILD_DIR)/routed.png: $(BUILD_DIR)/final.odb flow/routed_image.py
+	QT_QPA_PLATFORM=offscreen $(TIME) $(PICTURE) flow/routed_image.py $< $@ 1200 2>&1 | tee $(BUILD_DIR)/logs/routed_image.log
+
+$(BUILD_DIR)/clock_tree.png: $(BUILD_DIR)/final.odb flow/clock_tree_image.py flow/routed_image.py
+	QT_QPA_PLATFORM=offscreen $(TIME) $(PICTURE) flow/clock_tree_image.py $< $@ 1200 2>&1 | tee $(BUILD_DIR)/logs/clock_tree_image.log
 
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/final.gds $(STAMPS)/image.sha
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd def_file=$(BUILD_DIR)/final.def \
