@@ -11,13 +11,22 @@ divided by two. The design is one flat ASAP7 block of 46,697 cells at
 SLOTS = 128 (60,207 cells after routing), with full scan in 32 chains, built
 for sign-off in the modes func and shift.
 
-![Routed layout, run 009](doc/images/routed.png)
+![Floorplan of the routed design, run 009](doc/images/routed.png)
 
-The picture is the routed design of run 009 (commit `e576fda`), drawn from
-its GDS with M4 (green), M5 (orange), M6 (blue) and M7 (red): the nine 128x64
-macros stand on the north edge and the ten 64x64 macros on the south edge,
-in facing pairs, with the datapath on M4 in the band between them and the
-buses of each macro row on M6 above it.
+The picture is the final database of run 009 (commit `e576fda`), drawn by
+`flow/routed_image.py` as `make finish` does. The nine 128x64 register files
+of the .cache queue stand on the north edge and the ten 64x64 register files
+of the .io queue on the south edge, in facing pairs. Standard cells are
+shaded by the unit in the first level of their instance name. Cells that
+synthesis and repair named without hierarchy take the unit of most of their
+neighbours, and the 244 cells that no named cell reaches are grey. Ingress
+lies at the west edge, the queues' logic in the middle of the central band,
+the registers near the south edge and egress, which holds the scoreboard,
+over most of the east. The black wires are the clock trunks above the clock
+gates. The clock trees of the same database, with their buffers, gates and
+gated subtrees, are drawn in
+[doc/images/clock_tree.png](doc/images/clock_tree.png) by
+`flow/clock_tree_image.py`.
 
 ## Status
 
