@@ -226,9 +226,10 @@ check-floorplan-faults: place
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The bench and its mutants run beside the flow, which ends at global placement
+# The bench, its mutants and coverage run beside the flow, which ends at global
+# placement
 ci-function:
-	signoff run signoff/lifford_ord.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function
+	signoff run signoff/lifford_ord.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function
 
 ci-flow: check-floorplan check-floorplan-faults
 

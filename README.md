@@ -101,7 +101,7 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The model
 checks need Debian's `rumur` (`apt-get install rumur`).
 
 The test command is `make ci`, which `.ci/run` calls. It runs
-`signoff run --only lock,design,bench,mutants` beside the flow to global
+`signoff run --only lock,design,bench,mutants,coverage` beside the flow to global
 placement, the floorplan and scan check with its planted faults, and
 `signoff run --early` on the placed database.
 
