@@ -26,6 +26,7 @@ Run  Commit   Stage      WNS (ps)         TNS (ps)  Hold (ps)  Overflow  DRC  Ce
 006  052c265  grouted    +1.8 (fclk)      0         +4.6       0         -    8,321
 008  7577f78  signoff    -3.1 (lclk)      -4.7      -0.3       0         0    8,359
 009  e576fda  signoff    -25.6 (lclk)     -83.8     -12.0      0         0    8,417
+013  552ab2d  placement  +71.2 (lclk)     0         +9.0       -         -    -
 ===  =======  =========  ===============  ========  =========  ========  ===  ===============
 
 Records:
@@ -39,6 +40,7 @@ Records:
 - Run 007: power grid rework for IR drop, on run 004's routing (no table row, as no stage of the flow ran)
 - Run 008: make signoff from a clean checkout, with the clock tree of run 005
 - Run 009: outline at 54%, reworked grid and clock wire RC, make signoff from a clean checkout
+- Run 013: M7 straps within the width rule, DRC deck and IR estimate on the placed grid
 
 RTL freeze
 ----------
@@ -61,4 +63,5 @@ Core of runs 002 to 005, 216.4 x 108.0      23,367.4
 The core of runs 002 to 008 held the routed design at 56.5%. From run 009
 on, the floorplan's growth allowance is the measured 18.4% (cells grew from
 the scan netlist, 7,045.0 um2, to routing), which gives a core of
-222.48 x 110.16 um, 24,508.4 um2. Run 009 fills it to 54.73%.
+222.48 x 110.16 um, 24,508.4 um2. Run 009 fills it to 54.73%. From run 013
+on, this core is a constant of the floorplan.
