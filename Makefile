@@ -21,7 +21,7 @@ SETTINGS := flow/settings.tcl flow/sram.tcl
 LAYOUT_SETTINGS := $(SETTINGS) flow/settings_layout.tcl
 
 .PHONY: synth floorplan pdn place cts route eco finish views ir signoff model clean ci ci-function ci-flow \
-        check-floorplan check-floorplan-faults
+        check-floorplan check-floorplan-faults pin-order check-handoff check-handoff-faults
 
 # Each stage after placement is reported in both modes at both corners.
 stage_reports = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD_DIR)/reports/$(1)_$(mode)_$(corner).txt))
@@ -34,7 +34,6 @@ cts:       $(call stage_reports,cts)
 route:     $(call stage_reports,grouted) $(call stage_reports,routed)
 eco:       $(call stage_reports,eco)
 finish:    $(call stage_reports,final) $(BUILD_DIR)/final.png $(BUILD_DIR)/routed.png $(BUILD_DIR)/clock_tree.png
-views:     $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -56,7 +55,8 @@ INPUTS_droute    := flow/detail_route.tcl $(LAYOUT_SETTINGS)
 INPUTS_eco       := flow/eco.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 INPUTS_finish    := flow/finish.tcl flow/stream_gds.py $(LAYOUT_SETTINGS)
 INPUTS_report    := flow/report.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
-INPUTS_views     := flow/views.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
+INPUTS_views     := flow/views.tcl flow/handoff_sdc.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
+INPUTS_pins      := flow/pin_order.tcl $(SETTINGS)
 INPUTS_ir        := flow/ir.tcl flow/constraints.tcl signoff/lifford_ord.toml signoff/lifford_ord.limits.toml $(SDC) $(SETTINGS)
 
 $(STAMPS)/%.sha: FORCE
@@ -158,20 +158,51 @@ $(BUILD_DIR)/reports/ir.txt: $(BUILD_DIR)/final.odb $(STAMPS)/ir.sha
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-VIEWS := $(BUILD_DIR)/views/lifford_ord.lef $(BUILD_DIR)/views/lifford_ord_slow.lib \
-         $(BUILD_DIR)/views/lifford_ord_fast.lib $(addprefix $(BUILD_DIR)/views/,$(notdir $(SDC)))
+VIEW_DIR := $(BUILD_DIR)/views
+VIEWS    := $(addprefix $(VIEW_DIR)/lifford_ord,.gds .v .spef .lef _slow.lib _typical.lib _fast.lib \
+                _func.sdc _shift.sdc _pins.txt)
 
 views: $(VIEWS)
+pin-order: $(VIEW_DIR)/lifford_ord_pins.txt
 
-$(BUILD_DIR)/views/lifford_ord.lef: $(BUILD_DIR)/final.gds $(STAMPS)/views.sha
-	VIEW=abstract $(TIME) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_abstract.log
-
-$(BUILD_DIR)/views/lifford_ord_%.lib: $(BUILD_DIR)/final.gds $(STAMPS)/views.sha
-	VIEW=$* $(TIME) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$*.log
-
-$(BUILD_DIR)/views/%.sdc: constraints/%.sdc
+$(VIEW_DIR)/lifford_ord.gds $(VIEW_DIR)/lifford_ord.v $(VIEW_DIR)/lifford_ord.spef: $(VIEW_DIR)/lifford_ord.%: $(BUILD_DIR)/final.%
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+$(VIEW_DIR)/lifford_ord.lef: $(BUILD_DIR)/final.gds $(STAMPS)/views.sha
+	VIEW=abstract $(TIME) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_abstract.log
+
+# One session for each corner
+$(VIEW_DIR)/lifford_ord_%.lib: $(BUILD_DIR)/final.gds $(STAMPS)/views.sha
+	VIEW=$* $(TIME) $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$*.log
+
+$(VIEW_DIR)/lifford_ord_%.sdc: $(BUILD_DIR)/final.gds $(STAMPS)/views.sha
+	MODE=$* $(TIME) $(OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(BUILD_DIR)/logs/handoff_sdc_$*.log
+
+$(VIEW_DIR)/lifford_ord_pins.txt: $(BUILD_DIR)/final.gds $(STAMPS)/pins.sha
+	$(OPENROAD) flow/pin_order.tcl 2>&1 | tee $(BUILD_DIR)/logs/pin_order.log
+
+# The netlist, SPEF and SDC of each mode in plain OpenSTA, at SS. The fault
+# run adds a constraint on a missing port and must fail.
+HANDOFF_CHECK_DIR := build/checks-handoff
+HANDOFF_STA       := sta -no_init -no_splash -threads 1 -exit checks/handoff_sta.tcl
+HANDOFF_INPUTS    := $(addprefix $(VIEW_DIR)/lifford_ord,.v .spef _func.sdc _shift.sdc)
+
+check-handoff: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; for mode in func shift; do \
+	    MODE=$$mode $(HANDOFF_STA) > $(HANDOFF_CHECK_DIR)/handoff_sta_$$mode.log 2>&1 || status=1; \
+	    grep -E '^(ok|FAIL|worst|HANDOFF)' $(HANDOFF_CHECK_DIR)/handoff_sta_$$mode.log; done; exit $$status
+
+check-handoff-faults: $(HANDOFF_INPUTS)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	cat $(VIEW_DIR)/lifford_ord_func.sdc tests/cases/handoff_missing_port.sdc > $(HANDOFF_CHECK_DIR)/missing_port.sdc
+	@if MODE=func HANDOFF_SDC=$(HANDOFF_CHECK_DIR)/missing_port.sdc $(HANDOFF_STA) \
+	    > $(HANDOFF_CHECK_DIR)/handoff_sta_faults.log 2>&1; then \
+	    echo "check-handoff-faults: the check passed an SDC naming a missing port"; exit 1; fi
+	@grep -q '^FAIL  SDC' $(HANDOFF_CHECK_DIR)/handoff_sta_faults.log || \
+	    { echo "check-handoff-faults: the missing port was not reported"; exit 1; }
+	@grep -E '^(FAIL|HANDOFF)' $(HANDOFF_CHECK_DIR)/handoff_sta_faults.log
 
 # ------------------------------------------------------------------------------
 # Sign-off
