@@ -250,6 +250,56 @@ if {$misplaced == 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Pins: span along the west and east edges
+# ------------------------------------------------------------------------------
+
+# The wide buses take the north and south halves, and the clock, its reset,
+# the credits and the up outputs a band of 12 um at the middle.
+proc planned_span {name} {
+    switch -regexp -- $name {
+        {^w_.*credit|^w_cqid|^w_up$|^fclk}   { return centre }
+        {^w_(req|data)}                      { return north }
+        {^w_io_}                             { return south }
+        {^(lclk|lclk_rst_n|por_n|e_up)$}     { return centre }
+        {^e_io_}                             { return south }
+        {^e_}                                { return north }
+    }
+    return any
+}
+
+set middle      [expr {([microns [$die yMin]] + [microns [$die yMax]]) / 2}]
+set centre_band 6.0
+set outside     0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set span [planned_span $name]
+    if {$span eq "any"} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+            switch $span {
+                north  { set inside [expr {$y >= $middle + $centre_band}] }
+                centre { set inside [expr {abs($y - $middle) <= $centre_band}] }
+                south  { set inside [expr {$y <= $middle - $centre_band}] }
+            }
+            if {!$inside} {
+                incr outside
+                if {$outside <= 5} {
+                    fail [format "pin %s at y %.3f um is outside the %s span of its edge" $name $y $span]
+                }
+            }
+        }
+    }
+}
+if {$outside == 0} {
+    pass [format "pins: west and east groups in their halves and the %.0f um centre band" [expr {2 * $centre_band}]]
+} elseif {$outside > 5} {
+    fail "pins: [expr {$outside - 5}] more outside their span"
+}
+
+# ------------------------------------------------------------------------------
 # Routing layers
 # ------------------------------------------------------------------------------
 

@@ -14,10 +14,14 @@ lifford-ord Integration Notes
 ``lifford_ord`` is placed once on each x16 CXL port, between the coherent
 fabric, which abuts its west edge, and the CXL link layer on its east edge. Its
 AXI4-Lite register port is on the south edge and its scan ports on the north
-edge. The block is flat, with its pins on M4 to M7 and its power pins on the
-M8/M9 mesh. The ports, formats, registers and resets are specified in the
-lifford-ord Interface Specification, and the architecture, floorplan and
+edge. The block is flat, with its signal pins on M4 to M7 and its power pins
+on the M8/M9 mesh. The ports, formats, registers and resets are specified in
+the lifford-ord Interface Specification, and the architecture, floorplan and
 clocking in the lifford-ord Specification.
+
+The block is not signed off. The figures in these notes come from run 009,
+the last full build, and each names it. The release run replaces them, and
+section 10 lists what run 009 missed.
 
 ---------
 2. Clocks
@@ -33,12 +37,59 @@ lclk    input   east   1.0 GHz      link layer
 s_cclk  output  south  500 MHz      lclk divided by two inside the block
 ======  ======  =====  ===========  ==========================================
 
-The south port is timed against ``s_cclk`` at its pin, so the control fabric's
-AXI4-Lite master must run on ``s_cclk`` as it leaves the block. ``s_cclk``
-stops low shortly after ``por_n`` is asserted and runs again shortly after its
-release, as the lifford-ord Interface Specification, section 9.2 gives, and it
-runs through every other reset. In scan shift a 100 MHz scan clock drives both
-the ``lclk`` and ``fclk`` pins.
+In scan shift a 100 MHz scan clock drives both the ``lclk`` and ``fclk``
+pins, and cclk follows lclk through the block's clock mux.
+
+2.1 Insertion delay
+~~~~~~~~~~~~~~~~~~~
+
+The chip's clock tree must deliver ``fclk`` and ``lclk`` to the block's pins
+early by the block's own insertion delay, so that the block's registers are
+clocked with the neighbours' registers. The arrival at the register clock pins
+of run 009, measured from an ideal edge at each clock pin with one corner
+loaded (``make views``), is given in the table below in ps. The register-file
+clock pins are left out. The mean is the figure to balance against.
+
+=====  ======  =====  =====  =====
+Clock  Corner  Min    Mean   Max
+=====  ======  =====  =====  =====
+fclk   SS      174.5  197.2  253.9
+fclk   TT      138.1  156.8  205.4
+fclk   FF      118.5  136.3  180.0
+lclk   SS       44.6  262.0  339.9
+lclk   TT       36.2  207.3  276.6
+lclk   FF       32.1  179.0  243.8
+cclk   SS      337.2  353.5  398.0
+cclk   TT      256.7  271.2  316.8
+cclk   FF      213.4  227.1  273.1
+=====  ======  =====  =====  =====
+
+The cclk figures count from the ``lclk`` pin. The lclk minimum is the divider
+and the reset synchronisers next to the clock pin, which are no port
+registers. With the specified ``BUFx4_ASAP7_75t_L`` driving the pin, sign-off
+of run 009 read a mean of 204.1 ps on fclk and 269.1 ps on lclk at SS. The
+Liberty views carry the same tree latency in their arcs, and each view's
+header states its figures.
+
+2.2 Forwarded clock
+~~~~~~~~~~~~~~~~~~~
+
+``s_cclk`` is cclk as it leaves the south edge. Its rising edges follow every
+second rising edge of ``lclk`` by the tree and divider delay, which run 009
+puts at 441.6 ps at SS and 289.4 ps at FF at the pin (late arrival with the
+5% derate). The south budgets of section 5 count from ``s_cclk`` at this pin,
+so the control fabric's AXI4-Lite master must be clocked by ``s_cclk`` as it
+leaves the block, and the wire from the pin to the master counts against the
+900 ps of the budget. The master must not run on a copy of lclk or cclk of its
+own. ``s_cclk`` is loaded with 5 fF in the block's timing. Its slew at the pin
+was 142.5 ps at SS in run 009, over the 60 ps limit (section 10).
+
+``s_cclk`` stops low shortly after ``por_n`` is asserted and runs again
+shortly after its release, as the Interface Specification, section 9.2 gives,
+and it runs through every other reset.
+
+2.3 Crossings
+~~~~~~~~~~~~~
 
 Every crossing between fclk, lclk and cclk lies inside the block, and every
 port is timed against one clock. A crossing check of the top level will find
@@ -57,17 +108,28 @@ Their schemes are given in the lifford-ord Specification, section 4.10.
 ---------
 
 The block has four reset inputs, all active low and asynchronous at the pin.
-``fclk_rst_n`` enters on the west edge, ``lclk_rst_n`` and ``por_n`` on the
-east edge, and ``cclk_rst_n`` on the south edge. A reset of fclk or lclk
-resets the whole datapath on both clocks, ``cclk_rst_n`` resets the registers
-and the AXI slave, and ``por_n`` resets everything, the CQID generation
-included. Every reset must be held for at least its minimum length with fclk
-and lclk running, as the Interface Specification, section 9.4 gives.
+Each is synchronised inside the block. The inputs and their minimum lengths
+are given in the table below. Every length holds with fclk and lclk running
+throughout and is derived in the lifford-ord Specification, section 3.4.
+
+==============  =====  ============================================  ========================
+Input           Edge   Resets                                        Minimum length
+==============  =====  ============================================  ========================
+``fclk_rst_n``  west   the datapath on both clocks, counters         16 lclk cycles (16 ns)
+``lclk_rst_n``  east   the datapath on both clocks, counters         16 lclk cycles (16 ns)
+``cclk_rst_n``  south  registers and AXI slave                       8 cclk cycles (16 ns)
+``por_n``       east   everything, the CQID generation included      16 lclk cycles (16 ns)
+==============  =====  ============================================  ========================
+
+Inputs asserted together form one reset, which ends when the last of them is
+released, and need 16 ns as well. ``w_up`` and ``e_up`` rise within 16 ns
+after the last datapath reset input is released. The resets are timed only by
+a bound of one fclk period (909 ps) from the pin to the first synchroniser
+stage, and they carry no port budget.
 
 At power-on, all four inputs are held low from power-up, fclk and lclk are
-started, and all four stay low for at least that length with both clocks
-running. They may then be released in any order. ``w_up`` and ``e_up`` rise
-when the datapath is out of reset on both clocks.
+started, and all four stay low for at least 16 ns with both clocks running.
+They may then be released in any order.
 
 ``por_n`` restarts the CQID generation, so a CQID that the host still holds
 could be given again. It may therefore be asserted only when the host's
@@ -106,7 +168,11 @@ beat per lclk cycle.
 5. Pins and Budgets
 --------------------
 
-The pin order of each edge is given in the table below.
+5.1 Pin order
+~~~~~~~~~~~~~
+
+The pins of each edge are grouped as the table below gives, west and east
+listed from north to south.
 
 =====  ======  ==========================================================================
 Edge   Layers  Order
@@ -115,72 +181,184 @@ West   M4, M6  north half ``w_req``, ``w_data``, centre ``fclk``, ``fclk_rst_n``
                ``w_cqid*``, ``w_up``, south half ``w_io_*``
 East   M4, M6  north half ``e_req``, ``e_data*``, ``e_rsp*``, ``e_rdone*``, centre
                ``lclk``, ``lclk_rst_n``, ``por_n``, ``e_up``, south half ``e_io_*``
-South  M5, M7  east end ``s_*``, ``s_cclk``, ``cclk_rst_n``
-North  M5, M7  ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+South  M5, M7  ``s_*``, ``s_cclk``, ``cclk_rst_n``, from west to east
+North  M5, M7  ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, from west to east
 =====  ======  ==========================================================================
+
+Every pin, with its edge, layer, position along the edge and interface group,
+is listed in ``lifford_ord_pins.txt``, which ``make pin-order`` writes from
+the final database into the views folder. Bus bits alternate between the two
+layers of their edge. The pin counts of run 009 are given in the table below.
+
+PIN_COUNTS
+
+The floorplan check (``make check-floorplan``) fails when a pin leaves its
+planned edge or layers.
+
+5.2 Port budgets
+~~~~~~~~~~~~~~~~
 
 The block is timed with the external budgets in the table below. Each input
 is taken as driven by a ``BUFx4_ASAP7_75t_L`` and each output as loaded with
-5 fF.
+5 fF. Every minimum delay is 0, so the neighbour must hold its side of each
+path for the block's hold as well.
 
-=====  =====================  ======  ======  =====
-Edge   Reference              Input   Output  Modes
-=====  =====================  ======  ======  =====
-West   fclk                   410 ps  410 ps  func
-East   lclk                   400 ps  450 ps  func
-South  ``s_cclk`` at its pin  900 ps  900 ps  func
-North  scan clock             2.0 ns  2.0 ns  shift
-=====  =====================  ======  ======  =====
+=====  ===========================  ======  ======  ===========
+Edge   Reference                    Input   Output  Modes
+=====  ===========================  ======  ======  ===========
+West   fclk, mean arrival           410 ps  410 ps  func, shift
+East   lclk, mean arrival           400 ps  450 ps  func, shift
+South  ``s_cclk`` at its pin        900 ps  900 ps  func
+North  the chain's clock, mean      400 ps  450 ps  func, shift
+=====  ===========================  ======  ======  ===========
 
-The budgets count from the mean clock arrival at the port registers. The
-neighbours on each edge must keep their own side of each path within the
-budget.
+A budget against fclk or lclk counts from the mean clock arrival at the
+block's registers, so the neighbour sees the block's insertion delay cancel
+apart from its 5% OCV share. In the hand-off SDC each such budget names the
+register that sits nearest the mean at SS, TT and FF as its
+``-reference_pin``. For run 009 these are
+``u_cache_queue.sb_pstamp[63][1]_reg/CLK`` on fclk (within 0.4 ps of the mean
+at every corner), ``u_egress.u_io_stage.g_entry[1].value[83]_reg/CLK`` on
+lclk (within 0.8 ps) and ``u_regs.s_rdata[0]_reg/CLK`` on cclk. A new layout
+names other registers, so the SDC is rebuilt with every layout.
 
----------
+-------
 6. Scan
----------
+-------
 
 The scan ports are ``test_mode``, ``scan_en``, ``scan_in[31:0]`` and
-``scan_out[31:0]``. In scan shift ``test_mode`` and ``scan_en`` are 1, the
-100 MHz scan clock drives the ``lclk`` and ``fclk`` pins, cclk follows lclk
-through the block's clock mux, and the reset inputs are held high. Every chain
-holds the flops of one clock domain only, so no lockup latch is needed between
-chains. In functional operation ``test_mode`` and ``scan_en`` must be held low.
-The chain of each ``scan_in`` bit and its domain are given in the scan reports
-of the flow.
+``scan_out[31:0]``. Every flop is a scan flop (``SDFH``), and every chain
+holds the flops of one clock domain, so no lockup latch is needed. The chains
+of run 009 are given in the table below.
 
-----------------
-7. SRAM Caveat
-----------------
+======  ======  =========================================  ======  ==========
+Domain  Chains  Ports                                      Flops   Length
+======  ======  =========================================  ======  ==========
+fclk    10      ``scan_in[9:0]``, ``scan_out[9:0]``         3,623  362 to 363
+lclk    20      ``scan_in[29:10]``, ``scan_out[29:10]``     7,055  352 to 353
+cclk    2       ``scan_in[31:30]``, ``scan_out[31:30]``       103  51 to 52
+======  ======  =========================================  ======  ==========
 
-The 19 SRAM macros are the kit's two-clock register files, for which the kit
-gives only a typical Liberty view and no GDS. Timing at the SRAM pins carries a
-10% derate, DRC and LVS treat the macros as black boxes, and the block's GDS
-holds no layout for them. Every figure that rests on the SRAM views, which
-includes the SRAM pin timing and the power and IR drop with each SRAM taken at
-3 mW, is an estimate.
+``SDFHx*`` has only an inverted output, so each chain inverts once per flop,
+and ``scan_out`` is the last flop's inverted output. The chain list with every
+flop in order is ``scan_chains.txt`` in the flow's build folder. Run 009
+shifted all 32 chains of the final netlist at 100 MHz (``make check-scan``)
+without a mismatch.
 
-The static IR drop of the block is held within 3% per rail, measured from its
-M8/M9 power pins. The drop of the top level's grid up to those pins adds to it,
-so the two levels must share the chip's budget.
+For shift, ``test_mode`` and ``scan_en`` are held at 1, the reset inputs are
+held high, and the 100 MHz scan clock drives the ``lclk`` and ``fclk`` pins.
+Every clock gate is then open, and the clock mux passes lclk to the cclk
+registers. Chains 30 and 31 therefore shift on the ``lclk`` pin. In
+functional operation ``test_mode`` and ``scan_en`` must be held low.
 
--------------------
-8. Hand-off Views
--------------------
+--------
+7. Power
+--------
 
-The Makefile builds the hand-off views from a clean checkout and the installed
-tools. They are listed in the table below.
+The block's supply pins are the VDD and VSS straps of its M8/M9 mesh (2 um
+wide at a 5.4 um pitch). The block assumes that the accelerator feeds each
+rail from micro-bumps on M9, 27 um apart along a row and 54 um between rows,
+each taken as a 16 um square pad, so that each rail has a bump every 54 um in
+both directions. The bump map of the accelerator is not fixed yet, and a
+sparser map raises the drop.
 
-=========  ===============================================================
-View       Contents
-=========  ===============================================================
-GDS        layout of the routed block, SRAM macros as references
-LEF        abstract with the pins of section 5 and the M8/M9 power pins
-Liberty    timing model at the SS, TT and FF corners, one file per corner
-netlist    final Verilog netlist of the routed block
-SPEF       parasitics extracted from the final layout, per corner
-SDC        constraints of the func and shift modes
-=========  ===============================================================
+With these feed points and each register file at its Liberty power plus the
+specification's 3 mW, sign-off of run 009 read a static IR drop of 2.64% on
+VDD and 2.43% on VSS, within the 3% per rail. The drop of the chip's grid up
+to the bumps adds to it, so the two levels must share the chip's budget.
 
-The RTL, the pin order, and the report of hold-buffer area by cause
-(lclk-to-cclk paths, SRAM pins and scan chains) are handed over with the views.
+------------------
+8. Register Files
+------------------
+
+The 19 register files are the kit's two-clock macros, for which the kit gives
+only a typical Liberty view and no GDS. Timing at their pins carries a 10%
+derate at every corner, DRC and LVS treat them as black boxes, and the block's
+GDS holds no layout for them. Every figure that rests on their views, which
+includes the SS and FF timing at their pins, the Liberty views of the block
+and the power and IR drop, is an estimate.
+
+-----------------
+9. Hand-off Views
+-----------------
+
+``make views`` builds the hand-off views from the final database into the
+views folder of the build. None of them is kept in the repository. They are
+listed in the table below.
+
+=============================  =================================================================
+File                           Contents
+=============================  =================================================================
+``lifford_ord.gds``            layout of the routed block, register files as empty cells
+``lifford_ord.lef``            abstract with the signal pins of section 5 and the M8/M9 power pins
+``lifford_ord_slow.lib``       timing model at SS, 0.63 V, 100 C
+``lifford_ord_typical.lib``    timing model at TT
+``lifford_ord_fast.lib``       timing model at FF
+``lifford_ord.v``              routed netlist, without fillers and tap cells
+``lifford_ord.spef``           parasitics of the routed layout, for every corner
+``lifford_ord_func.sdc``       constraints of the func mode
+``lifford_ord_shift.sdc``      constraints of the shift mode
+``lifford_ord_pins.txt``       pin order of section 5.1
+=============================  =================================================================
+
+Each timing model is written in a session of its own with one corner loaded,
+from the constraints without their port drivers, since the top level adds its
+own. The models take only clocks defined on input pins. The south port and
+``scan_in``/``scan_out[31:30]``, which are timed against cclk or ``s_cclk``,
+therefore carry no arcs, and the arcs that the model gives ``s_cclk`` refer to
+itself and are dropped when it is read. These ports must be timed flat, from
+the netlist, the SPEF and the hand-off SDC.
+
+The kit's extraction rules hold one corner only, so one SPEF serves SS, TT
+and FF. Its resistance and capacitance do not change with the corner.
+
+The hand-off SDC of each mode holds the constraints of the repository with
+every port budget resolved to its number and reference register, so it reads
+in plain OpenSTA without the flow or the sign-off tools. It keeps the port
+drivers and loads. In shift it also holds every clock gate's SE input low,
+because OpenSTA passes no rising edge through a clock gate whose SE is held at
+1. ``make check-handoff`` reads the netlist, the kit's and the register files'
+Liberty at SS, the SPEF and each mode's SDC in OpenSTA. It fails on any
+warning while reading them, on a loaded net without parasitics and on any
+unconstrained endpoint apart from the ``s_cclk`` port, which carries the
+forwarded clock. ``make check-handoff-faults`` adds a constraint on a port
+that does not exist and must see that check fail. The run 009 results are
+given in the table below.
+
+RESULTS
+
+The RTL, the pin order and the report of hold-buffer area by cause
+(lclk-to-cclk paths, register-file pins and scan chains) are handed over with
+the views.
+
+--------------
+10. Open Items
+--------------
+
+The block is not signed off. The misses of run 009 that touch integration are
+given in the table below, from the sign-off run and the project's checks on
+the run 009 database.
+
+============================  =========================================  ==================================
+Item                          Run 009                                    Limit
+============================  =========================================  ==================================
+setup, SS, func               -25.6 ps, cclk to lclk, 8 endpoints        0
+hold, FF, shift               -2.8 ps at one scan input                  0
+lclk skew, SS                 132.4 ps                                   80 ps
+fclk skew, SS                 120.2 ps                                   80 ps
+lclk insertion, SS            373.8 ps                                   350 ps
+cclk insertion, SS            435.4 ps                                   420 ps
+clock-tree slew, SS           142.5 ps at ``s_cclk``, 31 pins over       60 ps
+port register skew, SS        lclk 78.0 ps at 59 of 1,476 registers      50 ps
+signal slew, SS               348.8 ps, 34 pins over                     320 ps (Liberty)
+M7 maximum width (M7.W.2)     71 markers on the grid's 1.088 um straps   0.64 um
+writes alone at 127 ns        55.68 GB/s                                 64 GB/s
+============================  =========================================  ==================================
+
+The skew, insertion and slew figures are from the project's clock check with
+the 5% derate and the register-file clock pins included, so they differ from
+section 2.1. The grid's M7 straps have since been narrowed to 0.544 um, which
+the next run checks. Writes alone reach full rate up to a host round trip of
+105.8 ns, and no slot count within 64 to 128 changes that. The ECO stage that
+would repair the slew and timing misses on the routed wires stands outside the
+build of the GDS until its detailed routing passes.

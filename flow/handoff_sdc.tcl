@@ -21,6 +21,10 @@ read_db $build_dir/final.odb
 set corners {ss SS tt TT ff FF}
 define_corners {*}[dict keys $corners]
 suppress_message STA 1212
+
+# The kit's FF views differ from SS in the arcs of a few XOR, XNOR and half
+# adder cells, which OpenSTA reports. No clock path passes through them.
+suppress_message STA 1111
 dict for {corner tag} $corners {
     foreach lib [concat [corner_libs $tag] $sram_libs] {
         read_liberty -corner $corner $lib
@@ -32,6 +36,15 @@ foreach corner [dict keys $corners] {
 
 set ::clock_tree_built 1
 source flow/constraints.tcl
+
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
+# would leave the gated registers out of the mean in shift. SE is held low on
+# the cells instead, here and in the SDC written, since the clock arc of the
+# ICG is the same either way.
+set clock_gate_case {set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]}
+if {$mode eq "shift"} {
+    eval $clock_gate_case
+}
 
 # ------------------------------------------------------------------------------
 # Mean arrivals and reference registers
@@ -111,15 +124,12 @@ puts $handle "# [string repeat - 78]"
 puts $handle ""
 puts $handle "set_propagated_clock \[all_clocks\]"
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1 and would
-# leave the gated registers unclocked in shift, so SE is held low on the cell
-# pins instead. The clock arc of the cell is the same either way.
 if {$mode eq "shift"} {
     puts $handle ""
     puts $handle "# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which"
     puts $handle "# leaves the gated registers unclocked. SE is held low on the cells instead,"
     puts $handle "# since the clock arc of the ICG is the same either way."
-    puts $handle "set_case_analysis 0 \[get_pins -of_objects \[get_cells -filter \"ref_name =~ ICG*\" *\] -filter \"name == SE\"\]"
+    puts $handle $clock_gate_case
 }
 close $handle
 puts "wrote $sdc"
