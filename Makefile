@@ -183,18 +183,18 @@ $(VIEW_DIR)/lifford_ord_pins.txt: $(BUILD_DIR)/final.gds $(STAMPS)/pins.sha
 	$(OPENROAD) flow/pin_order.tcl 2>&1 | tee $(BUILD_DIR)/logs/pin_order.log
 
 # The netlist, SPEF and SDC of each mode in plain OpenSTA, at SS. The fault
-# run adds a constraint on a missing port and must fail.
+# run adds a constraint on a missing port and must fail. Both read the views
+# as they are and never start the flow, and a missing view fails the check.
 HANDOFF_CHECK_DIR := build/checks-handoff
 HANDOFF_STA       := sta -no_init -no_splash -threads 1 -exit checks/handoff_sta.tcl
-HANDOFF_INPUTS    := $(addprefix $(VIEW_DIR)/lifford_ord,.v .spef _func.sdc _shift.sdc)
 
-check-handoff: $(HANDOFF_INPUTS)
+check-handoff:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@status=0; for mode in func shift; do \
 	    MODE=$$mode $(HANDOFF_STA) > $(HANDOFF_CHECK_DIR)/handoff_sta_$$mode.log 2>&1 || status=1; \
 	    grep -E '^(ok|FAIL|worst|HANDOFF)' $(HANDOFF_CHECK_DIR)/handoff_sta_$$mode.log; done; exit $$status
 
-check-handoff-faults: $(HANDOFF_INPUTS)
+check-handoff-faults:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	cat $(VIEW_DIR)/lifford_ord_func.sdc tests/cases/handoff_missing_port.sdc > $(HANDOFF_CHECK_DIR)/missing_port.sdc
 	@if MODE=func HANDOFF_SDC=$(HANDOFF_CHECK_DIR)/missing_port.sdc $(HANDOFF_STA) \

@@ -51,11 +51,7 @@ foreach clock {fclk lclk cclk} {
     lappend arrivals [format "%-5s %6d registers  min %6.1f  mean %6.1f  max %6.1f ps" $clock [llength $times] \
         [tcl::mathfunc::min {*}$times] [sta::time_sta_ui [lindex $means 1]] [tcl::mathfunc::max {*}$times]]
 }
-set forwarded [::clock_arrival::at_vertex [lindex [[sta::find_pin s_cclk] vertices] 0] rise]
-if {[dict exists $forwarded cclk]} {
-    lappend arrivals [format "s_cclk pin, rising  %6.1f ps" [sta::time_sta_ui [lindex [dict get $forwarded cclk] 1]]]
-}
-puts "Clock arrival from the clock pins, $corner, func (registers without macros, and s_cclk)"
+puts "Clock arrival at the register clock pins, $corner, func, macros excluded"
 puts [join $arrivals "\n"]
 
 # ------------------------------------------------------------------------------
@@ -79,7 +75,7 @@ puts $handle " * The model takes only clocks defined on input pins. The south po
 puts $handle " * scan_in/scan_out\[31:30\], timed against cclk or s_cclk, carry no arcs, and"
 puts $handle " * the arcs of s_cclk refer to itself. They must be timed flat, from the"
 puts $handle " * netlist, the SPEF and the hand-off SDC."
-puts $handle " * Clock arrival from the clock pins (registers without macros, and s_cclk):"
+puts $handle " * Clock arrival at the register clock pins (macros excluded):"
 foreach line $arrivals {
     puts $handle " *   $line"
 }
