@@ -141,12 +141,19 @@ set setup_text [sta::redirect_string_end]
 puts -nonewline $setup_text
 
 # The forwarded clock leaves on s_cclk, where it is the source of a generated
-# clock and no data endpoint, so that port alone is not counted.
+# clock and no data endpoint, so that port alone is not counted. In shift the
+# SDC holds every clock gate's SE low against the scan enable, which OpenSTA
+# reports once for each gate.
 set findings {}
 set forwarded {}
+set gates_held 0
 set warning ""
 foreach line [split $setup_text "\n"] {
-    if {[regexp {^Warning: (.*)$} $line -> warning]} {
+    if {[regexp {^Warning 1521: .* on pin (\S+)/SE\.$} $line -> gate] &&
+        [string match "ICG*" [get_property [get_cells $gate] ref_name]]} {
+        incr gates_held
+        set warning ""
+    } elseif {[regexp {^Warning( \d+)?: (.*)$} $line -> number warning]} {
         dict set findings $warning {}
     } elseif {$warning ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
         set pin [sta::find_pin $name]
@@ -165,7 +172,8 @@ dict for {warning names} $findings {
     }
 }
 if {$clean} {
-    pass "check_setup: no unconstrained endpoint, unclocked register, loop or clock fault (clock ports not counted: $forwarded)"
+    pass "check_setup: no unconstrained endpoint, unclocked register, loop or clock fault"
+    pass "check_setup: not counted, clock port $forwarded and $gates_held clock gates held open"
 }
 
 # ------------------------------------------------------------------------------

@@ -190,7 +190,14 @@ is listed in ``lifford_ord_pins.txt``, which ``make pin-order`` writes from
 the final database into the views folder. Bus bits alternate between the two
 layers of their edge. The pin counts of run 009 are given in the table below.
 
-PIN_COUNTS
+=====  ==========  =====  ======  =====
+Edge   Interface   Clock  Resets  Total
+=====  ==========  =====  ======  =====
+West   1,240       1      1       1,242
+East   1,286       1      2       1,289
+South  107         1      1       109
+North  66          0      0       66
+=====  ==========  =====  ======  =====
 
 The floorplan check (``make check-floorplan``) fails when a pin leaves its
 planned edge or layers.
