@@ -64,8 +64,8 @@ cclk   TT      256.7  271.2  316.8
 cclk   FF      213.4  227.1  273.1
 =====  ======  =====  =====  =====
 
-The cclk figures count from the ``lclk`` pin. The lclk minimum is the divider
-and the reset synchronisers next to the clock pin, which are no port
+The cclk figures count from the ``lclk`` pin. The lclk minimum belongs to the
+divider and the reset synchronisers beside the clock pin, not to port
 registers. With the specified ``BUFx4_ASAP7_75t_L`` driving the pin, sign-off
 of run 009 read a mean of 204.1 ps on fclk and 269.1 ps on lclk at SS. The
 Liberty views carry the same tree latency in their arcs, and each view's
@@ -75,9 +75,9 @@ header states its figures.
 ~~~~~~~~~~~~~~~~~~~
 
 ``s_cclk`` is cclk as it leaves the south edge. Its rising edges follow every
-second rising edge of ``lclk`` by the tree and divider delay, which run 009
-puts at 441.6 ps at SS and 289.4 ps at FF at the pin (late arrival with the
-5% derate). The south budgets of section 5 count from ``s_cclk`` at this pin,
+second rising edge of ``lclk`` by the tree and divider delay, which the clock
+check of run 009 puts at 441.6 ps at SS and 289.4 ps at FF at the pin (late
+arrival with the 5% derate). The south budgets of section 5 count from ``s_cclk`` at this pin,
 so the control fabric's AXI4-Lite master must be clocked by ``s_cclk`` as it
 leaves the block, and the wire from the pin to the master counts against the
 900 ps of the budget. The master must not run on a copy of lclk or cclk of its
@@ -122,7 +122,7 @@ Input           Edge   Resets                                        Minimum len
 ==============  =====  ============================================  ========================
 
 Inputs asserted together form one reset, which ends when the last of them is
-released, and need 16 ns as well. ``w_up`` and ``e_up`` rise within 16 ns
+released and also needs 16 ns. ``w_up`` and ``e_up`` rise within 16 ns
 after the last datapath reset input is released. The resets are timed only by
 a bound of one fclk period (909 ps) from the pin to the first synchroniser
 stage, and they carry no port budget.
@@ -200,7 +200,8 @@ North  66          0      0       66
 =====  ==========  =====  ======  =====
 
 The floorplan check (``make check-floorplan``) fails when a pin leaves its
-planned edge or layers.
+planned edge or layers, or on the west and east edges its half or the 12 um
+band at the centre.
 
 5.2 Port budgets
 ~~~~~~~~~~~~~~~~
@@ -215,7 +216,7 @@ Edge   Reference                    Input   Output  Modes
 =====  ===========================  ======  ======  ===========
 West   fclk, mean arrival           410 ps  410 ps  func, shift
 East   lclk, mean arrival           400 ps  450 ps  func, shift
-South  ``s_cclk`` at its pin        900 ps  900 ps  func
+South  ``s_cclk`` at its pin        900 ps  900 ps  func, shift
 North  the chain's clock, mean      400 ps  450 ps  func, shift
 =====  ===========================  ======  ======  ===========
 
@@ -223,10 +224,11 @@ A budget against fclk or lclk counts from the mean clock arrival at the
 block's registers, so the neighbour sees the block's insertion delay cancel
 apart from its 5% OCV share. In the hand-off SDC each such budget names the
 register that sits nearest the mean at SS, TT and FF as its
-``-reference_pin``. For run 009 these are
+``-reference_pin``. For run 009 these are, in both modes,
 ``u_cache_queue.sb_pstamp[63][1]_reg/CLK`` on fclk (within 0.4 ps of the mean
 at every corner), ``u_egress.u_io_stage.g_entry[1].value[83]_reg/CLK`` on
-lclk (within 0.8 ps) and ``u_regs.s_rdata[0]_reg/CLK`` on cclk. A new layout
+lclk (within 0.8 ps) and, for the cclk chains in func,
+``u_regs.s_rdata[0]_reg/CLK`` on cclk. A new layout
 names other registers, so the SDC is rebuilt with every layout.
 
 -------
@@ -327,12 +329,27 @@ because OpenSTA passes no rising edge through a clock gate whose SE is held at
 1. ``make check-handoff`` reads the netlist, the kit's and the register files'
 Liberty at SS, the SPEF and each mode's SDC in OpenSTA. It fails on any
 warning while reading them, on a loaded net without parasitics and on any
-unconstrained endpoint apart from the ``s_cclk`` port, which carries the
-forwarded clock. ``make check-handoff-faults`` adds a constraint on a port
-that does not exist and must see that check fail. The run 009 results are
-given in the table below.
+warning of ``check_setup`` (unconstrained endpoints, unclocked registers,
+loops). Only the ``s_cclk`` port, which carries the forwarded clock, and in
+shift the clock gates that the SDC holds open are not counted.
+``make check-handoff-faults`` adds a constraint on a port that does not exist
+and must see that check fail. The results on the run 009 database are given
+in the table below.
 
-RESULTS
+======================================  =========================  =========================
+Item                                    func                       shift
+======================================  =========================  =========================
+warnings reading netlist, SPEF and SDC  none                       none
+loaded nets without parasitics          none                       none
+unconstrained endpoints                 none (``s_cclk`` aside)    none (``s_cclk`` aside)
+worst setup slack at SS                 -25.6 ps                   381.9 ps
+worst hold slack at SS                  14.9 ps                    14.9 ps
+SDC with a missing port added           check fails                not run
+======================================  =========================  =========================
+
+The setup slack read in plain OpenSTA equals the -25.6 ps that sign-off read
+at SS in run 009. In shift the clock gates held open are reported by OpenSTA
+as a conflict with the scan enable (47 gates), which the check expects.
 
 The RTL, the pin order and the report of hold-buffer area by cause
 (lclk-to-cclk paths, register-file pins and scan chains) are handed over with
@@ -350,7 +367,7 @@ the run 009 database.
 Item                          Run 009                                    Limit
 ============================  =========================================  ==================================
 setup, SS, func               -25.6 ps, cclk to lclk, 8 endpoints        0
-hold, FF, shift               -2.8 ps at one scan input                  0
+hold, FF, shift               -2.8 ps from ``scan_in[30]``               0
 lclk skew, SS                 132.4 ps                                   80 ps
 fclk skew, SS                 120.2 ps                                   80 ps
 lclk insertion, SS            373.8 ps                                   350 ps
