@@ -182,17 +182,18 @@ $(VIEW_DIR)/lifford_ord_%.sdc: $(BUILD_DIR)/final.gds $(STAMPS)/views.sha
 $(VIEW_DIR)/lifford_ord_pins.txt: $(BUILD_DIR)/final.gds $(STAMPS)/pins.sha
 	$(OPENROAD) flow/pin_order.tcl 2>&1 | tee $(BUILD_DIR)/logs/pin_order.log
 
-# The netlist, SPEF and SDC of each mode in plain OpenSTA, at SS. The fault
-# run adds a constraint on a missing port and must fail. Both read the views
-# as they are and never start the flow, and a missing view fails the check.
+# The netlist, SPEF and SDC of each mode in plain OpenSTA, at SS and FF. The
+# fault run adds a constraint on a missing port and must fail. Both read the
+# views as they are and never start the flow, and a missing view fails.
 HANDOFF_CHECK_DIR := build/checks-handoff
 HANDOFF_STA       := sta -no_init -no_splash -threads 1 -exit checks/handoff_sta.tcl
 
 check-handoff:
 	@mkdir -p $(HANDOFF_CHECK_DIR)
-	@status=0; for mode in func shift; do \
-	    MODE=$$mode $(HANDOFF_STA) > $(HANDOFF_CHECK_DIR)/handoff_sta_$$mode.log 2>&1 || status=1; \
-	    grep -E '^(ok|FAIL|worst|HANDOFF)' $(HANDOFF_CHECK_DIR)/handoff_sta_$$mode.log; done; exit $$status
+	@status=0; for run in func-SS shift-SS func-FF shift-FF; do \
+	    log=$(HANDOFF_CHECK_DIR)/handoff_sta_$$run.log; \
+	    MODE=$${run%-*} CORNER=$${run#*-} $(HANDOFF_STA) > $$log 2>&1 || status=1; \
+	    grep -E '^(ok|FAIL|worst|HANDOFF)' $$log; done; exit $$status
 
 check-handoff-faults:
 	@mkdir -p $(HANDOFF_CHECK_DIR)

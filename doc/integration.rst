@@ -327,29 +327,34 @@ in plain OpenSTA without the flow or the sign-off tools. It keeps the port
 drivers and loads. In shift it also holds every clock gate's SE input low,
 because OpenSTA passes no rising edge through a clock gate whose SE is held at
 1. ``make check-handoff`` reads the netlist, the kit's and the register files'
-Liberty at SS, the SPEF and each mode's SDC in OpenSTA. It fails on any
+Liberty at SS or FF, the SPEF and each mode's SDC in OpenSTA. It fails on any
 warning while reading them, on a loaded net without parasitics and on any
 warning of ``check_setup`` (unconstrained endpoints, unclocked registers,
 loops). Only the ``s_cclk`` port, which carries the forwarded clock, and in
 shift the clock gates that the SDC holds open are not counted.
 ``make check-handoff-faults`` adds a constraint on a port that does not exist
-and must see that check fail. The results on the run 009 database are given
-in the table below.
+and must see that check fail.
 
-======================================  =========================  =========================
-Item                                    func                       shift
-======================================  =========================  =========================
-warnings reading netlist, SPEF and SDC  none                       none
-loaded nets without parasitics          none                       none
-unconstrained endpoints                 none (``s_cclk`` aside)    none (``s_cclk`` aside)
-worst setup slack at SS                 -25.6 ps                   381.9 ps
-worst hold slack at SS                  14.9 ps                    14.9 ps
-SDC with a missing port added           check fails                not run
-======================================  =========================  =========================
+On the run 009 database every run read the netlist, the SPEF and the SDC
+without a warning, found every loaded net annotated and no unconstrained
+endpoint. The runs are given in the table below with the worst slack that
+OpenSTA then read.
 
-The setup slack read in plain OpenSTA equals the -25.6 ps that sign-off read
-at SS in run 009. In shift the clock gates held open are reported by OpenSTA
-as a conflict with the scan enable (47 gates), which the check expects.
+=====  ======  =======================================  ===========  ==========
+Mode   Corner  Result                                   Setup        Hold
+=====  ======  =======================================  ===========  ==========
+func   SS      pass                                     -25.6 ps     14.9 ps
+shift  SS      pass, 47 clock gates held open           381.9 ps     14.9 ps
+func   FF      pass                                     234.5 ps     0.9 ps
+shift  FF      pass, 47 clock gates held open           622.8 ps     -3.1 ps
+func   SS      fails, SDC with ``w_req_spare`` added    -25.6 ps     14.9 ps
+=====  ======  =======================================  ===========  ==========
+
+The setup slack at SS equals the -25.6 ps that sign-off read in run 009. The
+hold slack in shift at FF is 0.3 ps below sign-off's -2.8 ps. The hand-off SDC
+keeps one reference register for every corner, where sign-off picks one at
+each corner, but the difference was not traced to a path. The fault run failed
+on ``Warning 366: ... port 'w_req_spare' not found``.
 
 The RTL, the pin order and the report of hold-buffer area by cause
 (lclk-to-cclk paths, register-file pins and scan chains) are handed over with
