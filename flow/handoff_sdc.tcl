@@ -47,13 +47,9 @@ if {$mode eq "shift"} {
 }
 
 # ------------------------------------------------------------------------------
-# Mean arrivals and reference registers
+# Mode SDC with its included files
 # ------------------------------------------------------------------------------
 
-# A divided clock takes the slow corner's latency up to its divider at every
-# corner in a session of several corners. All cclk registers share that
-# divider, so the choice of register holds, but the cclk figures here are not
-# the insertion delay; the Liberty views give that, one corner a session.
 proc source_lines {file} {
     set handle [open $file]
     set lines [split [read $handle] "\n"]
@@ -74,6 +70,15 @@ foreach line [source_lines constraints/${design}_$mode.sdc] {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Mean arrivals and reference registers
+# ------------------------------------------------------------------------------
+
+# A divided clock takes the slow corner's latency up to its divider at every
+# corner in a session of several corners. All cclk registers share that
+# divider, so the choice of register holds, but the cclk figures printed here
+# are not its insertion delay. The Liberty views give that, one corner a
+# session.
 set references {}
 puts [format "%-8s %-6s %-10s %10s %10s %8s  %s" clock corner registers "mean (ps)" "ref (ps)" offset reference]
 foreach line $sdc_lines {
