@@ -25,8 +25,9 @@ scanned and fed.
 
 The release is built by ``make signoff`` from a clean checkout of the release
 commit, which rebuilds every stage from synthesis to GDS and the hand-off
-views and runs ``signoff run`` with the project's checks beside it. The
-release run fills in the table below.
+views and runs ``signoff run`` with the project's checks beside it.
+``make check-handoff check-handoff-faults`` then reads the views in plain
+OpenSTA. The release run fills in the table below.
 
 =====================  ==============================================
 Item                   Value
