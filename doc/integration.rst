@@ -386,8 +386,9 @@ writes alone at 127 ns        55.68 GB/s                                 64 GB/s
 
 The skew, insertion and slew figures are from the project's clock check with
 the 5% derate and the register-file clock pins included, so they differ from
-section 2.1. The grid's M7 straps have since been narrowed to 0.544 um, which
-the next run checks. Writes alone reach full rate up to a host round trip of
+section 2.1. Run 013 split the grid's M7 straps into straps of 0.544 um, and
+the DRC deck found no judged marker on its placed grid. The routed layout is
+checked by the next full run. Writes alone reach full rate up to a host round trip of
 105.8 ns, and no slot count within 64 to 128 changes that. The ECO stage that
 would repair the slew and timing misses on the routed wires stands outside the
 build of the GDS until its detailed routing passes.

@@ -87,11 +87,15 @@ Item                      Run 009
                           registers, clock slew 120.5 ps at TT
 ``electrical``            34 signal pins over the 320 ps Liberty slew at SS,
                           worst 348.8 ps
-``drc``                   71 markers of M7.W.2 on the grid's 1.088 um M7 straps
 ``eco_stage``             the ECO stage stands outside the build of the GDS
 ``writes_127_full_rate``  writes alone reach 55.68 GB/s at a 127 ns host round
                           trip, full rate up to 105.8 ns
 ========================  ========================================================
+
+The 71 markers of M7.W.2 that run 009 left on the grid's 1.088 um M7 straps
+are no longer listed. Run 013 split the straps into straps of 0.544 um, and
+the DRC deck found no judged marker on its placed grid. The release run
+checks the routed layout.
 
 Until every item is closed, the block is handed over from the best routed
 database as not signed off.
