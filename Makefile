@@ -212,7 +212,7 @@ check-handoff-faults:
 # The whole sign-off run and the project's own checks on the final database,
 # side by side. Every check runs, and the target fails when any of them fails.
 SIGNOFF_OUT := build/signoff/full
-SIGNOFF_OWN := check-scan check-xprop check-clocks report-hold check-cells
+SIGNOFF_OWN := check-scan check-xprop check-clocks report-hold check-cells check-handoff
 SIGNOFF_JOBS := signoff-run $(addprefix signoff-own-,$(SIGNOFF_OWN))
 
 .PHONY: signoff-run $(addprefix signoff-own-,$(SIGNOFF_OWN))
