@@ -43,16 +43,19 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
+# Test and reset nets
+# ------------------------------------------------------------------------------
+
+source flow/fanout_tree.tcl
+
+# ------------------------------------------------------------------------------
 # Electrical repair and legalisation
 # ------------------------------------------------------------------------------
 
+# scan_en stays under case analysis, so repair_design leaves its tree as built
 estimate_parasitics -placement
-
-# repair_design leaves a net under case analysis alone, and scan_en is held
-# in both modes, so its case is lifted while its 11,000 loads get a buffer tree.
-unset_case_analysis [get_ports scan_en]
+report_fanout_trees
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
@@ -84,3 +87,7 @@ write_def $build_dir/placed.def
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -allow_congestion -verbose
+
+# Slew of the trees on the global routes
+estimate_parasitics -global_routing
+report_fanout_trees
