@@ -4,7 +4,7 @@
 
 CHECKS_DIR   := build/checks
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
-SCAN_CHAINS  ?= $(BUILD_DIR)/scan_chains.txt
+SCAN_CHAINS  ?= $(BUILD_DIR)/scan_chains_cts.txt
 
 .PHONY: check-scan check-scan-faults check-xprop check-xprop-faults
 

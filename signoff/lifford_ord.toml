@@ -202,6 +202,11 @@ names  = ["s_wdata[12]", "s_wdata[13]", "s_wdata[14]", "s_wdata[15]", "s_wdata[1
 reason = "no writable register field lies above bit 11, so the upper write data and the strobes of bytes 2 and 3 select nothing"
 
 [[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches on the scan chains, clocked low by the launching flop's clock, hold a bit for half a cycle where a chain passes to a later branch of the clock tree"
+
+[[allow]]
 what   = "constant_output"
 names  = ["s_bresp[0]", "s_rresp[0]"]
 reason = "the slave answers only OKAY (00) or SLVERR (10), never EXOKAY or DECERR, so bit 0 of each response is 0"
