@@ -276,6 +276,18 @@ dict for {domain range} $scan_domains {
     }
 }
 
+# A flop clocked from a net that also drives the tree, such as the cclk
+# divider at the lclk root, would give its latch the root's early clock. Such
+# flops end their domain's last chain, where they launch into scan_out only.
+proc on_tree_net {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|ICG|AO22)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set band [expr {$order_band * $dbu}]
 set chain_file [open $build_dir/scan_chains_cts.txt w]
 puts $chain_file "# chain domain position instance"
@@ -322,6 +334,9 @@ foreach domain [dict keys $scan_domains] {
         }
     }
 
+    set root_clocked [lmap inst $sequence {expr {[on_tree_net $inst] ? $inst : [continue]}}]
+    set sequence [concat [lmap inst $sequence {expr {[on_tree_net $inst] ? [continue] : $inst}}] $root_clocked]
+
     # Each chain keeps its length as stitched
     lassign [dict get $scan_domains $domain] first last
     set start 0
@@ -346,17 +361,5 @@ puts "scan reorder: $latch_count lockup latches"
 
 estimate_parasitics -placement
 report_shift_hold "cluster order"
-
-# ------------------------------------------------------------------------------
-# Hold repair and legalisation
-# ------------------------------------------------------------------------------
-
-# The new links are repaired here, since the shift repair that follows sees
-# no register behind a clock gate.
-repair_timing -hold -hold_margin $hold_margin -verbose
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-report_shift_hold "repaired"
 
 write_db $build_dir/cts_func.odb
