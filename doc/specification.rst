@@ -852,9 +852,31 @@ the leaf figures, the highest measured, to keep the leaves under the limit.
 
 Every flop is a scan flop. The flow swaps flops for ``SDFH`` cells after the
 floorplan and stitches the chains by location after global placement. Chains
-never mix clock domains, so no lockup latch is needed, and each holds at most
-about 400 flops. Synchroniser stages are not placed on chains. The chain count
-is fixed in the RTL ports as SCAN_CHAINS = 32.
+never mix clock domains, and each holds at most about 400 flops. Synchroniser
+stages are not placed on chains. The chain count is fixed in the RTL ports as
+SCAN_CHAINS = 32.
+
+After the clock tree the flops of each domain are ordered again, so that the
+flops of one leaf clock driver follow each other and see almost no skew in
+shift. The leaf clusters are taken along a serpentine over the core, and within
+each window of eight clusters the latest clock comes first. Where a link still
+has a capture clock later than its launch clock by more than 15 ps at FF, after
+the pessimism of their common clock path is removed, a lockup latch
+(``DLLx1``, transparent while the clock is low) is placed between the two flops.
+It is clocked by the launching flop's clock net, so the bit reaches the next
+flop half a cycle after the launch. Each chain keeps its domain, ports and
+length. The order after the clock tree is the one that the shift simulation
+checks.
+
+``scan_en`` reaches about 11,000 scan-enable and clock-gate pins, and each
+datapath reset register a few hundred loads. After stitching, each of these
+nets gets a buffer tree built from the places of its loads. A leaf buffer
+(``BUFx4``) takes at most 24 loads within a half-perimeter of 40 um, and a
+branch buffer (``BUFx8``) at the centroid of its group drives at most four
+nodes. A root far from its tree drives it through a buffer of its own beside
+the root. On the placement estimate every stage is built to a slew of at most
+160 ps at SS, half the kit's 320 ps limit, since routed wire is more resistive
+than the estimate.
 
 The split, set from the synthesised flop counts of the full design, is given
 in the table below. The flops of each domain are ordered along a serpentine
