@@ -864,9 +864,12 @@ has a capture clock later than its launch clock by more than 15 ps at FF, after
 the pessimism of their common clock path is removed, a lockup latch
 (``DLLx1``, transparent while the clock is low) is placed between the two flops.
 It is clocked by the launching flop's clock net, so the bit reaches the next
-flop half a cycle after the launch. Each chain keeps its domain, ports and
-length. The order after the clock tree is the one that the shift simulation
-checks.
+flop half a cycle after the launch. The cclk divider, which is clocked at the
+lclk root, gets no latch after it and its link is repaired with hold buffers
+instead. The new links are then repaired for slew at SS and for shift hold at
+both corners, with the clock gates timed. Each chain keeps its domain, ports
+and length. The order after the clock tree is the one that the shift
+simulation checks.
 
 ``scan_en`` reaches about 11,000 scan-enable and clock-gate pins, and each
 datapath reset register a few hundred loads. After stitching, each of these

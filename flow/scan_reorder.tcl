@@ -73,7 +73,8 @@ dict for {chain flops} $chains {
 # ------------------------------------------------------------------------------
 
 # Every scan input and scan_out buffer is taken off its net, and the buffers
-# left without a load go, which removes the hold buffers of the old order.
+# left without a load go. These are the hold buffers of the old order and the
+# buffers that placement put on its long links, so scan_repair.tcl follows.
 set protected {}
 dict for {chain net} $heads {
     dict set protected [[net_driver $net] getName] 1
@@ -175,7 +176,7 @@ proc link_chain {chain flops {latches 0}} {
     set previous [dict get $heads $chain]
     set last ""
     foreach inst $flops {
-        if {$latches && $last ne "" && [hold_skew $last $inst] > $lockup_skew} {
+        if {$latches && $last ne "" && [hold_skew $last $inst] > $lockup_skew && ![on_tree_net $last]} {
             set name scan_lockup_[incr latch_count]
             set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_cell] $name]
             set output [odb::dbNet_create $block scan_lockup_output_$latch_count]
@@ -277,8 +278,9 @@ dict for {domain range} $scan_domains {
 }
 
 # A flop clocked from a net that also drives the tree, such as the cclk
-# divider at the lclk root, would give its latch the root's early clock. Such
-# flops end their domain's last chain, where they launch into scan_out only.
+# divider at the lclk root, gets no latch after it, since the latch would
+# be a sink at the root. Its link is left to hold repair, which keeps the
+# load on the divider's output, a clock source, as small as before.
 proc on_tree_net {inst} {
     foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
         if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|ICG|AO22)} [[[$iterm getInst] getMaster] getName]]} {
@@ -333,9 +335,6 @@ foreach domain [dict keys $scan_domains] {
             }
         }
     }
-
-    set root_clocked [lmap inst $sequence {expr {[on_tree_net $inst] ? $inst : [continue]}}]
-    set sequence [concat [lmap inst $sequence {expr {[on_tree_net $inst] ? [continue] : $inst}}] $root_clocked]
 
     # Each chain keeps its length as stitched
     lassign [dict get $scan_domains $domain] first last
