@@ -3,9 +3,9 @@
 .. Buffer trees of the test and reset nets, scan order after the tree
 .. ===========================================================================
 
-=============================================================
+==============================================================
 Run 011: buffer trees of test and reset nets, scan chain order
-=============================================================
+==============================================================
 
 1. Run
 ------
@@ -16,7 +16,9 @@ Run 011 started from the synthesis, floorplan and power grid of commit
 ``scan_reorder.tcl``, ``scan_repair.tcl`` and ``cts_shift_hold.tcl`` in that
 order. Global routing ran once on an earlier state of the clock tree stage.
 Detailed routing, the final views and ``signoff run`` were not run, so the
-sign-off slew figures of run 009 have no counterpart here.
+sign-off slew figures of run 009 have no counterpart here. The slew figures
+below come from a short measuring session of each database (placement or
+global-routing estimate, one corner), not from a script of the flow.
 
 2. Test and reset nets
 ----------------------
@@ -70,7 +72,30 @@ routability global route at the end of placement. Over the whole design the
 placed databases of main and of run 011 both have one pin over 320 ps at SS
 (``_75129_/A``, a ``scan_out`` port buffer, 327.6 ps) and none at TT. The
 worst ``scan_en`` pin of run 011 at placement is the input of the tree's top
-buffer, which the root's port buffer drives across the core.
+buffer, driven by the port buffer of ``scan_en``.
+
+Global routing ran on an earlier ``cts.odb`` of this run, whose scan order
+differed from the final one in the place of the cclk divider (at the end of
+its domain), and met no overflow
+(777,825 um of wire). Its repair with the 10% margin found 103 slew
+violations (run 009: 79), and it ended at -12.5 ps of setup and +7.8 ps of
+hold (run 009: +2.1 ps and +9.4 ps). The slew on the global routes after that
+repair is given in the table below, for the whole design and for the trees.
+
+===========  ======  ==================  =================  ==================
+Database     Corner  Pins over 320 ps    ``scan_en`` worst  Reset trees worst
+===========  ======  ==================  =================  ==================
+run 009      SS      1 (364.0 ps)        279.6 ps           200.0 ps
+run 009      TT      1 (339.2 ps)        271.3 ps           166.4 ps
+run 009      FF      1 (326.5 ps)        283.3 ps           FF_009_RESET
+run 011      SS      0 (287.3 ps)        172.4 ps           177.3 ps
+run 011      TT      0 (261.2 ps)        136.5 ps           146.2 ps
+run 011      FF      0 (248.2 ps)        120.6 ps           FF_011_RESET
+===========  ======  ==================  =================  ==================
+
+In parentheses is the worst signal pin, off the trees in both runs. On the
+global routes of run 009, 4,882 ``scan_en`` pins were above 160 ps at SS, and
+2 in run 011.
 
 The deeper reset trees cost setup at placement. With ideal clocks, lclk ended
 at -36.4 ps (main +71.2 ps) on ``e_req_valid``, which
@@ -113,32 +138,41 @@ the root, and hold repair mends it. The figures of the stage are given in
 the table below. The baseline is ``cts_shift_hold.tcl`` run on the same
 ``cts_func.odb`` without the reorder.
 
-=======================================  ===============  ==============
-Figure                                   Location order   Cluster order
-=======================================  ===============  ==============
-scan inputs below 0 ps at FF, unrepaired 1,727            17
-scan inputs below 10 ps at FF            3,547            177
-worst shift hold at FF, unrepaired       -136.6 ps        -144.7 ps
-lockup latches                           0                270
-hold buffers added after ``cts.tcl``     308              518
-hold buffers on ``cts.odb``              9,078            4,885
-hold buffer area on ``cts.odb``          661.8 um2        356.1 um2
-share of cell area                       7.98%            4.42%
-standard-cell area                       8,297.2 um2      8,051.3 um2
-setup at SS, func                        +4.8 ps          +4.1 ps
-hold at FF, func                         +7.9 ps          +9.1 ps
-hold at FF, shift                        not reported     +10.0 ps
-lclk skew at SS, func                    91.9 ps          91.9 ps
-cclk insertion at SS, func (max)         404.1 ps         403.6 ps
-=======================================  ===============  ==============
+==========================================  ===============  ==============
+Figure                                      Location order   Cluster order
+==========================================  ===============  ==============
+scan inputs below 0 ps at FF, unrepaired    1,727            17
+scan inputs below 10 ps at FF               3,547            177
+worst shift hold at FF, unrepaired          -136.6 ps        -144.7 ps
+lockup latches                              0                270
+hold buffers added after ``cts.tcl``        308              518
+hold buffers on ``cts.odb``                 9,078            4,885
+hold buffer area on ``cts.odb``             661.8 um2        356.1 um2
+share of cell area                          7.98%            4.42%
+standard-cell area                          8,297.2 um2      8,051.3 um2
+setup at SS, func                           +4.8 ps          +4.1 ps
+hold at FF, func                            +7.9 ps          +9.1 ps
+hold at FF, shift                           not reported     +10.0 ps
+lclk skew at SS, func                       91.9 ps          91.9 ps
+cclk insertion at SS, func (max)            404.1 ps         403.6 ps
+==========================================  ===============  ==============
 
 The repair after the reorder found 22 slew violations (49 buffers), which
 are the long port wires and cluster links whose placement buffers went with
 the old links, and 244 hold endpoints (518 buffers). ``cts_shift_hold.tcl``
-then found no hold violation. The hold report on an earlier ``cts.odb`` of
-this run, with the divider's link still moved to the end of its domain,
-charged 195 buffers (0.18% of cell area) to the scan chains, against 4,736
-(4.15%) on the ``cts.odb`` of run 009.
+then found no hold violation. The hold report (``report_hold_buffers.tcl``
+on the placement estimate) charges the buffers of each ``cts.odb`` as the
+table below shows.
+
+===================  ==================  ==================  ==================
+Cause                run 009             location order      cluster order
+===================  ==================  ==================  ==================
+lclk and cclk        295                 285                 323
+SRAM pins            279                 242                 280
+scan chains          4,736 (4.15%)       4,645 (4.06%)       203 (0.18%)
+other                3,972               3,906               4,079
+total                9,282 (8.14%)       9,078 (7.93%)       4,885 (4.39%)
+===================  ==================  ==================  ==================
 
 The shift simulation passed on the netlist of the final ``cts.odb``::
 
@@ -154,9 +188,10 @@ The shift simulation passed on the netlist of the final ``cts.odb``::
   not measured.
 - Global routing ran on the earlier clock tree stage (divider link at the
   end of its domain), not on the final ``cts.odb``.
-- ``make check-scan-faults`` and ``make check-floorplan`` were not run. The
-  floorplan check reads ``placed.odb`` with ``scan_chains.txt``, which keep the
-  order of placement.
+- The commands of ``make check-scan-faults`` were run by hand on the netlist
+  of ``cts.odb`` with ``scan_chains_cts.txt``, and every broken copy failed on
+  its chain. ``make check-floorplan`` was not run. It reads ``placed.odb``
+  with ``scan_chains.txt``, which keep the order of placement.
 - The reset trees make the reset paths deeper. At placement one lclk output
   path missed by 36.4 ps, which repair after the tree recovered, and a tree
   with branches of eight would be one stage shorter.
