@@ -877,9 +877,8 @@ nets gets a buffer tree built from the places of its loads. A leaf buffer
 (``BUFx4``) takes at most 24 loads within a half-perimeter of 40 um, and a
 branch buffer (``BUFx8``) at the centroid of its group drives at most four
 nodes. A root far from its tree drives it through a buffer of its own beside
-the root. On the placement estimate every stage is built to a slew of at most
-160 ps at SS, half the kit's 320 ps limit, since routed wire is more resistive
-than the estimate.
+the root. Placement reports every tree pin above 160 ps at SS, half the kit's
+320 ps limit, since routed wire is more resistive than the estimate.
 
 The split, set from the synthesised flop counts of the full design, is given
 in the table below. The flops of each domain are ordered along a serpentine
