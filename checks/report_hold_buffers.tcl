@@ -5,22 +5,42 @@
 # Mission mode times the scan paths as well, since the SI checks of the kit's
 # scan flops do not depend on scan_en.
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "FF"}]
-set mode   func
-set check_title "REPORT HOLD BUFFERS"
+set mode   [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+set check_title "REPORT HOLD BUFFERS $corner $mode"
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
 set area_limit   10.0
+set spare_margin 10.0
 set hold_pattern {^hold[0-9]+$}
-set causes       {lclk-cclk sram scan other untimed}
-set cause_names  {lclk-cclk "lclk and cclk" sram "SRAM pins" scan "scan chains" other "other" untimed "no timed path"}
+set clock_mux    u_clock_reset.u_cclk_mux
+set port_edges   {w_ west e_ east s_ south}
+set causes {
+    lclk-cclk sram scan
+    west-in east-in south-in west-out east-out south-out
+    gated-subtrees one-subtree untimed
+}
+set cause_names {
+    lclk-cclk      "lclk and cclk"
+    sram           "SRAM pins"
+    scan           "scan chains"
+    west-in        "west inputs"
+    east-in        "east inputs"
+    south-in       "south inputs"
+    west-out       "west outputs"
+    east-out       "east outputs"
+    south-out      "south outputs"
+    gated-subtrees "gated subtrees"
+    one-subtree    "one subtree"
+    untimed        "no timed path"
+}
 
 source checks/timing_session.tcl
 
 set reference [expr {[info exists ::env(CHECK_REFERENCE_DB)] ? $::env(CHECK_REFERENCE_DB) : "$build_dir/placed.odb"}]
-set list_file [expr {[info exists ::env(CHECK_HOLD_LIST)] ? $::env(CHECK_HOLD_LIST) : "build/checks-timing/hold_buffers.txt"}]
+set list_file [expr {[info exists ::env(CHECK_HOLD_LIST)] ? $::env(CHECK_HOLD_LIST) : "build/checks-timing/hold_buffers_$mode.txt"}]
 
 # ------------------------------------------------------------------------------
 # Hold buffers
@@ -109,14 +129,65 @@ proc clock_name {clock} {
     return [expr {$clock eq "" || $clock eq "NULL" ? "none" : [get_name $clock]}]
 }
 
-# The cause is read from the path of least hold slack through the buffer: a
-# path to an SI pin or a scan_out port is a scan chain, a path to a macro pin
-# an SRAM pin, a path between lclk and cclk either way the clock divider's.
+# The first cell above a register's clock pin that is not a buffer or an
+# inverter (a clock gate, the clock mux or a port), and the root of its tree,
+# found through clock gates as well
+set clock_cells {}
+proc clock_cell {pin through_gates} {
+    global clock_cells
+    set net [pin_net $pin]
+    if {$net eq "NULL"} {
+        return none
+    }
+    if {[dict exists $clock_cells $net $through_gates]} {
+        return [dict get $clock_cells $net $through_gates]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+        set found none
+    } elseif {[$driver is_top_level_port]} {
+        set found [get_full_name $driver]
+    } else {
+        set inst [$driver instance]
+        set cell [$inst liberty_cell]
+        if {[$cell is_buffer] || [$cell is_inverter] || ($through_gates && [string match ICG* [$cell name]])} {
+            set input [lindex [get_pins -of_objects $inst -filter "direction == input && is_clock"] 0]
+            if {$input eq ""} {
+                set input [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+            }
+            set found [clock_cell $input $through_gates]
+        } else {
+            set found [get_full_name $inst]
+        }
+    }
+    dict set clock_cells $net $through_gates $found
+    return $found
+}
+
+proc register_clock_pin {pin} {
+    return [lindex [get_pins -quiet -of_objects [$pin instance] -filter "is_clock"] 0]
+}
+
+proc port_edge {port} {
+    global port_edges
+    dict for {prefix edge} $port_edges {
+        if {[string match $prefix* [get_full_name $port]]} {
+            return $edge
+        }
+    }
+    return ""
+}
+
+# The cause is read from the path of least hold slack through the buffer, in
+# this order: a path to an SI pin or a scan_out port is a scan chain's, a path
+# to or from a macro pin an SRAM pin's, a path between the lclk and cclk trees
+# the clock divider's, a path from an input or to an output port its edge's.
+# What is left runs from register to register on one tree, and is charged to
+# the clock gates when the two clock pins hang below different gates.
 proc path_cause {path} {
-    global sram_masters
-    set end [get_property $path endpoint]
-    set launch  [clock_name [get_property $path startpoint_clock]]
-    set capture [clock_name [get_property $path endpoint_clock]]
+    global sram_masters clock_mux
+    set start [get_property $path startpoint]
+    set end   [get_property $path endpoint]
     if {[$end is_top_level_port]} {
         if {[string match scan_out* [get_full_name $end]]} {
             return scan
@@ -126,10 +197,58 @@ proc path_cause {path} {
     } elseif {[[[$end instance] liberty_cell] name] in $sram_masters} {
         return sram
     }
+    if {![$start is_top_level_port] && [[[$start instance] liberty_cell] name] in $sram_masters} {
+        return sram
+    }
+
+    # In shift the cclk registers take lclk through the mux, so the two trees
+    # are told apart by their roots as well as by the clock names.
+    set launch  [clock_name [get_property $path startpoint_clock]]
+    set capture [clock_name [get_property $path endpoint_clock]]
     if {[lsort [list $launch $capture]] eq {cclk lclk}} {
         return lclk-cclk
     }
-    return other
+    if {![$start is_top_level_port] && ![$end is_top_level_port]} {
+        set roots [lsort [list [clock_cell [register_clock_pin $start] 1] [clock_cell [register_clock_pin $end] 1]]]
+        if {$roots eq [lsort [list lclk $clock_mux]]} {
+            return lclk-cclk
+        }
+    }
+
+    foreach {pin direction} [list $start in $end out] {
+        if {[$pin is_top_level_port]} {
+            set edge [port_edge $pin]
+            return [expr {$edge eq "" ? "port [get_full_name $pin]" : "$edge-$direction"}]
+        }
+    }
+
+    set launch_cell  [clock_cell [register_clock_pin $start] 0]
+    set capture_cell [clock_cell [register_clock_pin $end] 0]
+    return [expr {$launch_cell eq $capture_cell ? "one-subtree" : "gated-subtrees"}]
+}
+
+# Delay of the hold buffers of a run along a path, and how many of them the
+# path could lose while keeping the margin
+proc spare_buffers {path names} {
+    global spare_margin
+    set arrivals {}
+    foreach point [get_property $path points] {
+        dict set arrivals [get_full_name [$point pin]] [sta::time_sta_ui [$point arrival]]
+    }
+    set delay 0.0
+    set timed 0
+    foreach name $names {
+        if {[dict exists $arrivals $name/A] && [dict exists $arrivals $name/Y]} {
+            set delay [expr {$delay + [dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
+            incr timed
+        }
+    }
+    set excess [expr {[get_property $path slack] - $spare_margin}]
+    if {!$timed || $excess <= 0} {
+        return [list $delay 0]
+    }
+    set spare [expr {int($excess / ($delay / $timed))}]
+    return [list $delay [expr {min($spare, [llength $names])}]]
 }
 
 set runs {}
@@ -137,14 +256,15 @@ dict for {name entry} $holds {
     dict lappend runs [run_head $name] $name
 }
 
-set attributed {}
-set untimed    {}
+set attributed   {}
+set untimed      {}
+set unclassified {}
 dict for {head names} $runs {
     set paths [find_timing_paths -through $head -path_delay min -sort_by_slack]
     if {![llength $paths]} {
         lappend untimed {*}$names
         foreach name $names {
-            dict set attributed $name {untimed - - 0}
+            dict set attributed $name {untimed - - 0 0 0}
         }
         continue
     }
@@ -153,8 +273,13 @@ dict for {head names} $runs {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
     set slack [get_property $path slack]
+    lassign [spare_buffers $path $names] delay spare
+    if {$cause ni $causes} {
+        lappend unclassified "$start -> $end ($cause)"
+        set cause unclassified
+    }
     foreach name $names {
-        dict set attributed $name [list $cause $start $end $slack]
+        dict set attributed $name [list $cause $start $end $slack $delay [expr {[incr spare -1] >= 0}]]
     }
 }
 
@@ -162,18 +287,21 @@ dict for {head names} $runs {
 # Report
 # ------------------------------------------------------------------------------
 
-foreach cause $causes {
-    dict set totals $cause {0 0.0}
+dict set cause_names unclassified "unclassified"
+foreach cause [concat $causes unclassified] {
+    dict set totals $cause {0 0.0 0}
 }
 file mkdir [file dirname $list_file]
 set handle [open $list_file w]
-puts $handle "# hold buffers of $database at $corner in $mode: name, cell, area (um2), cause, worst hold path through it and its slack (ps)"
+puts $handle "# hold buffers of $database at $corner in $mode: name, cell, area (um2), cause,"
+puts $handle "# worst hold path through the run, its slack and the run's buffer delay (ps), spare"
 foreach name [lsort -dictionary [dict keys $attributed]] {
     lassign [dict get $holds $name] master area
-    lassign [dict get $attributed $name] cause start end slack
-    lassign [dict get $totals $cause] count sum
-    dict set totals $cause [list [incr count] [expr {$sum + $area}]]
-    puts $handle [format "%-14s %-22s %7.4f  %-9s %s -> %s %.1f" $name $master $area $cause $start $end $slack]
+    lassign [dict get $attributed $name] cause start end slack delay spare
+    lassign [dict get $totals $cause] count sum spares
+    dict set totals $cause [list [incr count] [expr {$sum + $area}] [incr spares $spare]]
+    puts $handle [format "%-14s %-22s %7.4f  %-14s %s -> %s %.1f %.1f %s" \
+        $name $master $area $cause $start $end $slack $delay [expr {$spare ? "spare" : "-"}]]
 }
 close $handle
 
@@ -184,19 +312,26 @@ puts "  parasitics   $parasitics"
 puts "  clocks       [expr {$clock_tree_built ? "propagated" : "ideal, no clock tree in the database"}]"
 puts "  list         $list_file"
 puts ""
-puts "Buffers are cells named hold<N> that the reference lacks. Each is charged to the"
-puts "path of least hold slack through it. Shares are of the standard-cell area."
-puts [format "%-16s %8s %11s %7s" cause buffers "area um2" share]
+puts "Buffers are cells named hold<N> that the reference lacks. Each run of them in"
+puts "series is charged to the path of least hold slack through it. Shares are of"
+puts "the standard-cell area. Spare buffers are those that this path could lose at"
+puts [format "this corner and mode and still keep %.0f ps of hold slack." $spare_margin]
+puts [format "%-16s %8s %11s %7s %8s" cause buffers "area um2" share spare]
 set hold_count 0
 set hold_area  0.0
-foreach cause $causes {
-    lassign [dict get $totals $cause] count sum
+set spare_count 0
+foreach cause [concat $causes unclassified] {
+    lassign [dict get $totals $cause] count sum spares
+    if {$cause eq "unclassified" && !$count} {
+        continue
+    }
     incr hold_count $count
+    incr spare_count $spares
     set hold_area [expr {$hold_area + $sum}]
-    puts [format "%-16s %8d %11.2f %6.2f%%" [dict get $cause_names $cause] $count $sum [expr {100 * $sum / $cell_area}]]
+    puts [format "%-16s %8d %11.2f %6.2f%% %8d" [dict get $cause_names $cause] $count $sum [expr {100 * $sum / $cell_area}] $spares]
 }
 set share [expr {100 * $hold_area / $cell_area}]
-puts [format "%-16s %8d %11.2f %6.2f%%" total $hold_count $hold_area $share]
+puts [format "%-16s %8d %11.2f %6.2f%% %8d" total $hold_count $hold_area $share $spare_count]
 puts [format "Standard cells: %d, %.2f um2, without fill, decap, taps and macros" $cell_count $cell_area]
 puts "Timed paths: [dict size $runs], one for each run of buffers in series"
 puts "Other cells added since the reference, by name: [lsort -stride 2 -index 0 $added]"
@@ -210,6 +345,9 @@ if {[llength $others]} {
 }
 if {[llength $untimed]} {
     fail "[llength $untimed] hold buffers lie on no timed path, first [lrange $untimed 0 4]"
+}
+if {[llength $unclassified]} {
+    fail "[llength $unclassified] runs of hold buffers lie on paths of no known cause, first [lrange $unclassified 0 2]"
 }
 if {$hold_count == 0} {
     fail "no hold buffers: hold repair has not run on $database, or its cells are not named hold<N>"

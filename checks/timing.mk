@@ -11,9 +11,12 @@ TIMING_SPEF_SS      ?=
 TIMING_SPEF_FF      ?=
 TIMING_CLOCK_RUNS   := SS-func SS-shift FF-func FF-shift
 
-# Each session runs on one thread, and check-clocks runs two at a time.
+# Each session runs on one thread, and check-clocks and report-hold run two
+# at a time.
 TIMING_OPENROAD     := openroad -no_init -no_splash -threads 1 -exit
 TIMING_CLOCK_LOGS   := $(foreach run,$(TIMING_CLOCK_RUNS),$(TIMING_DIR)/logs/check_clocks_$(run).log)
+TIMING_HOLD_MODES   := func shift
+TIMING_HOLD_LOGS    := $(foreach mode,$(TIMING_HOLD_MODES),$(TIMING_DIR)/logs/report_hold_$(mode).log)
 
 .PHONY: check-clocks check-clocks-faults report-hold report-hold-faults check-cells check-cells-faults timing-force
 
@@ -35,9 +38,12 @@ $(TIMING_DIR)/logs/check_clocks_%.log: timing-force
 
 report-hold:
 	@mkdir -p $(TIMING_DIR)/logs
-	@CHECK_DB=$(TIMING_DB) CHECK_REFERENCE_DB=$(TIMING_REFERENCE_DB) CHECK_SPEF=$(TIMING_SPEF_FF) \
-	    $(TIMING_OPENROAD) checks/report_hold_buffers.tcl > $(TIMING_DIR)/logs/report_hold.log 2>&1; \
-	status=$$?; grep -v '^\[' $(TIMING_DIR)/logs/report_hold.log; exit $$status
+	@status=0; $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k -j 2 $(TIMING_HOLD_LOGS) || status=1; \
+	for log in $(TIMING_HOLD_LOGS); do grep -v '^\[' $$log; echo; done; exit $$status
+
+$(TIMING_DIR)/logs/report_hold_%.log: timing-force
+	@CHECK_DB=$(TIMING_DB) CHECK_REFERENCE_DB=$(TIMING_REFERENCE_DB) CHECK_SPEF=$(TIMING_SPEF_FF) CHECK_MODE=$* \
+	    CHECK_HOLD_LIST=$(TIMING_DIR)/hold_buffers_$*.txt $(TIMING_OPENROAD) checks/report_hold_buffers.tcl > $@ 2>&1
 
 check-cells:
 	@mkdir -p $(TIMING_DIR)/logs
@@ -74,6 +80,13 @@ check-clocks-faults:
 	$(call timing_expect_failure,clocks_planted,CHECK_DB=$(TIMING_DIR)/faults/clock_faults.odb $(TIMING_OPENROAD) checks/check_clocks.tcl,\
 	    'fclk: insertion .* at u_ingress.in_data\[0\]_reg/CLK' 'fclk: skew .* and u_ingress.in_data\[0\]_reg/CLK' '^FAIL  slew' 'neither a sink nor a tree cell' 'on no clock tree' 'without exactly their own clock' 'cclk: no sink found')
 
+# The table lines of the planted runs, one count for each cause
+TIMING_HOLD_PLANTED := '^lclk and cclk  *500 ' '^SRAM pins  *600 ' '^scan chains  *700 ' \
+    '^west inputs  *20 ' '^east inputs  *30 ' '^south inputs  *40 ' \
+    '^west outputs  *50 ' '^east outputs  *60 ' '^south outputs  *70 ' \
+    '^gated subtrees  *80 ' '^one subtree  *90 ' '^no timed path  *1 ' \
+    'of the standard-cell area' 'are not buffers' 'on no timed path'
+
 report-hold-faults:
 	@mkdir -p $(TIMING_DIR)/logs $(TIMING_DIR)/faults
 	CHECK_BASE_DB=$(TIMING_FLOW_DIR)/placed.odb CHECK_FAULT_DB=$(TIMING_DIR)/faults/hold_faults.odb \
@@ -81,9 +94,9 @@ report-hold-faults:
 	$(call timing_expect_failure,hold_missing_reference,CHECK_DB=$(TIMING_DIR)/faults/hold_faults.odb CHECK_REFERENCE_DB=$(TIMING_DIR)/faults/missing.odb \
 	    $(TIMING_OPENROAD) checks/report_hold_buffers.tcl,'is missing')
 	$(call timing_expect_failure,hold_planted,CHECK_DB=$(TIMING_DIR)/faults/hold_faults.odb CHECK_REFERENCE_DB=$(TIMING_REFERENCE_DB) \
-	    CHECK_HOLD_LIST=$(TIMING_DIR)/faults/hold_buffers.txt $(TIMING_OPENROAD) checks/report_hold_buffers.tcl,\
-	    '^lclk and cclk  *500 ' '^SRAM pins  *600 ' '^scan chains  *700 ' '^other  *400 ' '^no timed path  *1 ' \
-	    'of the standard-cell area' 'are not buffers' 'on no timed path')
+	    CHECK_HOLD_LIST=$(TIMING_DIR)/faults/hold_buffers.txt $(TIMING_OPENROAD) checks/report_hold_buffers.tcl,$(TIMING_HOLD_PLANTED))
+	$(call timing_expect_failure,hold_planted_shift,CHECK_DB=$(TIMING_DIR)/faults/hold_faults.odb CHECK_REFERENCE_DB=$(TIMING_REFERENCE_DB) \
+	    CHECK_MODE=shift CHECK_HOLD_LIST=$(TIMING_DIR)/faults/hold_buffers_shift.txt $(TIMING_OPENROAD) checks/report_hold_buffers.tcl,$(TIMING_HOLD_PLANTED))
 	$(call timing_expect_failure,hold_none,CHECK_DB=$(TIMING_FLOW_DIR)/placed.odb CHECK_REFERENCE_DB=$(TIMING_FLOW_DIR)/pdn.odb \
 	    CHECK_HOLD_LIST=$(TIMING_DIR)/faults/hold_buffers_none.txt $(TIMING_OPENROAD) checks/report_hold_buffers.tcl,'no hold buffers')
 	cp $(TIMING_DIR)/faults/hold_faults.odb $(TIMING_DIR)/faults/hold_reference.odb

@@ -182,5 +182,45 @@ SPEF       parasitics extracted from the final layout, per corner
 SDC        constraints of the func and shift modes
 =========  ===============================================================
 
-The RTL, the pin order, and the report of hold-buffer area by cause
-(lclk-to-cclk paths, SRAM pins and scan chains) are handed over with the views.
+The RTL, the pin order, and the hold-buffer report of section 9 are handed
+over with the views.
+
+---------------------
+9. Hold-Buffer Report
+---------------------
+
+``make report-hold`` gives the hold-buffer area of the routed design by cause,
+at FF in func and in shift, as a share of the standard-cell area. A hold
+buffer is a cell that hold repair named ``hold<N>`` and that the placed
+database does not contain. Buffers in series form a run, and each run is
+charged to the path of least hold slack through it at that corner and mode.
+The causes are tried in the order of the table below, and the first that fits
+the path is taken.
+
+==============  ============================================================
+Cause           Path through the run
+==============  ============================================================
+scan chains     ends at an SI pin or a ``scan_out`` port
+SRAM pins       ends or starts at a register-file pin
+lclk and cclk   runs between the lclk and cclk trees, told apart by clock
+                name in func and by the root of the tree in shift
+west inputs     starts at a ``w_`` input, and likewise for east and south
+west outputs    ends at a ``w_`` output, and likewise for east and south
+gated subtrees  runs between registers of one tree whose clock pins hang
+                below different clock cells (gates, the mux or the port)
+one subtree     runs between registers below the same clock cell
+no timed path   none, which fails the report
+==============  ============================================================
+
+A path that fits none of these fails the report as well. The spare column
+counts the buffers that the path could lose at that corner and mode and still
+keep 10 ps of hold slack, from the delay of the run's own buffers along the
+path. It is an estimate, since a removed buffer also unloads its driver, and a
+buffer can go only where it is spare in both modes and at SS too. The list of
+every buffer, with its cause, path, slack and run delay, is written beside the
+report (``build/checks-timing/hold_buffers_<mode>.txt``).
+
+``make report-hold-faults`` plants runs of buffers on one path of each cause
+in a copy of the placed database, with a different count on each, and checks
+every line of the table in both modes.
+
