@@ -227,28 +227,33 @@ proc path_cause {path} {
     return [expr {$launch_cell eq $capture_cell ? "one-subtree" : "gated-subtrees"}]
 }
 
-# Delay of the hold buffers of a run along a path, and how many of them the
-# path could lose while keeping the margin
+# Spare buffers of a run: the slack above the margin is shared among all hold
+# buffers on the path in proportion to their delay, so that runs in series
+# on one path do not each count the same slack.
 proc spare_buffers {path names} {
-    global spare_margin
+    global spare_margin holds
     set arrivals {}
     foreach point [get_property $path points] {
-        dict set arrivals [get_full_name [$point pin]] [sta::time_sta_ui [$point arrival]]
+        set pin [$point pin]
+        dict set arrivals [get_full_name $pin] [sta::time_sta_ui [$point arrival]]
     }
-    set delay 0.0
-    set timed 0
-    foreach name $names {
-        if {[dict exists $arrivals $name/A] && [dict exists $arrivals $name/Y]} {
-            set delay [expr {$delay + [dict get $arrivals $name/Y] - [dict get $arrivals $name/A]}]
-            incr timed
+    set own 0.0
+    set all 0.0
+    dict for {pin arrival} $arrivals {
+        if {[regexp {^(.*)/Y$} $pin -> name] && [dict exists $holds $name] && [dict exists $arrivals $name/A]} {
+            set delay [expr {$arrival - [dict get $arrivals $name/A]}]
+            set all [expr {$all + $delay}]
+            if {$name in $names} {
+                set own [expr {$own + $delay}]
+            }
         }
     }
     set excess [expr {[get_property $path slack] - $spare_margin}]
-    if {!$timed || $excess <= 0} {
-        return [list $delay 0]
+    if {$all <= 0 || $excess <= 0} {
+        return [list $own 0]
     }
-    set spare [expr {int($excess / ($delay / $timed))}]
-    return [list $delay [expr {min($spare, [llength $names])}]]
+    set spare [expr {int([llength $names] * min(1.0, $excess / $all))}]
+    return [list $own $spare]
 }
 
 set runs {}
