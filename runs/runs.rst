@@ -39,6 +39,7 @@ Records:
 - Run 007: power grid rework for IR drop, on run 004's routing (no table row, as no stage of the flow ran)
 - Run 008: make signoff from a clean checkout, with the clock tree of run 005
 - Run 009: outline at 54%, reworked grid and clock wire RC, make signoff from a clean checkout
+- Run 009, hold buffers by cause: the report's causes on the routed database of run 009 (no table row, as no stage of the flow ran)
 
 RTL freeze
 ----------
