@@ -108,13 +108,15 @@ $(BUILD_DIR)/routed.odb: $(BUILD_DIR)/grouted.odb $(STAMPS)/droute.sha
 
 $(BUILD_DIR)/routed.spef: $(BUILD_DIR)/routed.odb ;
 
-# Repair on the extracted parasitics of the routed design, rerouting only the
-# wires that it changes. It stands outside the chain to GDS until its
-# detailed routing passes (DRT-1231 in run 004).
-$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(STAMPS)/eco.sha
-	$(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
+# Vt swaps on the extracted routed design, which keep every wire. The
+# functional pass comes first, then hold in shift.
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/routed.odb $(BUILD_DIR)/routed.spef $(STAMPS)/eco.sha
+	MODE=func $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_func.log
+	MODE=shift $(TIME) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco_shift.log
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/routed.odb $(STAMPS)/finish.sha
+$(BUILD_DIR)/eco.spef: $(BUILD_DIR)/eco.odb ;
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/eco.odb $(STAMPS)/finish.sha
 	$(TIME) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.gds ;

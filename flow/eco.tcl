@@ -1,12 +1,15 @@
 # ==============================================================================
-# eco.tcl   Timing repair on the routed design with extracted parasitics
+# eco.tcl   Post-route Vt swaps on the extracted routed design
 # ==============================================================================
 
 source flow/settings.tcl
 source flow/settings_layout.tcl
 set_thread_count $threads
 
-read_db $build_dir/routed.odb
+# The functional pass reads the routed design and the shift pass its result.
+set eco_mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set eco_input [dict get {func routed shift eco_func} $eco_mode]
+read_db $build_dir/$eco_input.odb
 set block [ord::get_db_block]
 
 define_corners slow fast
@@ -17,126 +20,310 @@ foreach lib [concat $fast_libs $sram_libs] {
     read_liberty -corner fast $lib
 }
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
-set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 
-# scan_en is left free, as in the earlier repairs, and the forwarded clock's
-# hold is judged one corner a session by the reports.
-unset_case_analysis [get_ports scan_en]
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, which
+# leaves the gated registers untimed in shift. SE is held low instead.
+if {$mode eq "shift"} {
+    set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
+    set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "name == SE"]
+}
+
+# With both corners in one session the forwarded clock takes its slow source
+# latency at the fast corner too. Its hold is judged by the reports.
 set_false_path -hold -to [get_clocks s_cclk]
 
-# The routed design's own extraction, since extracting here would drop the
-# router's patches from the database that this stage writes
+# A Vt swap keeps every wire, so the routed extraction stays valid.
 read_spef -corner slow $build_dir/routed.spef
 read_spef -corner fast $build_dir/routed.spef
 
-proc report_electrical {title} {
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    report_tns -digits 1
-    foreach corner {slow fast} {
-        utl::redirectStringBegin
-        report_check_types -max_slew -max_capacitance -corner $corner -violators
-        set text [utl::redirectStringEnd]
-        puts "eco $title: [regexp -all {VIOLATED} $text] slew and capacitance violations at $corner"
-    }
-}
-report_electrical "before repair"
-
 # ------------------------------------------------------------------------------
-# Repair
+# Vt flavours
 # ------------------------------------------------------------------------------
 
-# Every cell is locked, so that legalisation moves only what the repair adds
-# or resizes. Each net's pins and each cell's place are noted to find the
-# wires that must be routed again.
-set before_pins {}
-set before_places {}
-foreach inst [$block getInsts] {
-    dict set before_places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-foreach net [$block getNets] {
-    dict set before_pins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-
-# Margins in ps cover the step from this extraction to sign-off's. The slew
-# and capacitance margin is in percent of the Liberty limit, because the
-# buffers that repair_design adds drive wires that only the new route has.
+# The flavours of a cell share one layout and differ only in the implant
+# layers, so a swap needs no new routing. Slowest first.
+set vt_ladder {R L SL}
 set eco_setup_margin 5
 set eco_hold_margin  5
-set eco_slew_margin  10
+set eco_slew_rounds  3
+set eco_timing_rounds 20
+set eco_path_count   200
 
-global_route -start_incremental
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
-
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $before_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Neighbour of a master on the ladder, or nothing at either end
+proc vt_twin {master step} {
+    global vt_ladder
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+        return ""
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    set index [expr {[lsearch $vt_ladder $vt] + $step}]
+    if {$index < 0 || $index >= [llength $vt_ladder]} {
+        return ""
+    }
+    return $base[lindex $vt_ladder $index]
 }
 
-# ------------------------------------------------------------------------------
-# Changed wires
-# ------------------------------------------------------------------------------
-
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_places $name] &&
-        [dict get $before_places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
+# Worst slack at a cell's outputs (ps), max for setup and min for hold
+proc output_slack {inst delay} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin slack_$delay]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
     }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-            dict set changed [[$iterm getNet] getName] 1
+    return $worst
+}
+
+# SLVT cells are counted once and then kept up to date by each swap.
+set core_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE"} {
+        incr core_cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt_cells
         }
     }
 }
-foreach net [$block getNets] {
-    set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-    if {![dict exists $before_pins [$net getName]] || [dict get $before_pins [$net getName]] ne $pins} {
-        dict set changed [$net getName] 1
-    }
+
+proc slvt_share {} {
+    global core_cells slvt_cells
+    return [expr {100.0 * $slvt_cells / $core_cells}]
 }
-set rerouted 0
-dict for {name found} $changed {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
+
+proc swap_vt {inst master} {
+    global slvt_cells
+    set old [get_property $inst ref_name]
+    replace_cell $inst $master
+    incr slvt_cells [expr {[string match *_SL $master] - [string match *_SL $old]}]
 }
-puts "eco: [dict size $changed] nets changed, $rerouted wires taken up"
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+
+proc is_register {inst} {
+    return [regexp {^(SDF|DFF|ICG)} [get_property $inst ref_name]]
+}
+
+# Cells on a path from its launch pin to its endpoint, clock network left out
+proc path_cells {path_end} {
+    set start [get_full_name [[[$path_end path] start_path] pin]]
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin direction] eq "output" && [get_cells -quiet -of_objects $pin] ne ""} {
+            lappend cells [get_cells -of_objects $pin]
+        }
+        if {[get_full_name $pin] eq $start} {
+            break
+        }
+    }
+    return $cells
+}
+
+# In shift only cells that feed nothing but scan inputs are slowed, since
+# functional timing is not loaded in that pass.
+proc feeds_scan_only {inst {depth 0}} {
+    if {$depth > 8} {
+        return 0
+    }
+    foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $out]
+        if {$net eq ""} {
+            continue
+        }
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set load_inst [get_cells -of_objects $load]
+            if {[get_property $load lib_pin_name] in {SI}} {
+                continue
+            }
+            if {![feeds_scan_only $load_inst [expr {$depth + 1}]]} {
+                return 0
+            }
+        }
+        if {[llength [get_ports -quiet -of_objects $net]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Summary line of a step
+proc report_state {title} {
+    global eco_mode
+    # A path object lives only until the next search, so its slack is read
+    # at once.
+    set setup [[lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+    set hold  [[lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+    set tns 0.0
+    foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set tns [expr {$tns + [$end slack]}]
+    }
+    set line [format "eco %s %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $eco_mode $title \
+        [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+    foreach corner {slow fast} {
+        append line ", slew $corner [llength [slew_violators $corner]]"
+    }
+    puts $line
+}
+
+# Pins over their slew limit at one corner
+proc slew_violators {corner} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -corner $corner -violators
+    set text [utl::redirectStringEnd]
+    return [regexp -all -inline -line {^\S+(?=\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\))} $text]
+}
+
+report_state "before"
+set swaps 0
+set slvt_limit $synth_max_slvt_pct
 
 # ------------------------------------------------------------------------------
-# Detailed route
+# Slew
 # ------------------------------------------------------------------------------
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-check_antennas
-
-set violations 0
-if {[file exists $build_dir/reports/eco_drc.rpt]} {
-    set handle [open $build_dir/reports/eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
+# The driver of each net over the limit takes a faster flavour. A swap that
+# does not lower the slew at the load, or leaves the driver short of hold, is
+# taken back.
+if {$eco_mode eq "func"} {
+    for {set round 0} {$round < $eco_slew_rounds} {incr round} {
+        set drivers {}
+        foreach corner {slow fast} {
+            foreach name [slew_violators $corner] {
+                set pin [get_pins -quiet $name]
+                if {$pin eq "" || [get_property $pin direction] ne "input"} {
+                    continue
+                }
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+                if {$driver ne ""} {
+                    dict set drivers [get_full_name [get_cells -of_objects $driver]] $name
+                }
+            }
+        }
+        set changed 0
+        dict for {inst_name load} $drivers {
+            set inst [get_cells $inst_name]
+            set master [get_property $inst ref_name]
+            set faster [vt_twin $master 1]
+            if {$faster eq "" || [slvt_share] >= $slvt_limit} {
+                continue
+            }
+            set before [get_property [get_pins $load] slew_max]
+            swap_vt $inst $faster
+            if {[get_property [get_pins $load] slew_max] < $before && [output_slack $inst min] >= 0} {
+                incr changed
+            } else {
+                swap_vt $inst $master
+            }
+        }
+        incr swaps $changed
+        if {!$changed} {
+            break
+        }
+    }
+    report_state "after slew"
 }
-puts "eco detailed route: $violations violations"
 
-# Every signal net with more than one pin carries wire.
+# ------------------------------------------------------------------------------
+# Setup
+# ------------------------------------------------------------------------------
+
+# Cells on failing paths step to a faster flavour while their own hold slack
+# stays above the margin. Shift has no setup to gain, and a faster cell there
+# could cost functional hold that the pass does not see.
+if {$eco_mode eq "func"} {
+    for {set round 0} {$round < $eco_timing_rounds} {incr round} {
+        set ends [find_timing_paths -path_delay max -group_path_count $eco_path_count \
+            -endpoint_path_count 1 -slack_max $eco_setup_margin]
+        set cells {}
+        foreach end $ends {
+            foreach inst [path_cells $end] {
+                dict set cells [get_full_name $inst] 1
+            }
+        }
+        set changed 0
+        foreach inst_name [dict keys $cells] {
+            set inst [get_cells $inst_name]
+            set master [get_property $inst ref_name]
+            set faster [vt_twin $master 1]
+            if {$faster eq "" || ([string match *_SL $faster] && [slvt_share] >= $slvt_limit)} {
+                continue
+            }
+            set setup_before [output_slack $inst max]
+            set hold_before [output_slack $inst min]
+            swap_vt $inst $faster
+            set hold_after [output_slack $inst min]
+            if {[output_slack $inst max] > $setup_before &&
+                $hold_after >= min($hold_before, $eco_hold_margin)} {
+                incr changed
+            } else {
+                swap_vt $inst $master
+            }
+        }
+        incr swaps $changed
+        if {!$changed} {
+            break
+        }
+    }
+    report_state "after setup"
+}
+
+# ------------------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------------------
+
+# Cells on failing hold paths step to a slower flavour while their own setup
+# slack stays above the margin.
+for {set round 0} {$round < $eco_timing_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count $eco_path_count \
+        -endpoint_path_count 1 -slack_max $eco_hold_margin]
+    set paths {}
+    foreach end $ends {
+        lappend paths [get_full_name [$end pin]] [lmap inst [path_cells $end] {get_full_name $inst}]
+    }
+    set changed 0
+    foreach {endpoint_name inst_names} $paths {
+        set endpoint [get_pins -quiet $endpoint_name]
+        if {$endpoint eq ""} {
+            continue
+        }
+        foreach inst_name $inst_names {
+            set inst [get_cells $inst_name]
+            if {[get_property $endpoint slack_min] >= $eco_hold_margin} {
+                break
+            }
+            set master [get_property $inst ref_name]
+            set slower [vt_twin $master -1]
+            if {$slower eq "" || [is_register $inst]} {
+                continue
+            }
+            if {$eco_mode eq "shift" && ![feeds_scan_only $inst]} {
+                continue
+            }
+            set hold_before [get_property $endpoint slack_min]
+            swap_vt $inst $slower
+            if {[output_slack $inst max] >= $eco_setup_margin &&
+                [get_property $endpoint slack_min] > $hold_before} {
+                incr changed
+            } else {
+                swap_vt $inst $master
+            }
+        }
+    }
+    incr swaps $changed
+    if {!$changed} {
+        break
+    }
+}
+report_state "after hold"
+puts [format "eco %s: %d Vt swaps, SLVT %.2f %% of cells" $eco_mode $swaps [slvt_share]]
+
+# ------------------------------------------------------------------------------
+# Checks and outputs
+# ------------------------------------------------------------------------------
+
+# Every signal net with more than one pin still carries its wire.
 set open_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
@@ -146,16 +333,18 @@ foreach net [$block getNets] {
         lappend open_nets [$net getName]
     }
 }
-if {$violations || [llength $open_nets]} {
-    write_db $build_dir/eco_violations.odb
-    error "eco detailed route left $violations violations and [llength $open_nets] nets without wire"
+if {[llength $open_nets]} {
+    error "[llength $open_nets] nets have no wire: [lrange $open_nets 0 9]"
 }
 
-write_db $build_dir/eco.odb
+if {$eco_mode eq "func"} {
+    write_db $build_dir/eco_func.odb
+} else {
+    write_db $build_dir/eco.odb
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/eco.spef
-read_spef -corner slow $build_dir/eco.spef
-read_spef -corner fast $build_dir/eco.spef
-report_electrical "after route"
+    # extract_parasitics drops the router's patches, so it comes after the
+    # database is written.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build_dir/eco.spef
+}

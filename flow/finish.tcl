@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/settings_layout.tcl
 set_thread_count $threads
 
-read_db $build_dir/routed.odb
+read_db $build_dir/eco.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
