@@ -27,6 +27,7 @@ Run  Commit   Stage      WNS (ps)         TNS (ps)  Hold (ps)  Overflow  DRC  Ce
 008  7577f78  signoff    -3.1 (lclk)      -4.7      -0.3       0         0    8,359
 009  e576fda  signoff    -25.6 (lclk)     -83.8     -12.0      0         0    8,417
 011  1ef71df  cts        +4.1 (lclk)      0         +9.1       -         -    8,051
+012  b919128  eco        +12.7 (lclk)     0         -1.1       -         0    8,417
 013  552ab2d  placement  +71.2 (lclk)     0         +9.0       -         -    -
 ===  =======  =========  ===============  ========  =========  ========  ===  ===============
 
@@ -42,6 +43,7 @@ Records:
 - Run 008: make signoff from a clean checkout, with the clock tree of run 005
 - Run 009: outline at 54%, reworked grid and clock wire RC, make signoff from a clean checkout
 - Run 011: buffer trees of the test and reset nets and the scan order after the clock tree, to the clock tree stage
+- Run 012: ECO stage by Vt swaps on run 009's routed design
 - Run 013: M7 straps within the width rule, DRC deck and IR estimate on the placed grid
 
 RTL freeze
