@@ -17,7 +17,8 @@ match the current settings, so make would have rebuilt the design from
 synthesis. The stage reports came from ``flow/report.tcl`` with
 ``STAGE=eco``, one session per mode and corner. Sign-off's ``slack`` and
 ``electrical`` groups ran on ``eco.odb``, copied to the build's ``final.odb``,
-because the finish stage was not run.
+because the finish stage was not run. One routing trial ran beside the stage
+on its result (section 2).
 
 2. Read-back markers
 --------------------
@@ -39,9 +40,9 @@ Corner spacing             30     40     7      4      0
 Minimum width              1      14     4      1      0
 =========================  =====  =====  =====  =====  =====
 
-That grid is the tiling of the detailed router's workers in its passes at
-offset zero. The markers sit on wires next to a tile edge, often beside a
-patch that the router added, as on ``w_io_data[272]``::
+That grid matches the detailed router's worker tiles of seven cells at
+offset zero. The markers sit on wires next to a tile edge, some of them
+beside a patch that the router added, as on ``w_io_data[272]``::
 
     NEW M3 ( 3969 20331 ) ( * 20364 )
     NEW M3 ( 3969 20364 ) RECT ( -9 17 9 26 )
@@ -50,21 +51,34 @@ patch that the router added, as on ``w_io_data[272]``::
         srcs: net:w_io_data[272]
         bbox = (3.9600, 20.3450) - (3.9780, 20.3470) on Layer M3
 
-They are therefore written by the router itself when it merges the work of
-its tiles. ``detail_route.tcl`` writes the database before extraction, and the
+They therefore come from the router's own output along its tile edges.
+``detail_route.tcl`` writes the database before extraction, and the
 markers are already present there, so neither the extraction nor any ECO
 makes them. Pin access computed again on read plays no part, since
 ``check_drc`` computes none. Whether the markers also exist in the router's
 memory at the end of its run was not settled, because that needs a check in
 the same session as a full detailed route.
 
-The ECO route of run 004 did not stop on these markers. Its first pass found
-915 markers of another kind (183 M1 spacing, 88 M2 shorts and 75 M6 shorts
+The ECO route of run 004 did not see these markers as such. Its first pass
+found 915 markers of another kind (183 M1 spacing, 88 M2 shorts and 75 M6 shorts
 among them), and the 183 M1 markers stayed in the second pass. The first pass
 of ``detailed_route`` visits every tile of the die whatever has changed, and
-took 14.7 minutes on 8 threads for 45 nets. A routing ECO on this design
-therefore costs at least one whole-die pass, about 25 minutes on 4 threads,
-before its result can be judged.
+took 14.7 minutes on 8 threads for 45 nets.
+
+A routing trial on the swapped database of this run repeated the stop. It
+used the earlier stage's reroute: ``repair_design`` without a margin found 6
+nets and inserted 1 buffer, and the wires of the 2 changed nets were taken
+up. The router computed pin access again (7.0 minutes on 4 threads), and its
+first pass over the whole die reached 321 markers at 90% after 29 minutes and
+26.4 GB, then stopped::
+
+    [ERROR DRT-1231] Pin u_egress.u_data_stage.g_entry\[1\].value\[430\]_reg/SE does not have access point
+
+The trial took 2,526 s and at most 27.8 GB. That flop was not changed, and
+the nearest swapped cell lies 12.7 um away.
+As in run 004, the stop is on the scan-enable pin of an untouched scan flop,
+so a routing ECO on this design costs at least one whole-die pass of about
+half an hour on 4 threads before its result can be judged.
 
 3. Fix
 ------
@@ -172,9 +186,9 @@ cell area) leave room for only about 1,070 more buffers under the 10% limit.
   need buffers and so a routing ECO, which was not completed here.
 - The flow's shift view keeps -1.1 ps of hold at two endpoints. Sign-off's
   view passes.
-- A routing ECO was started on the swapped database, with buffers from
-  ``repair_design`` and the old stage's reroute of the changed nets. Its
-  result is not part of this record.
+- The remedy of destroying the wires of the net that DRT-1231 names and
+  routing again was not tried, since each attempt costs a whole-die pass.
+  Why untouched SE pins lose their access point was not found.
 - ``drt::check_drc`` on the whole routed database was stopped by the system
   at 39.6 GB on 4 threads, so router markers were compared only in the two
   windows.
