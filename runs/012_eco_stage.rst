@@ -11,11 +11,11 @@ Run 012: ECO stage by Vt swaps
 ------
 
 ``flow/eco.tcl`` ran in its two passes (``MODE=func``, then ``MODE=shift``)
-with ``openroad -threads 4`` on a copy of run 009's routed database and
-extraction. ``make eco`` was not used, since the stamps of run 009 do not
-match the current settings, so make would have rebuilt the design from
-synthesis. The stage reports came from ``flow/report.tcl`` with
-``STAGE=eco``, one session per mode and corner. Sign-off's ``slack`` and
+with 4 threads on a copy of run 009's routed database and extraction. The
+stamps of run 009 do not match the current settings, so the routed inputs
+were held with ``make -o build/flow/routed.odb -o build/flow/routed.spef eco
+THREADS=4``, which ran the stage's rule and its four reports (``report.tcl``,
+one session per mode and corner). Sign-off's ``slack`` and
 ``electrical`` groups ran on ``eco.odb``, copied to the build's ``final.odb``,
 because the finish stage was not run. One routing trial ran beside the stage
 on its result (section 2).
@@ -107,9 +107,9 @@ them cell names of pins, and in no resistance or capacitance.
 shifted by 1.5 um, gave 25 and 30 markers on both databases, with identical
 reports. A check of the whole die was not completed (see section 6).
 
-Both passes together took 179 s and at most 2.1 GB on 4 threads. The
-committed script, run again while a detailed route shared the machine, took
-221 s and gave the same cells.
+Under make the two passes took 81 s and 98 s, at most 2.1 GB on 4 threads.
+Three runs of the stage, one of them beside a detailed route, gave the same
+cells.
 
 4. Results
 ----------
