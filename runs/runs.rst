@@ -27,7 +27,7 @@ Run  Commit   Stage      WNS (ps)         TNS (ps)  Hold (ps)  Overflow  DRC  Ce
 008  7577f78  signoff    -3.1 (lclk)      -4.7      -0.3       0         0    8,359
 009  e576fda  signoff    -25.6 (lclk)     -83.8     -12.0      0         0    8,417
 011  1ef71df  cts        +4.1 (lclk)      0         +9.1       -         -    8,051
-012  b919128  eco        +12.7 (lclk)     0         -1.1       -         0    8,417
+012  278df4c  eco        +12.7 (lclk)     0         -1.1       -         0    8,417
 013  552ab2d  placement  +71.2 (lclk)     0         +9.0       -         -    -
 ===  =======  =========  ===============  ========  =========  ========  ===  ===============
 
