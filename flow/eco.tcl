@@ -102,8 +102,9 @@ proc swap_vt {inst master} {
     incr slvt_cells [expr {[string match *_SL $master] - [string match *_SL $old]}]
 }
 
+# Flops, clock gates and the lockup latches of the scan chains
 proc is_register {inst} {
-    return [regexp {^(SDF|DFF|ICG)} [get_property $inst ref_name]]
+    return [regexp {^(SDF|DFF|ICG|DLL|DHL)} [get_property $inst ref_name]]
 }
 
 # Cells on a path from its launch pin to its endpoint, clock network left out
