@@ -72,6 +72,20 @@ proc arrival_spread {times} {
     return [list [llength $times] [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
+# Sink spread and worst tree slew of each clock, into the log
+proc report_clock_arrivals {{with_slews 0}} {
+    dict for {clock pins} [clock_sink_arrivals 1] {
+        lassign [arrival_spread [dict values $pins]] count earliest mean latest
+        puts [format "clock %-5s %6d sinks  %6.1f to %6.1f ps, mean %6.1f ps, skew %5.1f ps" \
+            $clock $count $earliest $latest $mean [expr {$latest - $earliest}]]
+    }
+    if {$with_slews} {
+        dict for {clock worst} [clock_tree_slews] {
+            puts [format "clock %-5s worst slew %5.1f ps at %s" $clock {*}$worst]
+        }
+    }
+}
+
 # Worst slew at any pin that a clock reaches: buffers, gates, the mux and the
 # sinks, by clock
 proc clock_tree_slews {} {
@@ -90,4 +104,319 @@ proc clock_tree_slews {} {
         }
     }
     return $worst
+}
+
+# ------------------------------------------------------------------------------
+# Clock network
+# ------------------------------------------------------------------------------
+
+proc iterm_name {iterm} {
+    return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+proc iterm_arrival {iterm} {
+    return [get_property [get_pins [iterm_name $iterm]] arrival_max_rise]
+}
+
+proc iterm_point {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each clock net gets its clock and its domain, the port, mux or clock gate
+# above it. Buffers and inverters stay in their input's domain. Every other
+# load is a sink, except the divider and the mux, whose net is a root.
+proc clock_network {} {
+    set block [ord::get_db_block]
+    lassign [clock_generators] mux_name divider_name
+    set mux [$block findInst $mux_name]
+    set queue [list \
+        [list [[$block findBTerm lclk] getNet] lclk lclk] \
+        [list [[$block findBTerm fclk] getNet] fclk fclk] \
+        [list [[$mux findITerm Y] getNet] cclk cclk]]
+    set network {}
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net clock domain
+        if {$net eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        if {[dict exists $network $name]} {
+            continue
+        }
+        set loads {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
+            if {![$iterm isInputSignal] || [$inst getName] in [list $mux_name $divider_name]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master]} {
+                set kind gate
+                lappend queue [list [[$inst findITerm GCLK] getNet] $clock [$inst getName]]
+            } elseif {[regexp {^(BUF|INV)} $master]} {
+                set kind buffer
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend queue [list [$output getNet] $clock $domain]
+                }
+            } else {
+                set kind [expr {[[$inst getMaster] isBlock] ? "macro" : "register"}]
+            }
+            lappend loads [list $kind $iterm]
+        }
+        dict set network $name [dict create net $net clock $clock domain $domain driver $driver loads $loads]
+    }
+    return $network
+}
+
+# Register and macro clock pins below a net
+proc clock_sinks_below {network name} {
+    set sinks {}
+    set queue [list $name]
+    while {[llength $queue]} {
+        set queue [lassign $queue name]
+        foreach load [dict get $network $name loads] {
+            lassign $load kind iterm
+            switch $kind {
+                register - macro {
+                    lappend sinks $iterm
+                }
+                default {
+                    set output [expr {$kind eq "gate" ? "GCLK" : "Y"}]
+                    set net [[[$iterm getInst] findITerm $output] getNet]
+                    if {$net ne "NULL" && [dict exists $network [$net getName]]} {
+                        lappend queue [$net getName]
+                    }
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# Clock nets inside one domain below a net, the net included
+proc clock_nets_below {network name} {
+    set nets {}
+    set queue [list $name]
+    while {[llength $queue]} {
+        set queue [lassign $queue name]
+        lappend nets $name
+        foreach load [dict get $network $name loads] {
+            lassign $load kind iterm
+            if {$kind eq "buffer"} {
+                set net [[[$iterm getInst] findITerm Y] getNet]
+                if {$net ne "NULL" && [dict exists $network [$net getName]]} {
+                    lappend queue [$net getName]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Cells whose clock input can move to another net of its domain:
+#   gate   a clock gate, with every register below it
+#   leaf   a buffer that drives registers only
+#   group  the driver of a register-file branch, ahead of the macros by the lead
+proc clock_units {network kinds} {
+    set units {}
+    dict for {name info} $network {
+        foreach load [dict get $info loads] {
+            lassign $load kind iterm
+            set inst [$iterm getInst]
+            set inst_name [$inst getName]
+            if {$kind eq "gate"} {
+                set unit gate
+            } elseif {$kind ne "buffer"} {
+                continue
+            } else {
+                set output [[$inst findITerm Y] getNet]
+                if {$output eq "NULL" || ![dict exists $network [$output getName]]} {
+                    continue
+                }
+                set load_kinds [lsort -unique [lmap below [dict get $network [$output getName] loads] {lindex $below 0}]]
+                if {$load_kinds eq "register"} {
+                    set unit leaf
+                } elseif {[string match clock_branch_* $inst_name] && $load_kinds eq "buffer" &&
+                          [lsort -unique [lmap sink [clock_sinks_below $network [$output getName]] \
+                              {expr {[[[$sink getInst] getMaster] isBlock]}}]] eq "1"} {
+                    set unit group
+                } else {
+                    continue
+                }
+            }
+            if {$unit in $kinds} {
+                lappend units [list $unit $iterm $name [dict get $info clock]]
+            }
+        }
+    }
+    return $units
+}
+
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+
+# Each unit far from its target moves its clock input to the net of its own
+# domain whose predicted arrival suits it best. The prediction adds the
+# unit's present delay to its sinks to the arrival at the nearest pin of the
+# new net and a wire delay for the distance. Register targets are the
+# register mean of the clock. cclk aims at the lclk register mean, as the
+# two are synchronous. Returns the number of moves.
+proc balance_clock_units {kinds} {
+    global clock_balance_tolerance clock_balance_gain clock_balance_distance clock_balance_wire_delay \
+        clock_balance_wire_cost clock_balance_load_cost clock_balance_slew sram_clock_lead
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set network [clock_network]
+
+    set means {}
+    dict for {clock pins} [clock_sink_arrivals] {
+        dict set means $clock [lindex [arrival_spread [dict values $pins]] 2]
+    }
+    dict set means cclk [dict get $means lclk]
+
+    set units {}
+    set domains {}
+    foreach unit [clock_units $network $kinds] {
+        lassign $unit kind iterm net clock
+        set output [[$iterm getInst] findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]]
+        if {[$output getNet] eq "NULL" || ![dict exists $network [[$output getNet] getName]]} {
+            continue
+        }
+        set times {}
+        foreach sink [clock_sinks_below $network [[$output getNet] getName]] {
+            if {$kind eq "group" || ![[[$sink getInst] getMaster] isBlock]} {
+                lappend times [iterm_arrival $sink]
+            }
+        }
+        if {![llength $times]} {
+            continue
+        }
+        set target [dict get $means $clock]
+        if {$kind eq "group"} {
+            set target [expr {$target - [dict get $sram_clock_lead $clock]}]
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        if {abs($mean - $target) > $clock_balance_tolerance} {
+            lappend units [list {*}$unit $mean $target]
+            dict set domains [dict get $network $net domain] 1
+        }
+    }
+
+    # Pins of every net that can take a unit, with their place and arrival
+    set taps {}
+    dict for {name info} $network {
+        if {![dict exists $domains [dict get $info domain]]} {
+            continue
+        }
+        set driver [dict get $info driver]
+        if {$driver ne "" && [string match clock_branch_* [[$driver getInst] getName]]} {
+            continue
+        }
+        if {$driver ne "" && [get_property [get_pins [iterm_name $driver]] slew_max] > $clock_balance_slew} {
+            continue
+        }
+        set points {}
+        foreach load [dict get $info loads] {
+            set iterm [lindex $load 1]
+            lappend points [list {*}[iterm_point $iterm] [iterm_arrival $iterm]]
+        }
+        if {$driver ne ""} {
+            lappend points [list {*}[iterm_point $driver] [iterm_arrival $driver]]
+        }
+        dict lappend taps [dict get $info domain] [list $name $points]
+    }
+
+    # A net that takes a unit keeps its own driver, and a unit that moved
+    # offers its output to no other, so that no move closes a loop.
+    set moves 0
+    set uses {}
+    set moved {}
+    foreach unit [lsort -real -decreasing -index 4 $units] {
+        lassign $unit kind iterm net clock mean target
+        set domain [dict get $network $net domain]
+        set own    [expr {$mean - [iterm_arrival $iterm]}]
+        lassign [iterm_point $iterm] x y
+        set output [[[$iterm getInst] findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]] getNet]
+        if {[dict exists $uses [$output getName]]} {
+            continue
+        }
+        set below  [expr {$kind eq "gate" ? {} : [clock_nets_below $network [$output getName]]}]
+        set best_cost [expr {abs($mean - $target)}]
+        set best ""
+        foreach tap [dict get $taps $domain] {
+            lassign $tap name points
+            if {$name eq $net || $name in $below || [dict exists $moved $name]} {
+                continue
+            }
+            set used [expr {[dict exists $uses $name] ? [dict get $uses $name] : 0}]
+            foreach point $points {
+                lassign $point tap_x tap_y arrival
+                set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+                if {$distance > $clock_balance_distance} {
+                    continue
+                }
+                set predicted [expr {$arrival + $clock_balance_wire_delay * $distance + $own}]
+                set cost [expr {abs($predicted - $target) + $clock_balance_wire_cost * $distance +
+                                $clock_balance_load_cost * $used}]
+                if {$cost < $best_cost} {
+                    set best_cost $cost
+                    set best [list $name $predicted $distance]
+                }
+            }
+        }
+        if {$best eq "" || abs($mean - $target) - $best_cost < $clock_balance_gain} {
+            continue
+        }
+        lassign $best name predicted distance
+        $iterm disconnect
+        $iterm connect [dict get $network $name net]
+        dict incr uses $name
+        dict set moved [$output getName] 1
+        incr moves
+        puts [format "balance %-5s %-6s %-60s %6.1f -> %6.1f ps (target %6.1f), %5.1f um to %s" \
+            $clock $kind [iterm_name $iterm] $mean $predicted $target $distance $name]
+    }
+    remove_idle_clock_buffers $network
+    return $moves
+}
+
+# Buffers left without loads by the moves, and their drivers in turn
+proc remove_idle_clock_buffers {network} {
+    set buffers {}
+    dict for {name info} $network {
+        foreach load [dict get $info loads] {
+            lassign $load kind iterm
+            if {$kind eq "buffer"} {
+                lappend buffers [$iterm getInst]
+            }
+        }
+    }
+    set removed 1
+    while {$removed} {
+        set removed 0
+        set kept {}
+        foreach inst $buffers {
+            set net [[$inst findITerm Y] getNet]
+            if {$net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount])} {
+                lappend kept $inst
+                continue
+            }
+            puts "balance removes idle [$inst getName]"
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+        }
+        set buffers $kept
+    }
 }

@@ -446,17 +446,22 @@ dict for {group pins} $groups {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+
+report_clock_arrivals
+foreach kinds {gate {leaf group} {leaf group}} {
+    balance_clock_units $kinds
+    estimate_parasitics -placement
+    report_clock_arrivals
+}
+repair_clock_slew
+balance_clock_units {leaf group}
+
 detailed_placement
 estimate_parasitics -placement
-
-dict for {clock pins} [clock_sink_arrivals] {
-    lassign [arrival_spread [dict values $pins]] count earliest mean latest
-    puts [format "clock %-5s %6d sinks  %6.1f to %6.1f ps, mean %6.1f ps, skew %5.1f ps" \
-        $clock $count $earliest $latest $mean [expr {$latest - $earliest}]]
-}
-dict for {clock worst} [clock_tree_slews] {
-    puts [format "clock %-5s worst slew %5.1f ps at %s" $clock {*}$worst]
-}
+report_clock_arrivals 1
 
 # ------------------------------------------------------------------------------
 # Timing repair

@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/settings_layout.tcl
+source flow/clock_tree.tcl
 set_thread_count $threads
 
 read_db $build_dir/cts.odb
@@ -50,6 +51,24 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# ------------------------------------------------------------------------------
+# Clock balance on global wires
+# ------------------------------------------------------------------------------
+
+# The tree was balanced on placement estimates. Its units move again on the
+# global router's parasitics, and each round reroutes the nets it touched.
+report_clock_arrivals 1
+foreach kinds {gate {leaf group} {leaf group}} {
+    global_route -start_incremental
+    balance_clock_units $kinds
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_clock_arrivals
+}
+report_clock_arrivals 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------------------------
 # Repair on global wires

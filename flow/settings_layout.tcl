@@ -38,6 +38,21 @@ set sram_buffer_offset     1.5
 set branch_delay_guess     60
 set forward_lead           20
 
+# Balance of the built tree (ps, um). A clock gate, a leaf buffer or a
+# register-file branch whose sinks are further than the tolerance from their
+# target moves its input to the net that suits it best, if that gains at
+# least the given figure. A micrometre of new wire is taken to add
+# clock_balance_wire_delay ps and weighs clock_balance_wire_cost ps in the
+# choice, and each load already added to a net weighs clock_balance_load_cost.
+# Nets whose driver switches slower than clock_balance_slew take no new load.
+set clock_balance_tolerance   12
+set clock_balance_gain        8
+set clock_balance_distance    30
+set clock_balance_wire_delay  0.2
+set clock_balance_wire_cost   0.3
+set clock_balance_load_cost   6
+set clock_balance_slew        35
+
 # Slew target of every clock-tree pin at the slow corner (ps), kept under the
 # specification's 60 ps for the change from estimate to extraction, and the
 # sizes that a driver above it climbs (any Vt flavour)
