@@ -268,8 +268,7 @@ proc clock_units {network kinds} {
 # domain whose predicted arrival suits it best. The prediction adds the
 # unit's present delay to its sinks to the arrival at the nearest pin of the
 # new net and a wire delay for the distance. Register targets are the
-# register mean of the clock. cclk aims at the lclk register mean, as the
-# two are synchronous. Returns the number of moves.
+# register mean of the clock. Returns the number of moves.
 proc balance_clock_units {kinds} {
     global clock_balance_tolerance clock_balance_gain clock_balance_distance clock_balance_wire_delay \
         clock_balance_wire_cost clock_balance_load_cost clock_balance_slew sram_clock_lead
@@ -281,7 +280,6 @@ proc balance_clock_units {kinds} {
     dict for {clock pins} [clock_sink_arrivals] {
         dict set means $clock [lindex [arrival_spread [dict values $pins]] 2]
     }
-    dict set means cclk [dict get $means lclk]
 
     set units {}
     set domains {}
@@ -377,8 +375,9 @@ proc balance_clock_units {kinds} {
             continue
         }
         lassign $best name predicted distance
-        $iterm disconnect
-        $iterm connect [dict get $network $name net]
+        set pin [get_pins [iterm_name $iterm]]
+        disconnect_pin [get_nets -of_objects $pin] $pin
+        connect_pin [get_nets [string map {\\ {}} $name]] $pin
         dict incr uses $name
         dict set moved [$output getName] 1
         incr moves
@@ -410,13 +409,115 @@ proc remove_idle_clock_buffers {network} {
                 lappend kept $inst
                 continue
             }
-            puts "balance removes idle [$inst getName]"
-            odb::dbInst_destroy $inst
-            if {$net ne "NULL"} {
-                odb::dbNet_destroy $net
+            set name [string map {\\ {}} [$inst getName]]
+            puts "balance removes idle $name"
+            set output [expr {$net eq "NULL" ? "" : [get_nets [string map {\\ {}} [$net getName]]]}]
+            set input  [get_nets -of_objects [get_pins $name/A]]
+            disconnect_pin $input [get_pins $name/A]
+            if {$output ne ""} {
+                disconnect_pin $output [get_pins $name/Y]
+                delete_net $output
             }
+            delete_instance [get_cells $name]
             incr removed
         }
         set buffers $kept
     }
+}
+
+# ------------------------------------------------------------------------------
+# Leaf placement
+# ------------------------------------------------------------------------------
+
+# A leaf buffer far from the centre of its registers moves there, so that the
+# long wire is its input net, which the router keeps on the clock layers,
+# and the leaf net that it routes on M2 and M3 stays short.
+proc place_clock_leaves {} {
+    global clock_leaf_offset
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set network [clock_network]
+    set moves 0
+    foreach unit [clock_units $network leaf] {
+        set inst [[lindex $unit 1] getInst]
+        set sinks [dict get $network [[[$inst findITerm Y] getNet] getName] loads]
+        set points [lmap sink $sinks {iterm_point [lindex $sink 1]}]
+        set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+        lassign [iterm_point [lindex $unit 1]] now_x now_y
+        set distance [expr {(abs($x - $now_x) + abs($y - $now_y)) / double($dbu)}]
+        if {$distance <= $clock_leaf_offset} {
+            continue
+        }
+        set box [$inst getBBox]
+        $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+        $inst setPlacementStatus PLACED
+        puts [format "leaf %-40s moved %5.1f um to its %d registers" [$inst getName] $distance [llength $points]]
+        incr moves
+    }
+    return $moves
+}
+
+# The buffer of a clock output port stands at the port, since the net from
+# it to the pin is a signal net on the lower layers.
+proc place_clock_port_buffer {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set inst  [net_driver [$bterm getNet]]
+    set box   [$bterm getBBox]
+    set core  [$block getCoreArea]
+    set size  [$inst getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$size getDX])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$size getDY])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Slew
+# ------------------------------------------------------------------------------
+
+# Next size up of a clock cell on its ladder, any Vt flavour
+proc next_size {cell} {
+    global clock_cell_ladders
+    regexp {^(.*)(_ASAP7_75t_\w+)$} $cell -> base flavour
+    foreach ladder $clock_cell_ladders {
+        set position [lsearch -exact $ladder $base]
+        if {$position >= 0 && $position < [llength $ladder] - 1} {
+            return [lindex $ladder [expr {$position + 1}]]$flavour
+        }
+    }
+    return ""
+}
+
+# Each driver of a clock net with a pin over the slew target climbs one size.
+# A driver that switches fast already sits at the end of a long wire, which
+# a larger size does not help, and is left to the report.
+proc upsize_slow_clock_drivers {} {
+    global clock_slew_target clock_wire_slew_share
+    set network [clock_network]
+    set resized 0
+    dict for {name info} $network {
+        set driver [dict get $info driver]
+        if {$driver eq ""} {
+            continue
+        }
+        set worst 0
+        foreach load [dict get $info loads] {
+            set worst [expr {max($worst, [get_property [get_pins [iterm_name [lindex $load 1]]] slew_max])}]
+        }
+        set driver_pin [get_pins [iterm_name $driver]]
+        if {$worst <= $clock_slew_target || [get_property $driver_pin slew_max] <= $clock_wire_slew_share * $clock_slew_target} {
+            continue
+        }
+        set cell [get_cells -of_objects $driver_pin]
+        set bigger [next_size [get_property $cell ref_name]]
+        if {$bigger eq ""} {
+            continue
+        }
+        puts [format "slew %-50s %5.1f ps, %s to %s" [get_full_name $cell] $worst [get_property $cell ref_name] $bigger]
+        replace_cell $cell $bigger
+        incr resized
+    }
+    return $resized
 }

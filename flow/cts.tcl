@@ -132,18 +132,6 @@ report_cts
 # The tree builder sizes for Liberty's limit, not for the slew target at the
 # slow corner. The driver of each pin over the target climbs its ladder, and
 # a port gets a buffer beside it. The generator's own path counts as tree.
-proc next_size {cell} {
-    global clock_cell_ladders
-    regexp {^(.*)(_ASAP7_75t_\w+)$} $cell -> base flavour
-    foreach ladder $clock_cell_ladders {
-        set position [lsearch -exact $ladder $base]
-        if {$position >= 0 && $position < [llength $ladder] - 1} {
-            return [lindex $ladder [expr {$position + 1}]]$flavour
-        }
-    }
-    return ""
-}
-
 proc repair_clock_slew_rounds {} {
     global block dbu clock_slew_target clock_slew_rounds clock_root_buffer generator_pins \
         clock_repeater clock_wire_slew_share
@@ -450,14 +438,18 @@ dict for {group pins} $groups {
 # Balance
 # ------------------------------------------------------------------------------
 
+# Gates and register-file branches are balanced on the placement estimate.
+# Leaf buffers wait for the global router's wires, as the estimate of a leaf
+# net is what misleads most.
 report_clock_arrivals
-foreach kinds {gate {leaf group} {leaf group}} {
+foreach kinds {gate group} {
     balance_clock_units $kinds
     estimate_parasitics -placement
     report_clock_arrivals
 }
+place_clock_leaves
+place_clock_port_buffer s_cclk
 repair_clock_slew
-balance_clock_units {leaf group}
 
 detailed_placement
 estimate_parasitics -placement

@@ -59,6 +59,14 @@ report_tns -digits 1
 # The tree was balanced on placement estimates. Its units move again on the
 # global router's parasitics, and each round reroutes the nets it touched.
 report_clock_arrivals 1
+global_route -start_incremental
+place_clock_leaves
+place_clock_port_buffer s_cclk
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_arrivals 1
+
 foreach kinds {gate {leaf group} {leaf group}} {
     global_route -start_incremental
     balance_clock_units $kinds
@@ -66,6 +74,11 @@ foreach kinds {gate {leaf group} {leaf group}} {
     estimate_parasitics -global_routing
     report_clock_arrivals
 }
+global_route -start_incremental
+upsize_slow_clock_drivers
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_clock_arrivals 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

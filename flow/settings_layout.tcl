@@ -53,6 +53,10 @@ set clock_balance_wire_cost   0.3
 set clock_balance_load_cost   6
 set clock_balance_slew        35
 
+# A leaf buffer further than this from the centre of its registers moves
+# there (um).
+set clock_leaf_offset         6
+
 # Slew target of every clock-tree pin at the slow corner (ps), kept under the
 # specification's 60 ps for the change from estimate to extraction, and the
 # sizes that a driver above it climbs (any Vt flavour)
