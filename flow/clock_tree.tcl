@@ -225,6 +225,7 @@ proc clock_nets_below {network name} {
 #   gate   a clock gate, with every register below it
 #   leaf   a buffer that drives registers only
 #   group  the driver of a register-file branch, ahead of the macros by the lead
+#   register  a register that the tree builder hung on a net of buffers
 proc clock_units {network kinds} {
     set units {}
     dict for {name info} $network {
@@ -234,6 +235,11 @@ proc clock_units {network kinds} {
             set inst_name [$inst getName]
             if {$kind eq "gate"} {
                 set unit gate
+            } elseif {$kind eq "register"} {
+                if {[lsort -unique [lmap other [dict get $info loads] {lindex $other 0}]] eq "register"} {
+                    continue
+                }
+                set unit register
             } elseif {$kind ne "buffer"} {
                 continue
             } else {
@@ -285,12 +291,17 @@ proc balance_clock_units {kinds} {
     set domains {}
     foreach unit [clock_units $network $kinds] {
         lassign $unit kind iterm net clock
-        set output [[$iterm getInst] findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]]
-        if {[$output getNet] eq "NULL" || ![dict exists $network [[$output getNet] getName]]} {
-            continue
+        if {$kind eq "register"} {
+            set sinks [list $iterm]
+        } else {
+            set output [[$iterm getInst] findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]]
+            if {[$output getNet] eq "NULL" || ![dict exists $network [[$output getNet] getName]]} {
+                continue
+            }
+            set sinks [clock_sinks_below $network [[$output getNet] getName]]
         }
         set times {}
-        foreach sink [clock_sinks_below $network [[$output getNet] getName]] {
+        foreach sink $sinks {
             if {$kind eq "group" || ![[[$sink getInst] getMaster] isBlock]} {
                 lappend times [iterm_arrival $sink]
             }
@@ -343,11 +354,17 @@ proc balance_clock_units {kinds} {
         set domain [dict get $network $net domain]
         set own    [expr {$mean - [iterm_arrival $iterm]}]
         lassign [iterm_point $iterm] x y
-        set output [[[$iterm getInst] findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]] getNet]
-        if {[dict exists $uses [$output getName]]} {
-            continue
+        set below {}
+        set output ""
+        if {$kind ne "register"} {
+            set output [[[$iterm getInst] findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]] getNet]
+            if {[dict exists $uses [$output getName]]} {
+                continue
+            }
+            if {$kind ne "gate"} {
+                set below [clock_nets_below $network [$output getName]]
+            }
         }
-        set below  [expr {$kind eq "gate" ? {} : [clock_nets_below $network [$output getName]]}]
         set best_cost [expr {abs($mean - $target)}]
         set best ""
         foreach tap [dict get $taps $domain] {
@@ -379,7 +396,9 @@ proc balance_clock_units {kinds} {
         disconnect_pin [get_nets -of_objects $pin] $pin
         connect_pin [get_nets [string map {\\ {}} $name]] $pin
         dict incr uses $name
-        dict set moved [$output getName] 1
+        if {$output ne ""} {
+            dict set moved [$output getName] 1
+        }
         incr moves
         puts [format "balance %-5s %-6s %-60s %6.1f -> %6.1f ps (target %6.1f), %5.1f um to %s" \
             $clock $kind [iterm_name $iterm] $mean $predicted $target $distance $name]
@@ -520,4 +539,67 @@ proc upsize_slow_clock_drivers {} {
         incr resized
     }
     return $resized
+}
+
+# A clock buffer whose loads are spread too far for their slew gets a twin
+# on the same input net, which takes the half of its loads on the far side
+# of their longer extent. Both then stand at the centre of their own
+# half, and the level of the tree is kept.
+proc split_slow_clock_leaves {} {
+    global clock_slew_target clock_wire_slew_share
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set network [clock_network]
+    set splits 0
+    dict for {net_name info} $network {
+        set driver [dict get $info driver]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        set name [string map {\\ {}} [$inst getName]]
+        if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_branch_* $name]} {
+            continue
+        }
+        set sinks [lmap load [dict get $info loads] {lindex $load 1}]
+        if {[llength $sinks] < 2} {
+            continue
+        }
+        set worst [tcl::mathfunc::max {*}[lmap sink $sinks {get_property [get_pins [iterm_name $sink]] slew_max}]]
+        if {$worst <= $clock_slew_target ||
+            [get_property [get_pins $name/Y] slew_max] > $clock_wire_slew_share * $clock_slew_target} {
+            continue
+        }
+        set points [lmap sink $sinks {list $sink {*}[iterm_point $sink]}]
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+        set half   [expr {[llength $points] / 2}]
+        set twin   ${name}_twin
+        make_instance $twin [get_property [get_cells $name] ref_name]
+        set twin_net [make_net $twin]
+        connect_pin [get_nets -of_objects [get_pins $name/A]] [get_pins $twin/A]
+        connect_pin $twin_net [get_pins $twin/Y]
+        foreach point [lrange $points $half end] {
+            set pin [get_pins [iterm_name [lindex $point 0]]]
+            disconnect_pin [get_nets -of_objects $pin] $pin
+            connect_pin $twin_net $pin
+        }
+        foreach cell [list $name $twin] part [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 1}]] / double([llength $part]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $part {lindex $point 2}]] / double([llength $part]))}]
+            set db_inst [$block findInst $cell]
+            if {$db_inst eq "NULL"} {
+                set db_inst [sta::sta_to_db_inst [get_cells $cell]]
+            }
+            set box [$db_inst getBBox]
+            $db_inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+            $db_inst setPlacementStatus PLACED
+        }
+        puts [format "split %-50s %5.1f ps at its loads, %d and %d" $name $worst $half [expr {[llength $points] - $half}]]
+        incr splits
+    }
+    return $splits
 }

@@ -67,7 +67,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_arrivals 1
 
-foreach kinds {gate {leaf group} {leaf group}} {
+foreach kinds {gate {leaf group register} {leaf group register}} {
     global_route -start_incremental
     balance_clock_units $kinds
     global_route -end_incremental
@@ -76,8 +76,14 @@ foreach kinds {gate {leaf group} {leaf group}} {
 }
 global_route -start_incremental
 upsize_slow_clock_drivers
+split_slow_clock_leaves
 detailed_placement
 global_route -end_incremental
+
+# After hand edits inside an incremental route the resizer stops on
+# EST-0104 (inconsistent parasitics state). A placement estimate ahead of the
+# global-route one clears it.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_clock_arrivals 1
 report_worst_slack -max -digits 1
