@@ -541,9 +541,10 @@ proc upsize_slow_clock_drivers {} {
     return $resized
 }
 
-# A clock buffer whose loads are spread too far for their slew gets a twin
-# on the same input net, which takes the half of its loads on the far side
-# of their longer extent. Both then stand at the centre of their own
+# A leaf buffer whose registers are spread too far for their slew gets a
+# twin on the same input net, which takes the half of its registers on the
+# far side of their longer extent. A twin of a trunk buffer is not made, as
+# its input wire then grows and a clock gate cannot drive it. Both then stand at the centre of their own
 # half, and the level of the tree is kept.
 proc split_slow_clock_leaves {} {
     global clock_slew_target clock_wire_slew_share
@@ -558,7 +559,8 @@ proc split_slow_clock_leaves {} {
         }
         set inst [$driver getInst]
         set name [string map {\\ {}} [$inst getName]]
-        if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_branch_* $name]} {
+        if {![string match BUF* [[$inst getMaster] getName]] || [string match clock_branch_* $name] ||
+            [lsort -unique [lmap load [dict get $info loads] {lindex $load 0}]] ne "register"} {
             continue
         }
         set sinks [lmap load [dict get $info loads] {lindex $load 1}]
