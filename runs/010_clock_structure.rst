@@ -1,0 +1,178 @@
+.. ===========================================================================
+.. 010_clock_structure.rst
+.. Clock trees balanced again on global-route wires
+.. ===========================================================================
+
+====================================================
+Run 010: clock trees balanced on global-route wires
+====================================================
+
+1. Run
+------
+
+The clock tree and global routing stages ran on 5 threads from the placed
+database of commit ``8a01f04``. ``make build/flow/grouted.odb`` built
+``cts.odb`` at commit ``33cf4bf``. Global routing was then run on its own, with
+the command line of the Makefile, at commit ``ff2bb95``, whose
+``flow/clock_tree.tcl`` adds procedures that only global routing calls.
+Detailed routing was not run. After the clock tree the figures
+come from the project's clock script on ``cts.odb``, with the flow's
+placement estimate (clock wire RC of run 006). On global wires they come from
+the stage's own report of the sinks (``report_clock_arrivals``, both corners
+loaded, on the global router's estimate) after the clock steps and before
+timing repair. Run 009's databases were measured the same way, its global
+routing in a session of its own.
+
+2. Cause
+--------
+
+On run 009's global routing the late lclk sinks sat below the egress output
+stage's clock gates, behind a repeater that the slew repair had put on a
+45 um wire, and the early fclk sinks were the register-file branches, as
+the lines below show (SS, arrival at the pin in ps).
+
+::
+
+    clock_repeater_11/Y (BUFx12f)                     52.5  1264.7
+    clkbuf_leaf_75_u_egress.u_io_stage.entry_clk[0]   58.5  1323.2
+    lclk leaf drivers: clkbuf_leaf_75 ... mean 378.1, clkbuf_5_21_0_lclk_regs mean 252.6
+    fclk leaf drivers: clock_branch_35 (wclk) 169.0, clkbuf_leaf_54_u_ingress.io_clk 274.3
+
+Each branch of the tree was balanced once, on the placement estimate of its
+wire. A repeater added afterwards for slew put one more stage on its branch
+only. The router gives the clock layers (M4 to M7) only to clock nets that
+drive no register, which the guides of run 009 confirm, as the table below
+shows. This OpenROAD has no option to give a leaf net other layers or to
+route it first (``set_routing_layers -clock`` covers trunk nets only, and a
+non-default rule sets width and spacing only), so leaf nets must stay short.
+
+=====  =====  =================  =================
+Nets   Count  Guides on M2, M3   Guides on M4, M5
+=====  =====  =================  =================
+Leaf   1,352  88%                9%
+Trunk  420    under 1%           94%
+=====  =====  =================  =================
+
+The s_cclk port buffer stood 51 um from its pin (x = 167.8 um, pin at
+219.3 um), so its output net, a signal net on the lower layers, gave
+152 ps of slew at the port. Six cclk registers of ``u_regs.aw_word`` stand at
+x = 27 um, about 85 um west of the other cclk registers, and their leaf net
+reached them over about 60 um of M2 and M3 (120 ps of slew).
+
+3. Fix
+------
+
+The tree builder's tree is kept, and every branch is moved afterwards to the
+net of its own domain (below the same port, mux or clock gate) whose
+arrival suits its target best. A branch is a clock gate with its registers, a
+leaf buffer, a register-file group driver or a register that the builder hung
+on a trunk net. The target is the register mean of the clock, less the lead
+for a register-file group. The predicted arrival is the branch's own delay
+plus the arrival at the nearest pin of the candidate net and 0.2 ps per
+micrometre of new wire. Buffers left without loads are removed. The same
+procedure serves both stages.
+
+- After the tree, clock gates and register-file groups are balanced on the
+  placement estimate, every leaf buffer further than 6 um from the centre of
+  its registers is placed there, and the s_cclk port buffer is placed at its
+  pin.
+- On global wires, leaves are placed again, then gates, leaves, groups and
+  registers are balanced in three rounds, each followed by an incremental
+  route. Clock drivers with a pin over the 50 ps target then go up one size,
+  and a leaf whose registers are too spread gets a twin on the same input net
+  for the far half. Repair follows as before.
+
+After these edits inside an incremental route, ``repair_design`` stopped
+with ``[ERROR EST-0104] inconsistent parasitics state``. A placement
+estimate ahead of the global-route estimate clears it. A first global
+routing also split trunk buffers. Behind the ICGx1 gates of
+``u_egress.u_data_stage`` the twins took 131 ps of slew at their inputs and
+lclk skew rose from 105.1 to 133.8 ps, so only leaf buffers are split now.
+
+4. Results
+----------
+
+The clock figures at SS in func are given in the table below, over all sinks
+with the register-file clock pins. Pins over 60 ps count every clock-tree
+pin.
+
+=====  ==================  ========  ========  ========  ========
+Clock  Figure              009 CTS   010 CTS   009 GR    010 GR
+=====  ==================  ========  ========  ========  ========
+lclk   skew (ps)           80.6      80.6      126.7     105.1
+lclk   insertion (ps)      341.2     341.2     380.3     355.9
+lclk   worst slew (ps)     -         -         95.3      132.4
+fclk   skew (ps)           91.3      115.8     119.1     73.0
+fclk   insertion (ps)      263.1     307.0     288.8     258.0
+fclk   worst slew (ps)     -         -         74.6      55.1
+cclk   skew (ps)           45.6      86.6      63.6      59.7
+cclk   insertion (ps)      404.6     443.2     440.2     433.8
+cclk   worst slew (ps)     -         -         120.9     50.2
+all    worst slew (ps)     53.7      50.3      152.0     132.4
+all    pins over 60 ps     0         0         26        not counted
+=====  ==================  ========  ========  ========  ========
+
+The 152.0 ps of run 009 is the s_cclk port, which the stage's report does not
+read, and the figure comes from the clock script. On global wires the
+balance took lclk skew from 107.8 to 105.1 ps and fclk from 160.3 to 73.0 ps,
+as the stage log shows.
+
+::
+
+    clock lclk    7167 sinks   255.3 to  363.0 ps, mean  297.2 ps, skew 107.8 ps
+    clock fclk    3726 sinks   184.9 to  345.2 ps, mean  237.3 ps, skew 160.3 ps
+    clock cclk     105 sinks   373.3 to  473.6 ps, mean  387.4 ps, skew 100.3 ps
+    ...
+    clock lclk    7167 sinks   250.8 to  355.9 ps, mean  301.5 ps, skew 105.1 ps
+    clock fclk    3726 sinks   184.9 to  258.0 ps, mean  237.8 ps, skew  73.0 ps
+    clock cclk     105 sinks   374.1 to  433.8 ps, mean  384.5 ps, skew  59.7 ps
+    clock lclk  worst slew 132.4 ps at clkbuf_leaf_14_u_egress.u_data_stage.entry_clk[1]/A
+
+Against the first estimate on global wires, the estimate after the clock
+tree read lclk skew 27 ps low in this run and 46 ps low in run 009, and fclk
+skew 45 ps low here and 28 ps low in run 009. The leaves placed at their
+registers left long input wires, which the global router keeps on the clock
+layers but which still hold the late fclk branches (``u_ingress.in_req``).
+
+The lclk slew of 132.4 ps came with the last clock step. The leaf
+``clkbuf_leaf_34_u_egress.u_data_stage.entry_clk[1]`` went up one size and
+was split, which put two larger inputs on a trunk net behind an ICGx1 gate.
+Its slew before that step was 93.1 ps, at a register. Sizes and twins must be
+judged by the slew of the net above them too.
+
+Timing on global wires is given in the table below, with both corners in
+one session, as the stage logs it.
+
+==============================  ===========  ===========
+Figure                          Run 009      Run 010
+==============================  ===========  ===========
+Setup after the tree, SS        +4.8 ps      +0.3 ps
+Hold after the tree             +8.0 ps      +8.0 ps
+Setup before repair, SS         -92.9 ps     -125.4 ps
+Hold before repair              -37.7 ps     -38.7 ps
+TNS before repair               -1,534.1 ps  -3,063.7 ps
+Setup after repair, SS          +2.1 ps      REPAIR_SETUP
+Hold after repair               +9.4 ps      REPAIR_HOLD
+Overflow                        0            REPAIR_OVERFLOW
+==============================  ===========  ===========
+
+Setup on global wires was 32.5 ps worse than in run 009 before repair. The
+placement also changed (commit ``8a01f04``), so the share of the clock steps
+in that loss is not known.
+
+5. Not checked
+--------------
+
+Detailed routing, extraction, ``signoff`` and the port skew at the port
+registers were not run, so the sign-off figures of run 009 (port skew
+78.0 ps, setup -25.6 ps, hold -2.8 ps) have no successor yet. The clock script
+was not run on ``grouted.odb`` at FF or in shift. lclk still misses the skew
+limit on global wires (105.1 ps against 80 ps) and its slew misses 60 ps.
+cclk insertion (433.8 ps) is over its 420 ps limit, since the cclk tree was
+not made shallower. Its branches are balanced on their own register mean,
+because a target at the lclk mean moved the near branches only and doubled
+cclk skew in a trial on run 009's database. Clock gates were neither placed
+with their registers nor cloned, and ``flow/cts.tcl`` keeps its slew repair
+and register-file branches as before. The CTS stage built ``cts.odb`` at
+``33cf4bf``, so ``make`` will rebuild the clock tree at the later commit,
+whose changes reach only the global-route steps.
