@@ -28,15 +28,18 @@ routing in a session of its own.
 
 On run 009's global routing the late lclk sinks sat below the egress output
 stage's clock gates, behind a repeater that the slew repair had put on a
-45 um wire, and the early fclk sinks were the register-file branches, as
-the lines below show (SS, arrival at the pin in ps).
+45 um wire, and the early fclk sinks were the register-file branches. The
+clock path of the latest lclk register and the clock script's fclk line
+show both (SS, fanout, fF, ps).
 
 ::
 
-    clock_repeater_11/Y (BUFx12f)                     52.5  1264.7
-    clkbuf_leaf_75_u_egress.u_io_stage.entry_clk[0]   58.5  1323.2
-    lclk leaf drivers: clkbuf_leaf_75 ... mean 378.1, clkbuf_5_21_0_lclk_regs mean 252.6
-    fclk leaf drivers: clock_branch_35 (wclk) 169.0, clkbuf_leaf_54_u_ingress.io_clk 274.3
+     6   31.5   38.7   52.5 1264.7 ^ clock_repeater_11/Y (BUFx12f_ASAP7_75t_SL)
+     8    7.4   22.4   58.5 1323.2 ^ clkbuf_leaf_75_u_egress.u_io_stage.entry_clk[0]/Y (BUFx8_ASAP7_75t_SL)
+                22.6    1.1 1324.4 ^ u_egress.u_io_stage.g_entry[0].value[479]_reg/CLK (SDFHx1_ASAP7_75t_L)
+
+    FAIL  fclk: skew 118.4 ps between u_io_queue.g_header[1].u_header.u_macro/wclk and
+          u_ingress.in_io_data[119]_reg/CLK, limit 80 ps
 
 Each branch of the tree was balanced once, on the placement estimate of its
 wire. A repeater added afterwards for slew put one more stage on its branch
@@ -128,6 +131,23 @@ as the stage log shows.
     clock cclk     105 sinks   374.1 to  433.8 ps, mean  384.5 ps, skew  59.7 ps
     clock lclk  worst slew 132.4 ps at clkbuf_leaf_14_u_egress.u_data_stage.entry_clk[1]/A
 
+The clock script on the repaired ``grouted.odb``, with the global router's
+estimate written to SPEF, gave the figures in the table below (skew, then
+insertion, in ps).
+
+======  =====  ============  ===========  ===========  ===============
+Corner  Mode   lclk          fclk         cclk         Pins > 60 ps
+======  =====  ============  ===========  ===========  ===============
+SS      func   104.1, 353.9  72.2, 256.5  59.5, 431.2  21, worst 129.5
+SS      shift  104.1, 353.9  72.2, 256.5  59.5, 323.7  21, worst 129.5
+FF      func   76.2, 251.7   48.6, 174.5  44.1, 278.8  19, worst 131.3
+FF      shift  76.2, 251.7   48.6, 174.5  44.1, 227.6  19, worst 131.3
+======  =====  ============  ===========  ===========  ===============
+
+The worst pin is ``clkbuf_leaf_14_u_egress.u_data_stage.entry_clk[1]/A`` at
+every corner. At SS lclk misses both limits and cclk its insertion in func.
+At FF every skew and insertion is within its limit.
+
 Against the first estimate on global wires, the estimate after the clock
 tree read lclk skew 27 ps low in this run and 46 ps low in run 009, and fclk
 skew 45 ps low here and 28 ps low in run 009. The leaves placed at their
@@ -151,12 +171,15 @@ Hold after the tree             +8.0 ps      +8.0 ps
 Setup before repair, SS         -92.9 ps     -125.4 ps
 Hold before repair              -37.7 ps     -38.7 ps
 TNS before repair               -1,534.1 ps  -3,063.7 ps
-Setup after repair, SS          +2.1 ps      REPAIR_SETUP
-Hold after repair               +9.4 ps      REPAIR_HOLD
-Overflow                        0            REPAIR_OVERFLOW
+Setup after repair, SS          +2.1 ps      +5.2 ps
+Hold after repair               +9.4 ps      +9.4 ps
+Overflow                        0            0
 ==============================  ===========  ===========
 
-Setup on global wires was 32.5 ps worse than in run 009 before repair. The
+Repair inserted 1,818 hold buffers on global wires (run 009: 1,118). The
+first route had no overflow, and none of the incremental routes wrote a
+congestion report. Setup on global wires was 32.5 ps worse than in run 009
+before repair. The
 placement also changed (commit ``8a01f04``), so the share of the clock steps
 in that loss is not known.
 
@@ -164,15 +187,15 @@ in that loss is not known.
 --------------
 
 Detailed routing, extraction, ``signoff`` and the port skew at the port
-registers were not run, so the sign-off figures of run 009 (port skew
-78.0 ps, setup -25.6 ps, hold -2.8 ps) have no successor yet. The clock script
-was not run on ``grouted.odb`` at FF or in shift. lclk still misses the skew
-limit on global wires (105.1 ps against 80 ps) and its slew misses 60 ps.
-cclk insertion (433.8 ps) is over its 420 ps limit, since the cclk tree was
-not made shallower. Its branches are balanced on their own register mean,
-because a target at the lclk mean moved the near branches only and doubled
-cclk skew in a trial on run 009's database. Clock gates were neither placed
-with their registers nor cloned, and ``flow/cts.tcl`` keeps its slew repair
-and register-file branches as before. The CTS stage built ``cts.odb`` at
-``33cf4bf``, so ``make`` will rebuild the clock tree at the later commit,
-whose changes reach only the global-route steps.
+registers were not run, so the sign-off figures of run 009 (port skew 78.0
+ps, setup -25.6 ps, hold -2.8 ps) have no successor yet. lclk still misses
+the skew limit on global wires (104.1 ps at SS against 80 ps), 21 tree pins
+miss the 60 ps slew, and cclk insertion (431.2 ps) is over its 420 ps limit,
+since the cclk tree was not made shallower. Its branches are balanced on
+their own register mean, because a target at the lclk mean moved the near
+branches only and doubled cclk skew in a trial on run 009's database. Clock
+gates were neither placed with their registers nor cloned, and
+``flow/cts.tcl`` keeps its slew repair and register-file branches as before.
+The CTS stage built ``cts.odb`` at ``33cf4bf``, so ``make`` will rebuild the
+clock tree at the later commit, whose changes reach only the global-route
+steps.

@@ -26,6 +26,7 @@ Run  Commit   Stage      WNS (ps)         TNS (ps)  Hold (ps)  Overflow  DRC  Ce
 006  052c265  grouted    +1.8 (fclk)      0         +4.6       0         -    8,321
 008  7577f78  signoff    -3.1 (lclk)      -4.7      -0.3       0         0    8,359
 009  e576fda  signoff    -25.6 (lclk)     -83.8     -12.0      0         0    8,417
+010  ff2bb95  grouted    +5.2             0         +9.4       0         -    8,413
 ===  =======  =========  ===============  ========  =========  ========  ===  ===============
 
 Records:
@@ -39,6 +40,7 @@ Records:
 - Run 007: power grid rework for IR drop, on run 004's routing (no table row, as no stage of the flow ran)
 - Run 008: make signoff from a clean checkout, with the clock tree of run 005
 - Run 009: outline at 54%, reworked grid and clock wire RC, make signoff from a clean checkout
+- Run 010: clock trees balanced again on global-route wires, to global route
 
 RTL freeze
 ----------
