@@ -14,7 +14,7 @@ The clock tree and global routing stages ran on 5 threads from the placed
 database of commit ``8a01f04``. ``make build/flow/grouted.odb`` built
 ``cts.odb`` at commit ``33cf4bf``. Global routing was then run on its own, with
 the command line of the Makefile, at commit ``ff2bb95``, whose
-``flow/clock_tree.tcl`` adds procedures that only global routing calls.
+changes to ``flow/clock_tree.tcl`` reach only steps of global routing.
 Detailed routing was not run. After the clock tree the figures
 come from the project's clock script on ``cts.odb``, with the flow's
 placement estimate (clock wire RC of run 006). On global wires they come from
@@ -88,16 +88,18 @@ procedure serves both stages.
 After these edits inside an incremental route, ``repair_design`` stopped
 with ``[ERROR EST-0104] inconsistent parasitics state``. A placement
 estimate ahead of the global-route estimate clears it. A first global
-routing also split trunk buffers. Behind the ICGx1 gates of
-``u_egress.u_data_stage`` the twins took 131 ps of slew at their inputs and
-lclk skew rose from 105.1 to 133.8 ps, so only leaf buffers are split now.
+routing also split trunk buffers. In its last clock step lclk skew rose from
+105.1 to 133.8 ps, with 131.1 ps of slew at the input of
+``clkbuf_1_0_0_u_egress.u_data_stage.entry_clk[2]``, which had gone up to
+BUFx24 and been split. Only leaf buffers are split now.
 
 4. Results
 ----------
 
 The clock figures at SS in func are given in the table below, over all sinks
 with the register-file clock pins. Pins over 60 ps count every clock-tree
-pin.
+pin in the clock script, for run 010 on global wires on the repaired
+database.
 
 =====  ==================  ========  ========  ========  ========
 Clock  Figure              009 CTS   010 CTS   009 GR    010 GR
@@ -112,7 +114,7 @@ cclk   skew (ps)           45.6      86.6      63.6      59.7
 cclk   insertion (ps)      404.6     443.2     440.2     433.8
 cclk   worst slew (ps)     -         -         120.9     50.2
 all    worst slew (ps)     53.7      50.3      152.0     132.4
-all    pins over 60 ps     0         0         26        not counted
+all    pins over 60 ps     0         0         26        21
 =====  ==================  ========  ========  ========  ========
 
 The 152.0 ps of run 009 is the s_cclk port, which the stage's report does not
@@ -154,11 +156,13 @@ skew 45 ps low here and 28 ps low in run 009. The leaves placed at their
 registers left long input wires, which the global router keeps on the clock
 layers but which still hold the late fclk branches (``u_ingress.in_req``).
 
-The lclk slew of 132.4 ps came with the last clock step. The leaf
-``clkbuf_leaf_34_u_egress.u_data_stage.entry_clk[1]`` went up one size and
-was split, which put two larger inputs on a trunk net behind an ICGx1 gate.
-Its slew before that step was 93.1 ps, at a register. Sizes and twins must be
-judged by the slew of the net above them too.
+The lclk slew of 132.4 ps came with the last clock step, which raised the
+worst lclk slew from 93.1 ps (at a register) to 132.4 ps (at a leaf input).
+That step made 7 drivers one size larger and split 8 leaves, among them
+``clkbuf_leaf_34_u_egress.u_data_stage.entry_clk[1]``, which adds input load
+to the trunk nets below the egress data-stage gates. Which of the two moves
+caused it was not traced. Sizes and twins must be judged by the slew of the
+net above them too.
 
 Timing on global wires is given in the table below, with both corners in
 one session, as the stage logs it.
