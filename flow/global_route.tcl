@@ -4,6 +4,7 @@
 
 source flow/settings.tcl
 source flow/settings_layout.tcl
+source flow/clock_tree.tcl
 set_thread_count $threads
 
 read_db $build_dir/cts.odb
@@ -50,6 +51,43 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# ------------------------------------------------------------------------------
+# Clock balance on global wires
+# ------------------------------------------------------------------------------
+
+# The tree was balanced on placement estimates. Its units move again on the
+# global router's parasitics, and each round reroutes the nets it touched.
+report_clock_arrivals 1
+global_route -start_incremental
+place_clock_leaves
+place_clock_port_buffer s_cclk
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_clock_arrivals 1
+
+foreach kinds {gate {leaf group register} {leaf group register}} {
+    global_route -start_incremental
+    balance_clock_units $kinds
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_clock_arrivals
+}
+global_route -start_incremental
+upsize_slow_clock_drivers
+split_slow_clock_leaves
+detailed_placement
+global_route -end_incremental
+
+# After hand edits inside an incremental route the resizer stops on
+# EST-0104 (inconsistent parasitics state). A placement estimate ahead of the
+# global-route one clears it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+report_clock_arrivals 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------------------------
 # Repair on global wires
