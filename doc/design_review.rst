@@ -15,7 +15,7 @@ The architecture was reviewed before any design work against concrete failing
 cases, and again after it was revised. Findings R1 to R12 come from the first
 review and S1 to S5 from the second, and one reported fault was not taken.
 Findings F1 to F6 were made later, in the testbench, the model checks and the
-flow. Each is listed in the table below with its severity, the fix now in the
+flow, and C1 to C11 in the review of the sign-off of run 009. Each is listed in the table below with its severity, the fix now in the
 specification or the reason for none, and the testbench run or flow check that
 covers it. Testbench runs are named as in the testbench.
 
@@ -120,4 +120,50 @@ Not taken  A 350 ps fclk insertion was said to break the   none      No fix. The
            flop at 340 ps latency and -34 ps of slack.               insertion delay cancels apart from its 5% OCV   routed database
                                                                      share, and the recomputed slack at SS is about
                                                                      +300 ps.
+C1         Routed clock trees of run 009 missed: lclk      major     Each branch (gate, leaf, register-file group)   run 010 at global route,
+           skew 132.4 ps and insertion 373.8 ps, fclk                moves to the tap of its domain that suits its   run 014 routed, clock
+           skew 120.2 ps, cclk insertion 435.4 ps, 142.5             target after the tree and again in three        script
+           ps of slew at the s_cclk port, where the                  rounds on global wires. Leaves stand at their
+           estimate after the tree gave 80.6, 45.7 and               registers, so the long wire is a trunk net on
+           45.6 ps of skew.                                          M4 to M7, and the s_cclk port buffer stands at
+                                                                     its pin. Gate cloning and a shallower cclk
+                                                                     tree are not done.
+C2         Setup -25.6 ps at SS in func from               major     The clock balance of C1 first. The ECO stage    run 012 on run 009, run
+           u_regs.io_en_reg (cclk) to a register-file                then swaps Vt flavours on the routed wires,     014
+           read address (lclk).                                      which needs no new routing. No RTL change.
+C3         Scan chains stitched by location before the     major     Each chain is ordered after the tree by leaf    run 011 at the tree
+           tree: 5,478 hold buffers, 4.74% of cell area,             clock driver, with a lockup latch where the     stage, shift simulation
+           on shift paths.                                           hold skew exceeds 15 ps (270 latches), and its  of every chain
+                                                                     links are repaired in shift with the clock
+                                                                     gates' SE held low.
+C4         4,205 hold buffers of cause other, 3.64% of     minor     The report names every cause: inputs and        hold report on run 009,
+           cell area, with no named cause.                           outputs by edge, gated subtrees, one subtree.   run 014
+                                                                     West inputs (2,952) come from the
+                                                                     specification's 0 ps minimum input delay. The
+                                                                     shift repair no longer repairs the forwarded
+                                                                     clock's outputs, which gave 296 buffers.
+C5         Hold -2.8 ps at FF in shift at                  major     The scan order of C3, and the ECO's hold swaps  run 012 on run 009, run
+           u_regs.aw_word[6]_reg/SI, and -12.0 ps in the             in shift.                                       014
+           flow's routed report.
+C6         71 markers of M7.W.2: the grid's M7 straps      major     Straps of 0.544 um at a 2.7 um pitch. The DRC   run 013, run 014
+           were 1.088 um wide, against 0.64 um at most.              deck found no judged marker on the placed
+                                                                     grid, and the IR estimate fell from 4.14% to
+                                                                     3.49% on VDD.
+C7         34 signal pins over the 320 ps Liberty slew at  major     scan_en and the reset registers get buffer      run 011 at global route,
+           SS, worst on a scan-enable repeater.                      trees from their loads, with at most 24 loads   run 014
+                                                                     in 40 um a leaf. At global route no pin is
+                                                                     over 320 ps.
+C8         The ECO stage stood outside the chain to GDS,   major     The ECO swaps Vt flavours only, whose layouts   run 012, run 014
+           since its detailed route stopped with                     differ in their implant layers alone, so no
+           DRT-1231.                                                 wire changes. Hold is repaired before detailed
+                                                                     routing with a 10 ps margin. The read-back
+                                                                     router markers lie on the router's tile grid.
+C9         Coverage was not in CI after RTL freeze.        minor     CI runs coverage with the bench and mutants.    CI
+C10        The locked SRAM power adds 3 mW to each         none      No fix. The figure bounds the 3 mW from above,  sign-off IR
+           register file's Liberty power, so IR is judged            as the Specification, section 10 states.
+           at about 8.8 mW a macro.
+C11        The routed picture showed M4 over the whole     minor     The picture outlines the register files,        README pictures
+           die and hid the floorplan.                                shades the cells by unit and draws the clock
+                                                                     trunks, and a clock-tree picture draws each
+                                                                     tree.
 =========  ==============================================  ========  ==============================================  ========================
