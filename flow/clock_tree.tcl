@@ -515,7 +515,7 @@ proc next_size {cell} {
 proc upsize_slow_clock_drivers {} {
     global clock_slew_target clock_wire_slew_share
     set network [clock_network]
-    set resized 0
+    set changes {}
     dict for {name info} $network {
         set driver [dict get $info driver]
         if {$driver eq ""} {
@@ -535,10 +535,11 @@ proc upsize_slow_clock_drivers {} {
             continue
         }
         puts [format "slew %-50s %5.1f ps, %s to %s" [get_full_name $cell] $worst [get_property $cell ref_name] $bigger]
+        set above [input_net_slew [get_full_name $cell]]
+        lappend changes [list size [get_full_name $cell] [get_property $cell ref_name] $above]
         replace_cell $cell $bigger
-        incr resized
     }
-    return $resized
+    return $changes
 }
 
 # A leaf buffer whose registers are spread too far for their slew gets a
@@ -551,7 +552,7 @@ proc split_slow_clock_leaves {} {
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
     set network [clock_network]
-    set splits 0
+    set changes {}
     dict for {net_name info} $network {
         set driver [dict get $info driver]
         if {$driver eq ""} {
@@ -580,6 +581,7 @@ proc split_slow_clock_leaves {} {
         set points [lsort -integer -index $axis $points]
         set half   [expr {[llength $points] / 2}]
         set twin   ${name}_twin
+        lappend changes [list split $name $twin [$inst getLocation] [input_net_slew $name]]
         make_instance $twin [get_property [get_cells $name] ref_name]
         set twin_net [make_net $twin]
         connect_pin [get_nets -of_objects [get_pins $name/A]] [get_pins $twin/A]
@@ -601,7 +603,59 @@ proc split_slow_clock_leaves {} {
             $db_inst setPlacementStatus PLACED
         }
         puts [format "split %-50s %5.1f ps at its loads, %d and %d" $name $worst $half [expr {[llength $points] - $half}]]
-        incr splits
     }
-    return $splits
+    return $changes
+}
+
+# Worst slew at the pins of the net that feeds a cell
+proc input_net_slew {cell} {
+    set worst 0
+    foreach input [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
+        if {![llength [get_property $input clocks]]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_nets -of_objects $input]] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# A size step or a twin loads the net above it. Once routed, each change that
+# leaves that net over the slew target, and worse than before, is undone.
+proc undo_slow_clock_changes {changes} {
+    global clock_slew_target
+    set block [ord::get_db_block]
+    set undone 0
+    foreach change $changes {
+        lassign $change kind name
+        set above [input_net_slew $name]
+        if {$above <= $clock_slew_target || $above <= [lindex $change end]} {
+            continue
+        }
+        if {$kind eq "size"} {
+            replace_cell [get_cells $name] [lindex $change 2]
+        } else {
+            lassign $change kind name twin location
+            set twin_net [get_nets -of_objects [get_pins $twin/Y]]
+            set net      [get_nets -of_objects [get_pins $name/Y]]
+            foreach pin [get_pins -of_objects $twin_net -filter "direction == input"] {
+                disconnect_pin $twin_net $pin
+                connect_pin $net $pin
+            }
+            disconnect_pin [get_nets -of_objects [get_pins $twin/A]] [get_pins $twin/A]
+            disconnect_pin $twin_net [get_pins $twin/Y]
+            delete_net $twin_net
+            delete_instance [get_cells $twin]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [sta::sta_to_db_inst [get_cells $name]]
+            }
+            $inst setLocation {*}$location
+            $inst setPlacementStatus PLACED
+        }
+        puts [format "slew undo %-5s %-50s %5.1f ps at the net above, %5.1f ps before" $kind $name $above [lindex $change end]]
+        incr undone
+    }
+    return $undone
 }

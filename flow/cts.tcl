@@ -113,6 +113,95 @@ foreach name $generator_inputs {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gate clones
+# ------------------------------------------------------------------------------
+
+# Registers of one gate, halved along their longer extent until each part
+# fits the cluster size and span
+proc gate_clusters {points} {
+    global gate_cluster_size gate_cluster_span
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $gate_cluster_size && max($width, $height) <= $gate_cluster_span} {
+        return [list $points]
+    }
+    set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half   [expr {[llength $points] / 2}]
+    return [concat [gate_clusters [lrange $points 0 [expr {$half - 1}]]] [gate_clusters [lrange $points $half end]]]
+}
+
+proc gate_master {count} {
+    global gate_sizes
+    foreach {limit master} $gate_sizes {
+        if {$count <= $limit} {
+            return $master
+        }
+    }
+    return $master
+}
+
+# A gate that spans much of the die puts a long trunk behind it, so it is
+# cloned once for each cluster of its registers and every clone stands at its
+# cluster. Clones take the original's CLK, ENA and SE nets, so the logic of
+# the gated clock and its scan behaviour stay the same.
+set gate_clones 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        continue
+    }
+    set points {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+    }
+    if {![llength $points]} {
+        continue
+    }
+    set clusters [gate_clusters $points]
+    set part 0
+    foreach cluster $clusters {
+        set master [gate_master [llength $cluster]]
+        if {$part == 0} {
+            set gate $inst
+            set net  $output
+            if {[[$inst getMaster] getName] ne $master} {
+                $inst swapMaster [[ord::get_db] findMaster $master]
+            }
+        } else {
+            set gate [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$inst getName]_clone_$part]
+            set net  [odb::dbNet_create $block [$output getName]_clone_$part]
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            [$gate findITerm GCLK] connect $net
+            foreach point $cluster {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_clones
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / [llength $cluster]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 2}]] / [llength $cluster]}]
+        set box [$gate getBBox]
+        $gate setLocation [expr {round($x * $dbu) - [$box getDX] / 2}] [expr {round($y * $dbu) - [$box getDY] / 2}]
+        $gate setPlacementStatus PLACED
+        incr part
+    }
+    puts [format "gate %-58s %5d registers, %3d clusters" [$inst getName] [llength $points] [llength $clusters]]
+}
+puts "gate clones: $gate_clones"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 
@@ -122,7 +211,7 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -sink_clustering_buffer $clock_sink_buffer -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_buffer $clock_sink_buffer -balance_levels -repair_clock_nets -dont_use_dummy_load
 report_cts
 
 # ------------------------------------------------------------------------------
@@ -286,6 +375,45 @@ while 1 {
 set mux_output [get_nets -of_objects [get_pins $mux_name/Y]]
 add_buffer cclk_root $clock_root_buffer $mux_output \
     [get_pins -of_objects $mux_output -filter "direction == input"] $start_place
+
+# cclk tree levels
+# The divider's clock-to-output and the mux stand ahead of the cclk tree,
+# which puts its registers far behind lclk's. The upper buffers of the cclk
+# tree are therefore taken out, as long as the root buffer drives no more than
+# cclk_root_fanout loads. Buffers that drive registers stay, so that no leaf
+# net grows.
+set cclk_net [[[$block findInst cclk_root] findITerm Y] getNet]
+set removed 1
+while {$removed} {
+    set removed 0
+    set fanout [llength [lsearch -all -inline -not [lmap iterm [$cclk_net getITerms] {$iterm isInputSignal}] 0]]
+    foreach iterm [$cclk_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set below [[$inst findITerm Y] getNet]
+        if {$below eq "NULL"} {
+            continue
+        }
+        set loads [lsearch -all -inline -not [lmap load [$below getITerms] {expr {[$load isInputSignal] ? $load : 0}}] 0]
+        set kinds [lsort -unique [lmap load $loads {regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]}]]
+        if {$kinds ne "1" || $fanout - 1 + [llength $loads] > $cclk_root_fanout} {
+            continue
+        }
+        foreach load $loads {
+            $load disconnect
+            $load connect $cclk_net
+        }
+        puts "cclk level: [$inst getName] removed, [llength $loads] loads to the root"
+        $iterm disconnect
+        [$inst findITerm Y] disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $below
+        set removed 1
+        break
+    }
+}
 estimate_parasitics -placement
 repair_clock_slew
 

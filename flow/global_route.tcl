@@ -75,14 +75,20 @@ foreach kinds {gate {leaf group register} {leaf group register}} {
     report_clock_arrivals
 }
 global_route -start_incremental
-upsize_slow_clock_drivers
-split_slow_clock_leaves
+set slew_changes [concat [upsize_slow_clock_drivers] [split_slow_clock_leaves]]
 detailed_placement
 global_route -end_incremental
 
 # After hand edits inside an incremental route the resizer stops on
 # EST-0104 (inconsistent parasitics state). A placement estimate ahead of the
 # global-route one clears it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental
+if {[undo_slow_clock_changes $slew_changes]} {
+    detailed_placement
+}
+global_route -end_incremental
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_clock_arrivals 1

@@ -24,6 +24,16 @@ set clock_sink_buffer      BUFx8_ASAP7_75t_SL
 set clock_cluster_size     8
 set clock_cluster_diameter 20
 
+# Clock gate clones (um). A gate is cloned for each cluster of at most
+# gate_cluster_size registers within gate_cluster_span in x and y. Each gate
+# is sized by its registers, about eight to a leaf buffer of the tree below.
+set gate_cluster_size      64
+set gate_cluster_span      30
+set gate_sizes             {16 ICGx2_ASAP7_75t_L 40 ICGx3_ASAP7_75t_L 64 ICGx4_ASAP7_75t_L}
+
+# Loads that the cclk root buffer may take over from the levels below it
+set cclk_root_fanout       12
+
 # Early branches off the tree (ps, um): register-file clock pins lead their
 # register mean (wclk for the write pins' hold, rclk by less, to stay inside
 # the register spread), and the forwarded clock's port buffer leads the cclk
