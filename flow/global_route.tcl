@@ -108,7 +108,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
-estimate_parasitics -global_routing
+# The global router's estimate is kept for the clock and timing checks
+estimate_parasitics -global_routing -spef_file $build_dir/grouted.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
