@@ -275,7 +275,7 @@ proc clock_units {network kinds} {
 # unit's present delay to its sinks to the arrival at the nearest pin of the
 # new net and a wire delay for the distance. Register targets are the
 # register mean of the clock. Returns the number of moves.
-proc balance_clock_units {kinds} {
+proc balance_clock_units {kinds {remove_idle 1}} {
     global clock_balance_tolerance clock_balance_gain clock_balance_distance clock_balance_wire_delay \
         clock_balance_wire_cost clock_balance_load_cost clock_balance_slew sram_clock_lead
     set block [ord::get_db_block]
@@ -393,6 +393,7 @@ proc balance_clock_units {kinds} {
         }
         lassign $best name predicted distance
         set pin [get_pins [iterm_name $iterm]]
+        lappend ::clock_balance_moves [list $clock [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
         disconnect_pin [get_nets -of_objects $pin] $pin
         connect_pin [get_nets [string map {\\ {}} $name]] $pin
         dict incr uses $name
@@ -403,8 +404,43 @@ proc balance_clock_units {kinds} {
         puts [format "balance %-5s %-6s %-60s %6.1f -> %6.1f ps (target %6.1f), %5.1f um to %s" \
             $clock $kind [iterm_name $iterm] $mean $predicted $target $distance $name]
     }
-    remove_idle_clock_buffers $network
+    if {$remove_idle} {
+        remove_idle_clock_buffers $network
+    }
     return $moves
+}
+
+# Skew of each clock over all its sinks
+proc clock_skews {} {
+    set skews {}
+    dict for {clock pins} [clock_sink_arrivals 1] {
+        lassign [arrival_spread [dict values $pins]] count earliest mean latest
+        dict set skews $clock [expr {$latest - $earliest}]
+    }
+    return $skews
+}
+
+# The moves of a round go back to their old nets for every clock whose skew
+# the round made worse
+proc undo_worse_balance {before after} {
+    set undone 0
+    foreach move [lreverse $::clock_balance_moves] {
+        lassign $move clock name old
+        if {[dict get $after $clock] <= [dict get $before $clock]} {
+            continue
+        }
+        set pin [get_pins $name]
+        disconnect_pin [get_nets -of_objects $pin] $pin
+        connect_pin [get_nets $old] $pin
+        incr undone
+    }
+    dict for {clock skew} $after {
+        if {$skew > [dict get $before $clock]} {
+            puts [format "balance undone for %-5s skew %5.1f ps against %5.1f ps before the round" \
+                $clock $skew [dict get $before $clock]]
+        }
+    }
+    return $undone
 }
 
 # Buffers left without loads by the moves, and their drivers in turn

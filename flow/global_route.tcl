@@ -67,9 +67,19 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_arrivals 1
 
+# A round whose moves widen a clock's skew on the rerouted wires is undone
+# for that clock, as a moved load also delays the other sinks of its new net.
 foreach kinds {gate {leaf group register} {leaf group register}} {
+    set skews [clock_skews]
+    set clock_balance_moves {}
     global_route -start_incremental
-    balance_clock_units $kinds
+    balance_clock_units $kinds 0
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_clock_arrivals
+    global_route -start_incremental
+    undo_worse_balance $skews [clock_skews]
+    remove_idle_clock_buffers [clock_network]
     global_route -end_incremental
     estimate_parasitics -global_routing
     report_clock_arrivals
