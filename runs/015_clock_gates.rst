@@ -16,6 +16,9 @@ database whose stage stamps match commit ``3cedfe8``. Run 015a is
 ``cts.odb`` and a first ``grouted.odb``. Run 015b is global routing alone,
 with the command line of the Makefile, on the same ``cts.odb`` at commit
 ``8697227``, whose changes reach only the balance rounds on global wires.
+``make build/flow/grouted.odb`` then ran from the placed database at commit
+``1926d2a``, whose flow files are those of ``8697227``, without error, and
+logged the same clock and timing figures as run 015b.
 Detailed routing was not run. The clock figures on global wires come from
 ``checks/check_clocks.tcl`` on ``grouted.odb`` with the global router's
 estimate written to SPEF by the stage itself (``grouted_slow.spef``,
@@ -124,7 +127,9 @@ cclk   worst slew (ps)     -         47.9      50.2      85.6      85.6
 all    pins over 60 ps     0         2         21        6         2
 =====  ==================  ========  ========  ========  ========  ========
 
-The worst slews of run 010 on global wires are the stage's report. The lclk
+The worst slews and the cclk mean of run 010 on global wires are the
+stage's report. The clock script on run 015's ``cts.odb`` counts 2 pins over
+60 ps, the worst 66.9 ps at a clone's ``CLK``. The lclk
 mean of run 015b is 296.7 ps, so cclk sinks now arrive 29 ps after it
 instead of 83 ps. The clock script on run 015b's ``grouted.odb`` gave the
 figures in the table below (skew, then insertion, in ps).
@@ -167,8 +172,8 @@ Hold buffers on global wires    1,818        795          495
 Overflow                        0            0            0
 ==============================  ===========  ===========  ===========
 
-With the SPEF of run 015b read one corner each, setup is -19.7 ps and TNS
--100.5 ps. The failing endpoints are the ``ENA`` pins of the
+With each corner's SPEF of run 015b read into its own corner, setup is
+-19.7 ps and TNS -100.5 ps. The failing endpoints are the ``ENA`` pins of the
 ``u_data_stage`` entry 1 gates, which the enable from ``e_data_ready``
 (400 ps input delay) now reaches over a net to 17 gates across the
 egress::
@@ -182,18 +187,30 @@ egress::
 The clone's ``CLK`` arrives at 185.9 ps, early in the tree, so the gating
 check has little of the cycle left for the long enable wire.
 
+The scan shift simulation passed on the netlist of run 015b's
+``grouted.odb`` with ``scan_chains_cts.txt``::
+
+    790 shifts at 100 MHz, 32 chains, 0 failing
+    SCAN PASS
+
+The make of run 015a stopped with an error after it had written
+``grouted.odb``, because ``flow/global_route.tcl`` was edited while the
+stage ran and the tool read past the old end of the file. Its databases
+were written before that point and are the ones measured here.
+
 5. Not checked
 --------------
 
 - Detailed routing, extraction and ``signoff run`` were not run, so neither
   ``equiv`` nor ``structure`` has seen the clones.
-- The scan shift simulation ran on the netlist of run 015b's
-  ``grouted.odb`` with ``scan_chains_cts.txt``. SCAN_RESULT
+- The scan shift simulation checks shift through the chains only, not the
+  gated capture clock of the clones.
 - ``make check-scan-faults``, ``make report-hold`` and the hold report by
   cause were not run.
-- Setup misses by 8.5 ps in the stage's estimate and by 19.7 ps on the SPEF
-  read one corner each. The enable nets of the cloned gates need their own
-  buffer tree or a clone of the last enable gate per cluster.
+- Setup misses by 8.5 ps in the stage's estimate and by 19.7 ps with each
+  corner's SPEF read alone, and was not repaired further. The enable nets
+  of the cloned gates need their own buffer tree, or a copy of the last
+  enable gate for each cluster.
 - cclk skew misses by 24.8 ps at SS. The far ``aw_word`` registers are not
   balanced against the registers near the register block, and the s_cclk
   port buffer's input net (85.6 ps) was not repaired.
