@@ -616,7 +616,8 @@ proc split_slow_clock_leaves {} {
                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
         set points [lsort -integer -index $axis $points]
         set half   [expr {[llength $points] / 2}]
-        set twin   ${name}_twin
+        # Brackets inside a name break its SPEF round trip (run 014)
+        set twin   [string map {\\ {} [ _ ] _} $name]_twin
         lappend changes [list split $name $twin [$inst getLocation] [input_net_slew $name]]
         make_instance $twin [get_property [get_cells $name] ref_name]
         set twin_net [make_net $twin]
