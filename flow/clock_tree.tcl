@@ -275,7 +275,7 @@ proc clock_units {network kinds} {
 # unit's present delay to its sinks to the arrival at the nearest pin of the
 # new net and a wire delay for the distance. Register targets are the
 # register mean of the clock. Returns the number of moves.
-proc balance_clock_units {kinds} {
+proc balance_clock_units {kinds {remove_idle 1}} {
     global clock_balance_tolerance clock_balance_gain clock_balance_distance clock_balance_wire_delay \
         clock_balance_wire_cost clock_balance_load_cost clock_balance_slew sram_clock_lead
     set block [ord::get_db_block]
@@ -393,6 +393,7 @@ proc balance_clock_units {kinds} {
         }
         lassign $best name predicted distance
         set pin [get_pins [iterm_name $iterm]]
+        lappend ::clock_balance_moves [list $clock [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
         disconnect_pin [get_nets -of_objects $pin] $pin
         connect_pin [get_nets [string map {\\ {}} $name]] $pin
         dict incr uses $name
@@ -403,8 +404,43 @@ proc balance_clock_units {kinds} {
         puts [format "balance %-5s %-6s %-60s %6.1f -> %6.1f ps (target %6.1f), %5.1f um to %s" \
             $clock $kind [iterm_name $iterm] $mean $predicted $target $distance $name]
     }
-    remove_idle_clock_buffers $network
+    if {$remove_idle} {
+        remove_idle_clock_buffers $network
+    }
     return $moves
+}
+
+# Skew of each clock over all its sinks
+proc clock_skews {} {
+    set skews {}
+    dict for {clock pins} [clock_sink_arrivals 1] {
+        lassign [arrival_spread [dict values $pins]] count earliest mean latest
+        dict set skews $clock [expr {$latest - $earliest}]
+    }
+    return $skews
+}
+
+# The moves of a round go back to their old nets for every clock whose skew
+# the round made worse
+proc undo_worse_balance {before after} {
+    set undone 0
+    foreach move [lreverse $::clock_balance_moves] {
+        lassign $move clock name old
+        if {[dict get $after $clock] <= [dict get $before $clock]} {
+            continue
+        }
+        set pin [get_pins $name]
+        disconnect_pin [get_nets -of_objects $pin] $pin
+        connect_pin [get_nets $old] $pin
+        incr undone
+    }
+    dict for {clock skew} $after {
+        if {$skew > [dict get $before $clock]} {
+            puts [format "balance undone for %-5s skew %5.1f ps against %5.1f ps before the round" \
+                $clock $skew [dict get $before $clock]]
+        }
+    }
+    return $undone
 }
 
 # Buffers left without loads by the moves, and their drivers in turn
@@ -515,7 +551,7 @@ proc next_size {cell} {
 proc upsize_slow_clock_drivers {} {
     global clock_slew_target clock_wire_slew_share
     set network [clock_network]
-    set resized 0
+    set changes {}
     dict for {name info} $network {
         set driver [dict get $info driver]
         if {$driver eq ""} {
@@ -535,10 +571,11 @@ proc upsize_slow_clock_drivers {} {
             continue
         }
         puts [format "slew %-50s %5.1f ps, %s to %s" [get_full_name $cell] $worst [get_property $cell ref_name] $bigger]
+        set above [input_net_slew [get_full_name $cell]]
+        lappend changes [list size [get_full_name $cell] [get_property $cell ref_name] $above]
         replace_cell $cell $bigger
-        incr resized
     }
-    return $resized
+    return $changes
 }
 
 # A leaf buffer whose registers are spread too far for their slew gets a
@@ -551,7 +588,7 @@ proc split_slow_clock_leaves {} {
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
     set network [clock_network]
-    set splits 0
+    set changes {}
     dict for {net_name info} $network {
         set driver [dict get $info driver]
         if {$driver eq ""} {
@@ -579,7 +616,9 @@ proc split_slow_clock_leaves {} {
                         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
         set points [lsort -integer -index $axis $points]
         set half   [expr {[llength $points] / 2}]
-        set twin   ${name}_twin
+        # Brackets inside a name break its SPEF round trip (run 014)
+        set twin   [string map {\\ {} [ _ ] _} $name]_twin
+        lappend changes [list split $name $twin [$inst getLocation] [input_net_slew $name]]
         make_instance $twin [get_property [get_cells $name] ref_name]
         set twin_net [make_net $twin]
         connect_pin [get_nets -of_objects [get_pins $name/A]] [get_pins $twin/A]
@@ -601,7 +640,59 @@ proc split_slow_clock_leaves {} {
             $db_inst setPlacementStatus PLACED
         }
         puts [format "split %-50s %5.1f ps at its loads, %d and %d" $name $worst $half [expr {[llength $points] - $half}]]
-        incr splits
     }
-    return $splits
+    return $changes
+}
+
+# Worst slew at the pins of the net that feeds a cell
+proc input_net_slew {cell} {
+    set worst 0
+    foreach input [get_pins -of_objects [get_cells $cell] -filter "direction == input"] {
+        if {![llength [get_property $input clocks]]} {
+            continue
+        }
+        foreach pin [get_pins -of_objects [get_nets -of_objects $input]] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# A size step or a twin loads the net above it. Once routed, each change that
+# leaves that net over the slew target, and worse than before, is undone.
+proc undo_slow_clock_changes {changes} {
+    global clock_slew_target
+    set block [ord::get_db_block]
+    set undone 0
+    foreach change $changes {
+        lassign $change kind name
+        set above [input_net_slew $name]
+        if {$above <= $clock_slew_target || $above <= [lindex $change end]} {
+            continue
+        }
+        if {$kind eq "size"} {
+            replace_cell [get_cells $name] [lindex $change 2]
+        } else {
+            lassign $change kind name twin location
+            set twin_net [get_nets -of_objects [get_pins $twin/Y]]
+            set net      [get_nets -of_objects [get_pins $name/Y]]
+            foreach pin [get_pins -of_objects $twin_net -filter "direction == input"] {
+                disconnect_pin $twin_net $pin
+                connect_pin $net $pin
+            }
+            disconnect_pin [get_nets -of_objects [get_pins $twin/A]] [get_pins $twin/A]
+            disconnect_pin $twin_net [get_pins $twin/Y]
+            delete_net $twin_net
+            delete_instance [get_cells $twin]
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [sta::sta_to_db_inst [get_cells $name]]
+            }
+            $inst setLocation {*}$location
+            $inst setPlacementStatus PLACED
+        }
+        puts [format "slew undo %-5s %-50s %5.1f ps at the net above, %5.1f ps before" $kind $name $above [lindex $change end]]
+        incr undone
+    }
+    return $undone
 }

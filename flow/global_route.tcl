@@ -67,22 +67,38 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_arrivals 1
 
+# A round whose moves widen a clock's skew on the rerouted wires is undone
+# for that clock, as a moved load also delays the other sinks of its new net.
 foreach kinds {gate {leaf group register} {leaf group register}} {
+    set skews [clock_skews]
+    set clock_balance_moves {}
     global_route -start_incremental
-    balance_clock_units $kinds
+    balance_clock_units $kinds 0
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_clock_arrivals
+    global_route -start_incremental
+    undo_worse_balance $skews [clock_skews]
+    remove_idle_clock_buffers [clock_network]
     global_route -end_incremental
     estimate_parasitics -global_routing
     report_clock_arrivals
 }
 global_route -start_incremental
-upsize_slow_clock_drivers
-split_slow_clock_leaves
+set slew_changes [concat [upsize_slow_clock_drivers] [split_slow_clock_leaves]]
 detailed_placement
 global_route -end_incremental
 
 # After hand edits inside an incremental route the resizer stops on
 # EST-0104 (inconsistent parasitics state). A placement estimate ahead of the
 # global-route one clears it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental
+if {[undo_slow_clock_changes $slew_changes]} {
+    detailed_placement
+}
+global_route -end_incremental
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 report_clock_arrivals 1
@@ -102,7 +118,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
-estimate_parasitics -global_routing
+# The global router's estimate is kept for the clock and timing checks
+estimate_parasitics -global_routing -spef_file $build_dir/grouted.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
