@@ -821,6 +821,24 @@ driver moves to the centre of its loads when it is the only load on its own
 input. The project's clock script measures skew, insertion delay and slew over
 all sinks, macro clock pins included, against the limits of section 13.
 
+Before the tree is built, each clock gate is cloned for every cluster of its
+registers, of at most 64 registers within 30 um, and each clone stands at its
+cluster with the original's clock, enable and test-enable nets. Clones are
+sized by their load (ICGx2 up to 16 registers, ICGx3 up to 40, ICGx4 above),
+and the builder balances the levels of gated and free branches. Below the
+cclk root, buffers that drive only buffers or gates are removed while the
+root drives at most 12 loads, so the cclk sinks arrive closer to the lclk
+mean.
+
+After the tree, and again on global-route wires, every branch (a clock gate
+with its registers, a leaf buffer, a register-file group driver, or a
+register that the builder hung on a trunk net) may move to the net of its
+own domain whose arrival suits its target, the clock's register mean. Each
+leaf buffer stands at the centre of its registers, so its long wire is a
+trunk net that the router keeps on the clock layers. A balance round that
+widens a clock's skew on the rerouted wires is undone, as is a size step or a
+split leaf that leaves the net above it over the slew target.
+
 11.1 Clock wire RC
 ~~~~~~~~~~~~~~~~~~
 
