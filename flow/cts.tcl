@@ -177,10 +177,11 @@ foreach inst [$block getInsts] {
             }
         } else {
             # A bracket inside a name does not survive the SPEF round trip
-            # in OpenROAD (run 014), so clone names keep none.
+            # in OpenROAD (run 014), so clone names keep no bracket and no
+            # escape.
             set gate [odb::dbInst_create $block [[ord::get_db] findMaster $master] \
-                [string map {[ _ ] _} [$inst getName]]_clone_$part]
-            set net  [odb::dbNet_create $block [string map {[ _ ] _} [$output getName]]_clone_$part]
+                [string map {\\ {} [ _ ] _} [$inst getName]]_clone_$part]
+            set net  [odb::dbNet_create $block [string map {\\ {} [ _ ] _} [$output getName]]_clone_$part]
             foreach pin {CLK ENA SE} {
                 [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
             }
