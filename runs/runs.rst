@@ -32,6 +32,7 @@ Run  Commit   Stage      WNS (ps)         TNS (ps)  Hold (ps)  Overflow  DRC  Ce
 013  552ab2d  placement  +71.2 (lclk)     0         +9.0       -         -    -
 014  0c3498c  signoff    +11.4 (lclk)     0         -18.5      0         0    8,168
 015  8697227  grouted    -8.5             -32.6     +7.8       0         -    -
+016  1d74a4a  grouted    -8.5             -32.6     +7.8       0         -    -
 ===  =======  =========  ===============  ========  =========  ========  ===  ===============
 
 Records:
@@ -52,6 +53,7 @@ Records:
 - Run 013: M7 straps within the width rule, DRC deck and IR estimate on the placed grid
 - Run 014: routed run with the fixes of runs 010 to 013, make signoff in the working checkout
 - Run 015: clock gates cloned at their registers and a shallower cclk tree, to global route
+- Run 016: the merged clock flow to global route, in a build of its own
 
 RTL freeze
 ----------
