@@ -49,14 +49,15 @@ SLVT share and utilization. Open:
   inside the name. Their nets lost their parasitics in the SPEF round trip,
   so sign-off judged neither power nor IR drop, its parasitics check failed,
   and the project's clock check and hold-buffer report could not read the
-  SPEF. The names keep no bracket since commit `1d74a4a`, which is not yet
-  routed.
+  SPEF. Twin and clone names keep no bracket or escape since commit
+  `8a4965d`, which is not yet routed.
 - lclk port skew is 63.7 ps against 50 ps at 19 of 1,477 port registers,
   and the flow reads lclk skew 124.3 ps and insertion 365.3 ps at SS. The
   late sinks sit in the gated subtrees of the egress output stages. Run 015
   clones each clock gate at its registers: at global route it reads lclk
   skew 79.1 ps and insertion 330.4 ps, with cclk skew 104.8 ps and setup
-  -8.5 ps. It has not been routed.
+  -8.5 ps, and run 016 repeats that on the merged flow (commit `1d74a4a`).
+  Neither has been routed.
 - Hold misses by 18.5 ps at FF on a path launched from one of the nets
   without parasitics, and by 3.4 ps at the `s_bvalid` output, which no
   session repairs now.
