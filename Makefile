@@ -49,7 +49,7 @@ INPUTS_pdn       := flow/pdn.tcl $(SETTINGS)
 INPUTS_place     := flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
 INPUTS_timing    := flow/timing.tcl flow/constraints.tcl $(SDC) $(SETTINGS)
 INPUTS_image     := flow/layout_image.py
-INPUTS_cts       := flow/cts.tcl flow/scan_reorder.tcl flow/scan_repair.tcl flow/cts_shift_hold.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
+INPUTS_cts       := flow/cts.tcl flow/scan_reorder.tcl flow/scan_repair.tcl flow/cts_shift_hold.tcl flow/south_hold.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 INPUTS_groute    := flow/global_route.tcl flow/clock_tree.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 INPUTS_droute    := flow/detail_route.tcl $(LAYOUT_SETTINGS)
 INPUTS_eco       := flow/eco.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
@@ -89,12 +89,15 @@ $(BUILD_DIR)/placed.png: $(BUILD_DIR)/placed.odb $(STAMPS)/image.sha
 	    -rd png_file=$@ -rd width=1200 -rd lefs="$(IMAGE_LEFS)"
 
 # The functional repair comes first. The scan chains are then ordered along
-# the clock tree, their links repaired, and hold is repaired in shift.
+# the clock tree, their links repaired, and hold is repaired in shift. The
+# south outputs get their hold repair last, with the fast corner alone.
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sha
 	$(TIME) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts.log
 	$(TIME) $(OPENROAD) flow/scan_reorder.tcl 2>&1 | tee $(BUILD_DIR)/logs/scan_reorder.log
 	$(TIME) $(OPENROAD) flow/scan_repair.tcl 2>&1 | tee $(BUILD_DIR)/logs/scan_repair.log
 	$(TIME) $(OPENROAD) flow/cts_shift_hold.tcl 2>&1 | tee $(BUILD_DIR)/logs/cts_shift_hold.log
+	MODE=func $(TIME) $(OPENROAD) flow/south_hold.tcl 2>&1 | tee $(BUILD_DIR)/logs/south_hold_func.log
+	MODE=shift $(TIME) $(OPENROAD) flow/south_hold.tcl 2>&1 | tee $(BUILD_DIR)/logs/south_hold_shift.log
 
 $(BUILD_DIR)/scan_chains_cts.txt: $(BUILD_DIR)/cts.odb ;
 

@@ -64,6 +64,53 @@ proc unescaped {name} {
 }
 
 # ------------------------------------------------------------------------------
+# cclk registers
+# ------------------------------------------------------------------------------
+
+# cclk clocks about a hundred registers, which placement puts beside their
+# AXI pins along the south edge. A few stand far west of the rest (run 016:
+# six u_regs.aw_word registers at x = 27 um, whose clock came through seven
+# repeaters and arrived 75 ps after the tree's mean). A register farther than
+# cclk_register_reach from the median of the registers moves towards it, to
+# that distance. These registers have a 2 ns cycle, of which the south
+# budgets leave over 700 ps unused (run 014).
+set cclk_registers {}
+foreach pin [all_registers -clock [get_clocks cclk] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match ICG* [get_property $cell ref_name]]} {
+        lappend cclk_registers [sta::sta_to_db_inst $cell]
+    }
+}
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+set points   [lmap inst $cclk_registers {location $inst}]
+set median_x [median [lmap point $points {lindex $point 0}]]
+set median_y [median [lmap point $points {lindex $point 1}]]
+set pulled 0
+foreach inst $cclk_registers point $points {
+    lassign $point x y
+    set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
+    if {$distance <= $cclk_register_reach} {
+        continue
+    }
+    set scale [expr {$cclk_register_reach / $distance}]
+    set new_x [expr {$median_x + ($x - $median_x) * $scale}]
+    set new_y [expr {$median_y + ($y - $median_y) * $scale}]
+    $inst setLocation [expr {round($new_x * $dbu)}] [expr {round($new_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    puts [format "cclk register %-40s moved %5.1f um towards the median (%.1f, %.1f)" \
+        [unescaped [$inst getName]] [expr {$distance - $cclk_register_reach}] $median_x $median_y]
+    incr pulled
+}
+puts "cclk registers: $pulled of [llength $cclk_registers] moved"
+if {$pulled} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
 # Early branches
 # ------------------------------------------------------------------------------
 
@@ -94,7 +141,11 @@ foreach inst [$block getInsts] {
 }
 # The forwarded clock's port buffer would be a macro sink to the tree
 # builder, which pads it with delay buffers that it balances at one corner
-# only. It is hung on the cclk tree instead, level with the registers.
+# only. It is hung on the cclk tree instead, level with the registers. It
+# stands at the port from here on, so that its branch driver is placed
+# beside it and the long wire is the driver's input, a net of the clock
+# layers (run 016: 85.8 ps of slew at the port buffer, 51 um from its driver).
+place_clock_port_buffer s_cclk
 set forward [unescaped [[net_driver [[$block findBTerm s_cclk] getNet]] getName]]
 dict set groups {cclk - - forward} [list $forward/A]
 

@@ -118,6 +118,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
+# The hold buffers and the nets rerouted around them take back some of the
+# setup repair (run 016: +1.3 ps after the setup repair, -8.5 ps after hold
+# repair and legalization, at the enables of the clock gate clones), so
+# setup is repaired once more on the new wires. This pass removes no buffer,
+# so that the hold buffers stay.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+
 # The global router's estimate is kept for the clock and timing checks
 estimate_parasitics -global_routing -spef_file $build_dir/grouted.spef
 report_worst_slack -max -digits 1

@@ -31,8 +31,11 @@ set gate_cluster_size      64
 set gate_cluster_span      30
 set gate_sizes             {16 ICGx2_ASAP7_75t_L 40 ICGx3_ASAP7_75t_L 64 ICGx4_ASAP7_75t_L}
 
-# Loads that the cclk root buffer may take over from the levels below it
+# Loads that the cclk root buffer may take over from the levels below it, and
+# the distance from the median of the cclk registers that no cclk register
+# stands beyond (um, Manhattan)
 set cclk_root_fanout       12
+set cclk_register_reach    50
 
 # Early branches off the tree (ps, um): register-file clock pins lead their
 # register mean (wclk for the write pins' hold, rclk by less, to stay inside
@@ -83,6 +86,8 @@ set clock_cell_ladders {
 
 set setup_margin           0
 set hold_margin            10
+# Hold margin of the south outputs, repaired at the fast corner alone (ps)
+set south_hold_margin      20
 
 # ------------------------------------------------------------------------------
 # Routing
