@@ -110,8 +110,10 @@ report_worst_slack -min -digits 1
 # ------------------------------------------------------------------------------
 
 # Routed wires come out more resistive than their global estimate, so long
-# nets are repaired to within 10% of Liberty's slew and capacitance limits.
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+# nets are repaired to within a margin of Liberty's slew and capacitance
+# limits, and the longest get repeaters.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin \
+    -max_wire_length $route_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
