@@ -811,6 +811,16 @@ registers arrive about 60 ps after the lclk mean at SS. Paths from lclk into
 cclk registers take hold buffers for that difference. In shift the mux passes
 lclk without the divider, and hold is repaired in that mode too.
 
+Before the tree, every cclk register that placement left more than 50 um
+(Manhattan) from the median of the cclk registers moves towards it to that
+distance, since the registers beside the west end of the AXI pins would
+otherwise be clocked through a chain of repeaters. The forwarded clock's port
+buffer stands at the ``s_cclk`` pin from the start, so its branch driver is
+placed beside it and the long wire to it is a trunk net. The south outputs,
+timed against ``s_cclk``, get their hold repair in a session of their own
+with the fast corner alone, in func and in shift, since a session with both
+corners gives the forwarded clock its slow latency at the fast corner too.
+
 The tree is built to a 60 ps slew at every clock-tree pin at the slow corner.
 A BUFx4 driving 23 fF gives an estimated 57 ps at the typical corner and
 91 ps at the slow corner, so a tree built to the typical corner would miss at

@@ -421,15 +421,23 @@ proc clock_skews {} {
 }
 
 # The moves of a round go back to their old nets for every clock whose skew
-# the round made worse
+# the round made worse. A single move also goes back when its new net, on the
+# rerouted wires, has a pin over the slew target (run 017: a clock gate clone
+# moved 7.2 um onto a delay buffer's net read 94.7 ps at its clock pin).
 proc undo_worse_balance {before after} {
+    global clock_slew_target
     set undone 0
     foreach move [lreverse $::clock_balance_moves] {
         lassign $move clock name old
-        if {[dict get $after $clock] <= [dict get $before $clock]} {
+        set pin  [get_pins $name]
+        set slew [input_net_slew [get_full_name [get_cells -of_objects $pin]]]
+        set wider [expr {[dict get $after $clock] > [dict get $before $clock]}]
+        if {!$wider && $slew <= $clock_slew_target} {
             continue
         }
-        set pin [get_pins $name]
+        if {!$wider} {
+            puts [format "balance undone for %s, %.1f ps of slew on its new net" $name $slew]
+        }
         disconnect_pin [get_nets -of_objects $pin] $pin
         connect_pin [get_nets $old] $pin
         incr undone
