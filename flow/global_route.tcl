@@ -120,8 +120,7 @@ report_worst_slack -min -digits 1
 # Routed wires come out more resistive than their global estimate, so long
 # nets are repaired to within a margin of Liberty's slew and capacitance
 # limits, and the longest get repeaters.
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin \
-    -max_wire_length $route_wire_length
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
@@ -132,10 +131,12 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # setup repair (run 016: +1.3 ps after the setup repair, -8.5 ps after hold
 # repair and legalization, at the enables of the clock gate clones), so
 # setup is repaired once more on the new wires. This pass removes no buffer,
-# so that the hold buffers stay.
+# so that the hold buffers stay, but its sizing takes hold back in places
+# (run 017: -10.9 ps), so hold is repaired last, within the setup slack.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt

@@ -97,13 +97,13 @@ set south_hold_margin      20
 # hold within this of met (ps).
 set route_slack_limit      20
 
-# Slew and capacitance margin of the repair on global wires (%), and the
-# longest wire that it leaves without a repeater (um). Run 004 left 49 pins
-# over the 320 ps limit at SS after detailed routing without a margin, and
-# run 014 seven with 10%, up to 327.9 ps: a 35-load net of 18 x 45 um and a
-# two-pin net of 120 um from a BUFx3.
+# Slew and capacitance margin of the repair on global wires (%). Run 004 left
+# 49 pins over the 320 ps limit at SS after detailed routing without a
+# margin, and run 014 seven with 10%, up to 327.9 ps: a 35-load net of
+# 18 x 45 um and a two-pin net of 120 um from a BUFx3. A wire length limit of
+# 100 um (run 017) put 1,976 buffers on 1,723 nets, below the length that
+# the resizer takes to lower delay (RSZ-0065: 151 um), and cost 21 minutes.
 set route_slew_margin      20
-set route_wire_length      100
 set rcx_rules              $platform_dir/rcx_patterns.rules
 
 # ------------------------------------------------------------------------------
