@@ -393,8 +393,7 @@ proc balance_clock_units {kinds {remove_idle 1}} {
         }
         lassign $best name predicted distance
         set pin [get_pins [iterm_name $iterm]]
-        lappend ::clock_balance_moves [list $clock [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]] \
-            $kind $mean $target]
+        lappend ::clock_balance_moves [list $clock [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
         disconnect_pin [get_nets -of_objects $pin] $pin
         connect_pin [get_nets [string map {\\ {}} $name]] $pin
         dict incr uses $name
@@ -411,57 +410,31 @@ proc balance_clock_units {kinds {remove_idle 1}} {
     return $moves
 }
 
-# Mean arrival of a unit's sinks: the register itself, or every sink below a
-# gate or buffer (the macro pins of a group only)
-proc clock_unit_mean {network name kind} {
-    set pin [get_pins $name]
-    if {$kind eq "register"} {
-        return [get_property $pin arrival_max_rise]
-    }
-    set inst   [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set output [$inst findITerm [expr {$kind eq "gate" ? "GCLK" : "Y"}]]
-    if {[$output getNet] eq "NULL" || ![dict exists $network [[$output getNet] getName]]} {
-        return ""
-    }
-    set times {}
-    foreach sink [clock_sinks_below $network [[$output getNet] getName]] {
-        if {$kind eq "group" || ![[[$sink getInst] getMaster] isBlock]} {
-            lappend times [iterm_arrival $sink]
-        }
-    }
-    if {![llength $times]} {
-        return ""
-    }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
-# On the rerouted wires, a move goes back when its own unit ends further from
-# its target than before the move, or when its new net has a clock pin over
-# the slew target (run 017: a clock gate clone moved 7.2 um onto a delay
-# buffer's net read 94.7 ps at its clock pin). The moves that stay are kept
-# for undo_worse_balance.
+# On the rerouted wires, a move goes back when its new net has a clock pin
+# over the slew target (run 017: a clock gate clone moved 7.2 um onto a delay
+# buffer's net read 94.7 ps at its clock pin). Undoing also each move whose
+# own unit ended further from its target than before widened lclk's skew
+# from 70.6 to 90.2 ps in run 017, so that is not done. The moves that stay
+# are kept for undo_worse_balance.
 proc undo_missed_balance {} {
     global clock_slew_target
-    set network [clock_network]
     set kept {}
     set undone 0
     foreach move [lreverse $::clock_balance_moves] {
-        lassign $move clock name old kind mean target
+        lassign $move clock name old
         set pin  [get_pins $name]
         set slew [input_net_slew [get_full_name [get_cells -of_objects $pin]]]
-        set now  [clock_unit_mean $network $name $kind]
-        if {$now ne "" && abs($now - $target) <= abs($mean - $target) && $slew <= $clock_slew_target} {
+        if {$slew <= $clock_slew_target} {
             lappend kept $move
             continue
         }
-        puts [format "balance undone for %s: %s ps against %.1f ps before (target %.1f), %.1f ps of slew on its net" \
-            $name [expr {$now eq "" ? "no sink" : [format %.1f $now]}] $mean $target $slew]
+        puts [format "balance undone for %s, %.1f ps of slew on its new net" $name $slew]
         disconnect_pin [get_nets -of_objects $pin] $pin
         connect_pin [get_nets $old] $pin
         incr undone
     }
     set ::clock_balance_moves [lreverse $kept]
-    puts "balance: $undone of [expr {$undone + [llength $kept]}] moves undone on the rerouted wires"
+    puts "balance: $undone of [expr {$undone + [llength $kept]}] moves undone for slew on the rerouted wires"
     return $undone
 }
 

@@ -67,10 +67,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_clock_arrivals 1
 
-# On the rerouted wires, a move that leaves its own unit further from its
-# target or its new net over the slew target goes back. A round whose
-# remaining moves still widen a clock's skew is then undone for that clock,
-# as a moved load also delays the other sinks of its new net.
+# On the rerouted wires, a move whose new net is over the slew target goes
+# back. A round whose remaining moves still widen a clock's skew is then
+# undone for that clock, as a moved load also delays the other sinks of its
+# new net.
 foreach kinds {gate {leaf group register} {leaf group register}} {
     set skews [clock_skews]
     set clock_balance_moves {}
