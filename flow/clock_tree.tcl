@@ -411,20 +411,21 @@ proc balance_clock_units {kinds {remove_idle 1}} {
 }
 
 # On the rerouted wires, a move goes back when its new net has a clock pin
-# over the slew target (run 017: a clock gate clone moved 7.2 um onto a delay
-# buffer's net read 94.7 ps at its clock pin). Undoing also each move whose
-# own unit ended further from its target than before widened lclk's skew
-# from 70.6 to 90.2 ps in run 017, so that is not done. The moves that stay
-# are kept for undo_worse_balance.
+# over clock_balance_slew_limit (run 017: a clock gate clone moved 7.2 um onto
+# a delay buffer's net read 94.7 ps at its clock pin). The limit lies above
+# the slew target, which the slew step after the balance works to, as
+# undoing every move over the target (50.4 to 97.0 ps, 22 of 51 in the gate
+# round) widened lclk's skew from 70.6 to 90.2 ps. The moves that stay are
+# kept for undo_worse_balance.
 proc undo_missed_balance {} {
-    global clock_slew_target
+    global clock_balance_slew_limit
     set kept {}
     set undone 0
     foreach move [lreverse $::clock_balance_moves] {
         lassign $move clock name old
         set pin  [get_pins $name]
         set slew [input_net_slew [get_full_name [get_cells -of_objects $pin]]]
-        if {$slew <= $clock_slew_target} {
+        if {$slew <= $clock_balance_slew_limit} {
             lappend kept $move
             continue
         }
