@@ -277,7 +277,7 @@ proc clock_units {network kinds} {
 # register mean of the clock. Returns the number of moves.
 proc balance_clock_units {kinds {remove_idle 1}} {
     global clock_balance_tolerance clock_balance_gain clock_balance_distance clock_balance_wire_delay \
-        clock_balance_wire_cost clock_balance_load_cost clock_balance_slew sram_clock_lead
+        clock_balance_wire_cost clock_balance_load_cost clock_balance_slew clock_balance_net_loads sram_clock_lead
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
     set network [clock_network]
@@ -373,6 +373,9 @@ proc balance_clock_units {kinds {remove_idle 1}} {
                 continue
             }
             set used [expr {[dict exists $uses $name] ? [dict get $uses $name] : 0}]
+            if {$used >= $clock_balance_net_loads} {
+                continue
+            }
             foreach point $points {
                 lassign $point tap_x tap_y arrival
                 set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]

@@ -65,8 +65,11 @@ set clock_balance_wire_delay  0.2
 set clock_balance_wire_cost   0.3
 set clock_balance_load_cost   6
 set clock_balance_slew        35
-# A move whose new net reads a clock pin over this on global wires goes back
-# (ps), at the specification's limit
+# A net takes at most clock_balance_net_loads moved units in a round, as
+# three clock gate clones on one delay buffer's net took it to 97 ps (run 017).
+# A move whose new net reads a clock pin over clock_balance_slew_limit on
+# global wires goes back (ps), at the specification's limit.
+set clock_balance_net_loads   1
 set clock_balance_slew_limit  60
 
 # A leaf buffer further than this from the centre of its registers moves

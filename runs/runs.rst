@@ -33,6 +33,7 @@ Run  Commit   Stage      WNS (ps)         TNS (ps)  Hold (ps)  Overflow  DRC  Ce
 014  0c3498c  signoff    +11.4 (lclk)     0         -18.5      0         0    8,168
 015  8697227  grouted    -8.5             -32.6     +7.8       0         -    -
 016  1d74a4a  grouted    -8.5             -32.6     +7.8       0         -    -
+017  e52c7fe  grouted    +3.8 (fclk)      0         +3.5       0         -    8,259
 ===  =======  =========  ===============  ========  =========  ========  ===  ===============
 
 Records:
@@ -54,6 +55,7 @@ Records:
 - Run 014: routed run with the fixes of runs 010 to 013, make signoff in the working checkout
 - Run 015: clock gates cloned at their registers and a shallower cclk tree, to global route
 - Run 016: the merged clock flow to global route, in a build of its own
+- Run 017: south hold at the fast corner, cclk reach and the balance undo, global-route trials (row: build B)
 
 RTL freeze
 ----------
