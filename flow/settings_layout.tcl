@@ -66,7 +66,7 @@ set clock_balance_wire_cost   0.3
 set clock_balance_load_cost   6
 set clock_balance_slew        35
 # A net takes at most clock_balance_net_loads moved units in a round, as
-# three clock gate clones on one delay buffer's net took it to 97 ps (run 017).
+# four clock gate clones on one delay buffer's net took it to 97 ps (run 017).
 # A move whose new net reads a clock pin over clock_balance_slew_limit on
 # global wires goes back (ps), at the specification's limit.
 set clock_balance_net_loads   1
