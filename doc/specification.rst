@@ -845,9 +845,18 @@ with its registers, a leaf buffer, a register-file group driver, or a
 register that the builder hung on a trunk net) may move to the net of its
 own domain whose arrival suits its target, the clock's register mean. Each
 leaf buffer stands at the centre of its registers, so its long wire is a
-trunk net that the router keeps on the clock layers. A balance round that
-widens a clock's skew on the rerouted wires is undone, as is a size step or a
-split leaf that leaves the net above it over the slew target.
+trunk net that the router keeps on the clock layers. A net takes at most one
+moved unit in a round. On the rerouted wires a move whose new net has a clock
+pin over 60 ps is undone, then a round that still widens a clock's skew is
+undone for that clock, as is a size step or a split leaf that leaves the net
+above it over the slew target.
+
+On the routed extraction, the ECO stage steps a clock gate or leaf buffer
+whose registers arrive more than 15 ps from their clock's mean by one Vt
+flavour towards it (SLVT to LVT to RVT to delay), in two rounds. A step is
+kept only when it narrows the gap without widening the clock's skew and
+keeps the setup and hold slack of its registers. A flavour change keeps the
+cell's layout, so no wire changes.
 
 11.1 Clock wire RC
 ~~~~~~~~~~~~~~~~~~
