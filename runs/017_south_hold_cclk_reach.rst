@@ -127,4 +127,26 @@ two of them from 28 um away), whose clock pins then read 93 to 97 ps, as the
 choice weighed each load already added at 6 ps only. Build G lets a net take
 one moved unit a round.
 
-PENDING
+Build G ran to the end of the stage. Its gate round made 31 moves and undid
+one for slew, and lclk's skew read 90.5 ps after it. The later rounds widened
+lclk and were undone. After the slew step the stage read the figures below,
+with no tree pin over 60 ps by its estimate. The repair on global wires,
+with the 20% slew margin, found 231 slew violations and put 373 buffers on
+225 nets. Setup read +0.2 ps after the second pass, and hold -5.5 ps at
+``u_egress.u_io_stage.g_entry[2].value[389]_reg/SI``, a shift path that the
+hold repair took from -15.6 ps over 350 iterations and left there.
+
+=====  ===========================  ===========================
+Clock  Build B (skew, latest, slew)  Build G (skew, latest, slew)
+=====  ===========================  ===========================
+lclk   84.7, 334.7, 94.7            92.5, 330.2, 54.9
+fclk   75.1, 276.6, 59.1            73.9, 275.4, 59.1
+cclk   42.7, 324.4, 55.9            46.3, 328.9, 55.9
+=====  ===========================  ===========================
+
+Build G's flow (commit ``10ad3d7``), with the clock step of the ECO added
+after it (commit ``38d6c79``), is the one that run 018 routes. Its lclk skew
+at global route misses the 80 ps limit by 12.5 ps, against 4.7 ps for build
+B, whose three clone clock pins at 93 to 97 ps would miss the 60 ps slew
+limit instead. The early sinks of build G are the ``u_egress.u_data_stage``
+clones that the gate round can no longer pile onto one net (237.8 ps).
