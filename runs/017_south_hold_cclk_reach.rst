@@ -148,5 +148,6 @@ Build G's flow (commit ``10ad3d7``), with the clock step of the ECO added
 after it (commit ``38d6c79``), is the one that run 018 routes. Its lclk skew
 at global route misses the 80 ps limit by 12.5 ps, against 4.7 ps for build
 B, whose three clone clock pins at 93 to 97 ps would miss the 60 ps slew
-limit instead. The early sinks of build G are the ``u_egress.u_data_stage``
-clones that the gate round can no longer pile onto one net (237.8 ps).
+limit instead. Its earliest lclk sinks read 237.8 ps, as in build F, where they
+were the ``u_egress.u_data_stage`` clones whose moves went back. Which
+registers they are in build G was not read.
