@@ -15,7 +15,8 @@ The architecture was reviewed before any design work against concrete failing
 cases, and again after it was revised. Findings R1 to R12 come from the first
 review and S1 to S5 from the second, and one reported fault was not taken.
 Findings F1 to F6 were made later, in the testbench, the model checks and the
-flow, and C1 to C11 in the review of the sign-off of run 009. Each is listed in the table below with its severity, the fix now in the
+flow, C1 to C11 in the review of the sign-off of run 009, and C12 to C15 in
+that of run 014. Each is listed in the table below with its severity, the fix now in the
 specification or the reason for none, and the testbench run or flow check that
 covers it. Testbench runs are named as in the testbench.
 
@@ -121,13 +122,14 @@ Not taken  A 350 ps fclk insertion was said to break the   none      No fix. The
                                                                      share, and the recomputed slack at SS is about
                                                                      +300 ps.
 C1         Routed clock trees of run 009 missed: lclk      major     Each branch (gate, leaf, register-file group)   run 010 at global route,
-           skew 132.4 ps and insertion 373.8 ps, fclk                moves to the tap of its domain that suits its   run 014 routed, clock
-           skew 120.2 ps, cclk insertion 435.4 ps, 142.5             target after the tree and again in three        script
+           skew 132.4 ps and insertion 373.8 ps, fclk                moves to the tap of its domain that suits its   runs 014 and 018 routed,
+           skew 120.2 ps, cclk insertion 435.4 ps, 142.5             target after the tree and again in three        clock script
            ps of slew at the s_cclk port, where the                  rounds on global wires. Leaves stand at their
            estimate after the tree gave 80.6, 45.7 and               registers, so the long wire is a trunk net on
            45.6 ps of skew.                                          M4 to M7, and the s_cclk port buffer stands at
-                                                                     its pin. Gate cloning and a shallower cclk
-                                                                     tree are not done.
+                                                                     its pin. Clock gates are cloned at their
+                                                                     register clusters and the cclk tree is
+                                                                     shallower (runs 015 to 018).
 C2         Setup -25.6 ps at SS in func from               major     The clock balance of C1 first. The ECO stage    run 012 on run 009, run
            u_regs.io_en_reg (cclk) to a register-file                then swaps Vt flavours on the routed wires,     014
            read address (lclk).                                      which needs no new routing. No RTL change.
@@ -166,4 +168,20 @@ C11        The routed picture showed M4 over the whole     minor     The picture
            die and hid the floorplan.                                shades the cells by unit and draws the clock
                                                                      trunks, and a clock-tree picture draws each
                                                                      tree.
+C12        Five twin leaf buffers were named with a bus    major     Twin and clone names keep no bracket or         run 017 at global
+           bit inside, and their nets lost parasitics in             escape. The clock check reads the               route, run 018
+           the SPEF round trip, so sign-off judged                   global-route SPEF with every net annotated.
+           neither power nor IR (run 014).
+C13        Hold -3.4 ps at FF at ``s_bvalid``, which no    major     The south outputs get a hold repair of their    run 017 at global
+           session repaired (run 014).                               own with the fast corner alone, in func and     route, run 018
+                                                                     shift, at a 20 ps margin.
+C14        cclk skew 105 ps at global route: six           major     Before the tree every cclk register stands      run 017 at global
+           ``u_regs.aw_word`` registers beside their                 within 50 um of the cclk registers' median,     route, run 018
+           pins at x = 27 um, clocked through six                    and the s_cclk port buffer stands at its pin,
+           repeaters, and 85.8 ps of slew at the s_cclk              so its branch driver is placed beside it.
+           port buffer.
+C15        Three clock gate clones at 93 to 97 ps of       major     A tree net takes one moved unit a round, and a  run 017 at global
+           clock slew after four moved onto one delay                move over 60 ps on its new net goes back. The   route, run 018
+           buffer's net; lclk skew 84.7 ps at global                 ECO steps early or late gates and leaf
+           route.                                                    buffers one Vt flavour towards the mean.
 =========  ==============================================  ========  ==============================================  ========================
