@@ -34,6 +34,7 @@ Run  Commit   Stage      WNS (ps)         TNS (ps)  Hold (ps)  Overflow  DRC  Ce
 015  8697227  grouted    -8.5             -32.6     +7.8       0         -    -
 016  1d74a4a  grouted    -8.5             -32.6     +7.8       0         -    -
 017  e52c7fe  grouted    +3.8 (fclk)      0         +3.5       0         -    8,259
+018  38d6c79  signoff    +13.7 (fclk)     0         +6.6       0         0    8,261
 ===  =======  =========  ===============  ========  =========  ========  ===  ===============
 
 Records:
@@ -56,6 +57,7 @@ Records:
 - Run 015: clock gates cloned at their registers and a shallower cclk tree, to global route
 - Run 016: the merged clock flow to global route, in a build of its own
 - Run 017: south hold at the fast corner, cclk reach and the balance undo, global-route trials (row: build B)
+- Run 018: make signoff from a clean clone with the fixes of runs 015 to 017 and the ECO's clock step: SIGNOFF PASS
 
 RTL freeze
 ----------

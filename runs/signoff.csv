@@ -4,15 +4,16 @@ lifford_ord,bench_split_rsp_gbyte_s,32.02
 lifford_ord,bench_throughput_gbyte_s,64
 lifford_ord,bench_writes_127_gbyte_s,55.68
 lifford_ord,bench_writes_bound_gbyte_s,64
-lifford_ord,cell_area_um2,8168.2
+lifford_ord,cell_area_um2,8314.49
 lifford_ord,core_area_um2,24508.4
 lifford_ord,die_area_um2,25568.4
 lifford_ord,excepted_endpoints,1280
 lifford_ord,exceptions,14
-lifford_ord,hold_slack_ns,-0.01845
+lifford_ord,hold_slack_ns,0.006573
 lifford_ord,max_delays_ns,0.909
 lifford_ord,period_ns,1
-lifford_ord,setup_slack_ns,0.011384
+lifford_ord,power_mw,198.331
+lifford_ord,setup_slack_ns,0.013714
 lifford_ord,synth_cells,46697
-lifford_ord,timed_endpoints,49764
-lifford_ord,wire_length_um,660624
+lifford_ord,timed_endpoints,49818
+lifford_ord,wire_length_um,657283

@@ -8,12 +8,12 @@ and PCIe ordering rules on lclk (1.0 GHz), and hands them to the CXL link
 layer on the east edge. H2D GO and WritePull responses retire a 128-slot
 scoreboard. An AXI4-Lite register port on the south edge runs on cclk, lclk
 divided by two. The design is one flat ASAP7 block of 46,697 cells at
-SLOTS = 128 (60,207 cells after routing), with full scan in 32 chains, built
+SLOTS = 128 (55,381 standard cells after routing in run 018), with full scan in 32 chains, built
 for sign-off in the modes func and shift.
 
-![Floorplan of the routed design, run 014](doc/images/routed.png)
+![Floorplan of the routed design, run 018](doc/images/routed.png)
 
-The picture is the final database of run 014 (commit `0c3498c`), drawn by
+The picture is the final database of run 018 (commit `38d6c79`), drawn by
 `flow/routed_image.py` as `make finish` does. The nine 128x64 register files
 of the .cache queue stand on the north edge and the ten 64x64 register files
 of the .io queue on the south edge, in facing pairs. Standard cells are
@@ -29,39 +29,39 @@ by `flow/clock_tree_image.py`.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `5f73433`, and the
-outline is fixed at a 222.480 x 110.160 um core (die 25,568 um2).
+Run 018 signed the design off: its whole sign-off run ended SIGNOFF PASS.
+The RTL is frozen at commit `5f73433`, and the outline is fixed at a
+222.480 x 110.160 um core (die 25,568 um2). Release 1.0 is not yet cut.
 
-Run 014 ran `make signoff THREADS=12` in the working checkout at commit
-`0c3498c`, from its own placed database: the clock tree with the scan order,
-global routing with the clock balance, detailed routing, the ECO, finish,
-the views, the whole `signoff run --record` and the project's checks. The
-figures below come from that run unless a row names another. The sign-off
-run ended `SIGNOFF FAIL lifford_ord (not signed off): 22 passed; failed:
-power, ir, parasitics; open: slack, clocks, electrical`.
+Run 018 ran `make signoff THREADS=12` in a fresh clone of main beside the
+locked limits, made at commit `1aa6d7d` and moved during placement to
+`38d6c79`, whose only change, the clock step of the ECO, touches no earlier
+stage. It rebuilt every stage from synthesis to GDS and the views, then ran
+the whole `signoff run --record` and the project's checks. The figures below
+come from that run unless a row names another. The sign-off run ended
+`SIGNOFF PASS lifford_ord: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
 
-Closed in run 014: setup in both modes, DRC and LVS, fclk port skew and
-clock-tree slew at sign-off, the function, coverage and mutants, equivalence,
-crossings, scan (SCAN PASS through the reordered chains), four-state reset,
-SLVT share and utilization. Open:
+Closed in run 018, by the project's checks: clock skew and insertion in
+every clock, mode and corner (lclk skew 72.9 ps, fclk 71.2 ps, cclk 49.2 ps
+at SS), clock-tree slew (worst 57.7 ps at SS), hold buffers (4.84% of cell
+area at FF, every buffer under a named cause), scan shift through every
+reordered chain, four-state reset, SLVT share and utilization, and the
+hand-off views read in plain OpenSTA. The flow's final reports meet setup
+(+13.7 ps at SS) and hold (+5.3 ps at SS in shift, +6.6 ps at FF) in both
+modes with no slew, capacitance or fanout violation. The whole sign-off run passed every check that applies, slack, clocks, electrical, parasitics, power (198.3 mW), IR, DRC and LVS included.
 
-- The slew step on global wires named five twin leaf buffers with a bus bit
-  inside the name. Their nets lost their parasitics in the SPEF round trip,
-  so sign-off judged neither power nor IR drop, its parasitics check failed,
-  and the project's clock check and hold-buffer report could not read the
-  SPEF. Twin and clone names keep no bracket or escape since commit
-  `8a4965d`, which is not yet routed.
-- lclk port skew is 63.7 ps against 50 ps at 19 of 1,477 port registers,
-  and the flow reads lclk skew 124.3 ps and insertion 365.3 ps at SS. The
-  late sinks sit in the gated subtrees of the egress output stages. Run 015
-  clones each clock gate at its registers: at global route it reads lclk
-  skew 79.1 ps and insertion 330.4 ps, with cclk skew 104.8 ps and setup
-  -8.5 ps, and run 016 repeats that on the merged flow (commit `1d74a4a`).
-  Neither has been routed.
-- Hold misses by 18.5 ps at FF on a path launched from one of the nets
-  without parasitics, and by 3.4 ps at the `s_bvalid` output, which no
-  session repairs now.
-- 7 signal pins exceed the 320 ps Liberty slew at SS (worst 327.9 ps).
+Open:
+
+- `make signoff` itself exited with check-scan failed. The clone was moved to
+  `38d6c79` after make had read its Makefile, and that commit adds the clock
+  script to the ECO's stamp inputs, so the check's sub-make started the ECO
+  again. It was stopped before it wrote anything, and check-scan's own
+  command then passed on the same final netlist (run 018 record). A
+  `make signoff` that runs start to end on one commit has not been run.
+- `signoff run --release` has not been run on this build, and the release
+  note and integration notes still carry run 009 figures in places.
+- The DRC deck ran on 56 of the die's 276 windows, as sign-off's note says;
+  159,537 markers of 18 rules that stock blocks break too are not judged.
 - Writes alone at a 127 ns round trip reach 55.68 GB/s (derived bound
   105.8 ns).
 
@@ -74,27 +74,27 @@ SLVT share and utilization. Open:
 | Bench runs | all pass | 16 of 16 items | signoff bench | met |
 | Line and branch coverage | at least 90% | 100% lines, 99.27% branches | signoff coverage | met |
 | Scan shift through every chain of the final netlist | no error | 32 chains, 790 shifts, 0 failing | check-scan | met |
-| Four-state reset, control outputs known | none unknown | 0 of 31 | check-xprop | met |
-| Setup, func and shift, SS with 5% OCV | no negative slack | +11.4 ps | `signoff run` slack | met |
-| Hold, func and shift, SS, TT and FF | no negative slack | -18.5 ps (FF, 3 endpoints, on incomplete parasitics), -3.4 ps at s_bvalid | `signoff run` slack | open |
-| Clock skew per domain, macro pins included | at most 80 ps | lclk 124.3, fclk 64.3, cclk 57.4 ps (SS, flow report) | check-clocks could not read the SPEF | open |
-| Insertion delay | at most 350 ps, 420 ps on cclk | lclk 365.3, fclk 248.5, cclk 435.4 ps (SS, flow report) | check-clocks could not read the SPEF | open |
-| Clock-tree slew, every corner and mode | at most 60 ps | met at sign-off; the flow report reads 114.9 ps at one lclk leaf | `signoff run` clocks | open |
-| Port registers near their clock's mean arrival | within 50 ps (fclk 45.45) | lclk 63.7 ps at 19 of 1,477, fclk met | `signoff run` clocks | open |
-| Hold buffers | at most 10% of cell area | not read (SPEF); 9.01% in run 009 | report-hold | open |
-| SLVT share | at most 32% of cells | 16.71% | check-cells | met |
-| Utilization | 54% | 53.72% routed | check-cells | met |
-| Global route overflow | none | 0 | run 014 | met |
-| Detailed-route violations | none | 0 | run 014 | met |
-| Static IR drop per rail | at most 3% | not judged (parasitics); VDD 2.64%, VSS 2.43% in run 009 | `signoff run` ir | open |
+| Four-state reset, control outputs known | none unknown | XPROP PASS | check-xprop | met |
+| Setup, func and shift, SS with 5% OCV | no negative slack | +13.7 ps (func SS) | `signoff run` slack | met |
+| Hold, func and shift, SS, TT and FF | no negative slack | +6.6 ps (func FF) | `signoff run` slack | met |
+| Clock skew per domain, macro pins included | at most 80 ps | lclk 72.9, fclk 71.2, cclk 49.2 ps (SS); 54.8, 55.6, 33.6 ps (FF) | check-clocks | met |
+| Insertion delay | at most 350 ps, 420 ps on cclk | lclk 318.8, fclk 261.1, cclk 325.0 ps (SS) | check-clocks | met |
+| Clock-tree slew, every corner and mode | at most 60 ps | 57.7 ps (SS), 53.5 ps (FF); sign-off passed at every corner | check-clocks, `signoff run` clocks | met |
+| Port registers near their clock's mean arrival | within 50 ps (fclk 45.45) | lclk 25.4 ps, fclk 18.5 ps, cclk 25.3 ps at SS in func; 0 of 1,469 lclk port registers over | `signoff run` clocks | met |
+| Hold buffers | at most 10% of cell area | 4.84% (5,515 buffers, 402.0 um2) at FF, func and shift | report-hold | met |
+| SLVT share | at most 32% of cells | 16.36% | check-cells | met |
+| Utilization | 54% | 54.31% routed | check-cells | met |
+| Global route overflow | none | 0 | run 018 | met |
+| Detailed-route violations | none | 0 | run 018 | met |
+| Static IR drop per rail | at most 3% | VDD 2.25% (14.1 mV), VSS 2.21% | `signoff run` ir | met |
 | DRC | no class beyond a stock block's | passed | `signoff run` drc | met |
 | LVS | clean | passed | `signoff run` lvs | met |
-| Slew of signal pins (Liberty 320 ps) | none over | 7 pins at SS, 5 at FF, worst 327.9 ps | `signoff run` electrical | open |
+| Slew of signal pins (Liberty 320 ps) | none over | 0 pins over at SS, TT and FF (worst 311.1 ps at SS) | `signoff run` electrical | met |
 
-The lock check passed in the working checkout. The record check wrote the
-run's figures to `runs/signoff.csv`. The project's checks gave SCAN PASS,
-XPROP PASS, CHECK CELLS PASS and HANDOFF STA PASS in both modes at SS and FF;
-CHECK CLOCKS and REPORT HOLD BUFFERS failed, as they could not read the SPEF.
+The lock check passed in the clone. The record check wrote the run's figures
+to `runs/signoff.csv`. The project's checks gave CHECK CLOCKS PASS at SS and
+FF in both modes, REPORT HOLD BUFFERS PASS, SCAN PASS, XPROP PASS, CHECK
+CELLS PASS and HANDOFF STA PASS in both modes at SS and FF.
 
 IR is judged with each register file at its Liberty power plus the 3 mW that
 the limits add, about 8.8 mW, where the specification takes 3 mW. The feed
@@ -104,9 +104,10 @@ the drop; it reads higher than sign-off, so it serves to compare grids
 (run 013), not to sign off.
 
 The ECO stage, in the chain to GDS, swaps Vt flavours only, which needs no
-new routing. A routing ECO on the routed database still reruns the whole
-die's detailed routing and stops with DRT-1231 (run 012), so buffers are
-placed before detailed routing.
+new routing: clock gates and leaf buffers towards their clock's mean, then
+slew, setup and hold. A routing ECO on the routed database still reruns the
+whole die's detailed routing and stops with DRT-1231 (run 012), so buffers
+are placed before detailed routing.
 
 Open items stand in `signoff/pending` with their figures. The run records
 in `runs/` give each run's reports, causes and fixes.
@@ -126,7 +127,7 @@ placement, the floorplan and scan check with its planted faults, and
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, with a database in `build/flow` and reports per mode and corner |
-| `make eco` | Vt swaps on the routed design for slew, setup and hold, in the chain to GDS |
+| `make eco` | Vt swaps on the routed design for clock skew, slew, setup and hold, in the chain to GDS |
 | `make ir` | the project's own static IR estimate of the final database |
 | `make views` | hand-off views: GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, SDC per mode, pin order |
 | `make pin-order` | the pin table along each edge, from the final database |
