@@ -19,9 +19,12 @@ on the M8/M9 mesh. The ports, formats, registers and resets are specified in
 the lifford-ord Interface Specification, and the architecture, floorplan and
 clocking in the lifford-ord Specification.
 
-The block is not signed off. The figures in these notes come from run 009,
-the last full build, and each names it. The release run replaces them, and
-section 11 lists what run 009 missed.
+The block is not signed off. The figures in these notes come from run 018,
+which ran ``make signoff`` in a clean clone of commit ``38d6c79``, and each
+names it. The clone was made at ``1aa6d7d`` and moved to ``38d6c79`` during
+placement, which changes no input of the stages before the ECO. Where run 018
+gave no figure, the text says so. The release run replaces these figures, and
+section 11 lists what run 018 missed.
 
 ---------
 2. Clocks
@@ -46,22 +49,22 @@ pins, and cclk follows lclk through the block's clock mux.
 The chip's clock tree must deliver ``fclk`` and ``lclk`` to the block's pins
 early by the block's own insertion delay, so that the block's registers are
 clocked with the neighbours' registers. The arrival at the register clock pins
-of run 009, measured from an ideal edge at each clock pin with one corner
+of run 018, measured from an ideal edge at each clock pin with one corner
 loaded (``make views``), is given in the table below in ps. The register-file
 clock pins are left out. The mean is the figure to balance against.
 
 =====  ======  =====  =====  =====
 Clock  Corner  Min    Mean   Max
 =====  ======  =====  =====  =====
-fclk   SS      174.5  197.2  253.9
-fclk   TT      138.1  156.8  205.4
-fclk   FF      118.5  136.3  180.0
-lclk   SS       44.6  262.0  339.9
-lclk   TT       36.2  207.3  276.6
-lclk   FF       32.1  179.0  243.8
-cclk   SS      337.2  353.5  398.0
-cclk   TT      256.7  271.2  316.8
-cclk   FF      213.4  227.1  273.1
+fclk   SS      188.1  216.3  247.4
+fclk   TT      150.6  171.8  191.8
+fclk   FF      132.1  149.2  167.1
+lclk   SS       45.8  252.5  304.2
+lclk   TT       37.6  200.5  239.3
+lclk   FF       33.6  173.9  205.3
+cclk   SS      249.0  276.1  295.1
+cclk   TT      187.6  209.2  223.9
+cclk   FF      153.9  172.7  185.4
 =====  ======  =====  =====  =====
 
 The cclk figures count from the ``lclk`` pin. The lclk minimum belongs to the
@@ -81,8 +84,9 @@ arrival with the 5% derate). The south budgets of section 5 count from ``s_cclk`
 so the control fabric's AXI4-Lite master must be clocked by ``s_cclk`` as it
 leaves the block, and the wire from the pin to the master counts against the
 900 ps of the budget. The master must not run on a copy of lclk or cclk of its
-own. ``s_cclk`` is loaded with 5 fF in the block's timing. Its slew at the pin
-was 142.5 ps at SS in run 009, over the 60 ps limit (section 11).
+own. ``s_cclk`` is loaded with 5 fF in the block's timing. In run 018 its slew at
+the pin was not among the ten worst clock-tree slews at SS, the last of which
+read 48.7 ps, so it is within the 60 ps limit.
 
 ``s_cclk`` stops low shortly after ``por_n`` is asserted and runs again
 shortly after its release, as the Interface Specification, section 9.2 gives,
@@ -188,7 +192,7 @@ North  M5, M7  ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, from west 
 Every pin, with its edge, layer, position along the edge and interface group,
 is listed in ``lifford_ord_pins.txt``, which ``make pin-order`` writes from
 the final database into the views folder. Bus bits alternate between the two
-layers of their edge. The pin counts of run 009 are given in the table below.
+layers of their edge. The pin counts of run 018 are given in the table below.
 
 =====  ==========  =====  ======  =====
 Edge   Interface   Clock  Resets  Total
@@ -224,12 +228,14 @@ A budget against fclk or lclk counts from the mean clock arrival at the
 block's registers, so the neighbour sees the block's insertion delay cancel
 apart from its 5% OCV share. In the hand-off SDC each such budget names the
 register that sits nearest the mean at SS, TT and FF as its
-``-reference_pin``. For run 009 these are, in both modes,
-``u_cache_queue.sb_pstamp[63][1]_reg/CLK`` on fclk (within 0.4 ps of the mean
-at every corner), ``u_egress.u_io_stage.g_entry[1].value[83]_reg/CLK`` on
-lclk (within 0.8 ps) and, for the cclk chains in func,
-``u_regs.s_rdata[0]_reg/CLK`` on cclk. A new layout
-names other registers, so the SDC is rebuilt with every layout.
+``-reference_pin``. For run 018 these are
+``u_cache_queue.sb_pstamp[6][4]_reg/CLK`` on fclk in both modes (within
+0.4 ps of the mean at every corner), on lclk
+``u_egress.u_io_stage.g_entry[1].value[293]_reg/CLK`` in func (within 0.5 ps)
+and ``u_egress.u_data_stage.g_entry[1].value[451]_reg/CLK`` in shift (within
+0.2 ps), and, for the cclk chains in func, ``u_regs.lclk_taken[3]_reg/CLK`` on
+cclk. A new layout names other registers, so the SDC is rebuilt with every
+layout.
 
 -------
 6. Scan
@@ -237,8 +243,8 @@ names other registers, so the SDC is rebuilt with every layout.
 
 The scan ports are ``test_mode``, ``scan_en``, ``scan_in[31:0]`` and
 ``scan_out[31:0]``. Every flop is a scan flop (``SDFH``), and every chain
-holds the flops of one clock domain, so no lockup latch is needed. The chains
-of run 009 are given in the table below.
+holds the flops of one clock domain. The chains of run 018, in the order
+after the clock tree, are given in the table below.
 
 ======  ======  =========================================  ======  ==========
 Domain  Chains  Ports                                      Flops   Length
@@ -248,11 +254,15 @@ lclk    20      ``scan_in[29:10]``, ``scan_out[29:10]``     7,055  352 to 353
 cclk    2       ``scan_in[31:30]``, ``scan_out[31:30]``       103  51 to 52
 ======  ======  =========================================  ======  ==========
 
-``SDFHx*`` has only an inverted output, so each chain inverts once per flop,
-and ``scan_out`` is the last flop's inverted output. The chain list with every
-flop in order is ``scan_chains.txt`` in the flow's build folder. Run 009
-shifted all 32 chains of the final netlist at 100 MHz (``make check-scan``)
-without a mismatch.
+After the clock tree the flops of each domain are ordered by leaf clock
+driver. A link whose capture clock is still more than 15 ps later than its
+launch clock at FF gets a ``DLLx1`` lockup latch, clocked by the launching
+flop's clock net. Run 018 placed 163 of them. A latch passes the bit without
+inversion and takes no shift. ``SDFHx*`` has only an inverted output, so each
+chain inverts once per flop, and ``scan_out`` is the last flop's inverted
+output. The chain list with every flop in order is ``scan_chains_cts.txt`` in
+the flow's build folder. The shift simulation of run 018 (``make check-scan``)
+had not ended when these notes were written.
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1, the reset inputs are
 held high, and the 100 MHz scan clock drives the ``lclk`` and ``fclk`` pins.
