@@ -24,7 +24,7 @@ which ran ``make signoff`` in a clean clone of commit ``38d6c79``, and each
 names it. The clone was made at ``1aa6d7d`` and moved to ``38d6c79`` during
 placement, which changes no input of the stages before the ECO. Where run 018
 gave no figure, the text says so. The release run replaces these figures, and
-section 11 lists what run 018 missed.
+section 11 lists the open items.
 
 ---------
 2. Clocks
@@ -69,9 +69,9 @@ cclk   FF      153.9  172.7  185.4
 
 The cclk figures count from the ``lclk`` pin. The lclk minimum belongs to the
 divider and the reset synchronisers beside the clock pin, not to port
-registers. With the specified ``BUFx4_ASAP7_75t_L`` driving the pin, sign-off
-of run 009 read a mean of 204.1 ps on fclk and 269.1 ps on lclk at SS. The
-Liberty views carry the same tree latency in their arcs, and each view's
+registers. The mean that sign-off reads with the specified
+``BUFx4_ASAP7_75t_L`` driving the pin is not given for run 018, because its
+sign-off run had not ended when these notes were written. The Liberty views carry the same tree latency in their arcs, and each view's
 header states its figures.
 
 2.2 Forwarded clock
@@ -79,9 +79,9 @@ header states its figures.
 
 ``s_cclk`` is cclk as it leaves the south edge. Its rising edges follow every
 second rising edge of ``lclk`` by the tree and divider delay, which the clock
-check of run 009 puts at 441.6 ps at SS and 289.4 ps at FF at the pin (late
-arrival with the 5% derate). The south budgets of section 5 count from ``s_cclk`` at this pin,
-so the control fabric's AXI4-Lite master must be clocked by ``s_cclk`` as it
+check of run 018 puts at 312.6 ps at SS and 186.1 ps at FF at the pin (late
+arrival with the 5% derate). The south budgets of section 5 count from
+``s_cclk`` at this pin, so the control fabric's AXI4-Lite master must be clocked by ``s_cclk`` as it
 leaves the block, and the wire from the pin to the master counts against the
 900 ps of the budget. The master must not run on a copy of lclk or cclk of its
 own. ``s_cclk`` is loaded with 5 fF in the block's timing. In run 018 its slew at
@@ -282,8 +282,9 @@ both directions. The bump map of the accelerator is not fixed yet, and a
 sparser map raises the drop.
 
 With these feed points and each register file at its Liberty power plus the
-specification's 3 mW, sign-off of run 009 read a static IR drop of 2.64% on
-VDD and 2.43% on VSS, within the 3% per rail. The drop of the chip's grid up
+specification's 3 mW, the static IR drop must stay within 3% per rail. The
+drop of run 018 is not given, because its sign-off run had not ended when
+these notes were written. The drop of the chip's grid up
 to the bumps adds to it, so the two levels must share the chip's budget.
 
 ------------------
@@ -345,7 +346,7 @@ shift the clock gates that the SDC holds open are not counted.
 ``make check-handoff-faults`` adds a constraint on a port that does not exist
 and must see that check fail.
 
-On the run 009 database every run read the netlist, the SPEF and the SDC
+On the run 018 database every run read the netlist, the SPEF and the SDC
 without a warning, found every loaded net annotated and no unconstrained
 endpoint. The runs are given in the table below with the worst slack that
 OpenSTA then read.
@@ -353,18 +354,15 @@ OpenSTA then read.
 =====  ======  =======================================  ===========  ==========
 Mode   Corner  Result                                   Setup        Hold
 =====  ======  =======================================  ===========  ==========
-func   SS      pass                                     -25.6 ps     14.9 ps
-shift  SS      pass, 47 clock gates held open           381.9 ps     14.9 ps
-func   FF      pass                                     234.5 ps     0.9 ps
-shift  FF      pass, 47 clock gates held open           622.8 ps     -3.1 ps
-func   SS      fails, SDC with ``w_req_spare`` added    -25.6 ps     14.9 ps
+func   SS      pass                                     13.7 ps      6.3 ps
+shift  SS      pass, 179 clock gates held open          344.0 ps     6.3 ps
+func   FF      pass                                     185.4 ps     6.8 ps
+shift  FF      pass, 179 clock gates held open          584.1 ps     6.8 ps
 =====  ======  =======================================  ===========  ==========
 
-The setup slack at SS equals the -25.6 ps that sign-off read in run 009. The
-hold slack in shift at FF is 0.3 ps below sign-off's -2.8 ps. The hand-off SDC
-keeps one reference register for every corner, where sign-off picks one at
-each corner, but the difference was not traced to a path. The fault run failed
-on ``Warning 366: ... port 'w_req_spare' not found``.
+Sign-off's own slack of run 018 was not available when these notes were
+written, so the two were not compared. ``make check-handoff-faults`` is not part of ``make signoff``
+and was not run on the run 018 database.
 
 The RTL, the pin order and the report of hold-buffer area by cause
 (lclk-to-cclk paths, register-file pins and scan chains) are handed over with
@@ -413,9 +411,10 @@ every line of the table in both modes.
 11. Open Items
 --------------
 
-The block is not signed off. The misses of run 009 that touch integration are
-given in the table below, from the sign-off run and the project's checks on
-the run 009 database.
+The block is not signed off. The table below has not yet been refreshed for
+run 018, whose sign-off had not given its verdict when these notes were
+written. It still gives the misses of run 009 that touch integration, from
+the sign-off run and the project's checks on the run 009 database.
 
 ============================  =========================================  ==================================
 Item                          Run 009                                    Limit
@@ -436,8 +435,12 @@ writes alone at 127 ns        55.68 GB/s                                 64 GB/s
 The skew, insertion and slew figures are from the project's clock check with
 the 5% derate and the register-file clock pins included, so they differ from
 section 2.1. Run 013 split the grid's M7 straps into straps of 0.544 um, and
-the DRC deck found no judged marker on its placed grid. The routed layout is
-checked by the next full run. Writes alone reach full rate up to a host round trip of
-105.8 ns, and no slot count within 64 to 128 changes that. The ECO stage that
-would repair the slew and timing misses on the routed wires stands outside the
-build of the GDS until its detailed routing passes.
+the DRC deck found no judged marker on its placed grid. Writes alone reach
+full rate up to a host round trip of 105.8 ns, which the specification
+derives, and no slot count within 64 to 128 changes that.
+
+In run 018 the ECO stage ran on the routed database before the GDS was
+written, with 364 threshold-voltage swaps in func and one in shift. The
+project's clock check of run 018 passed at SS and FF in both modes, with
+lclk skew 72.9 ps, fclk skew 71.2 ps, lclk insertion 318.8 ps, cclk insertion
+325.0 ps and the worst clock-tree slew 57.7 ps at SS in func.

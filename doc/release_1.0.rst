@@ -71,9 +71,12 @@ extraction rules hold one corner.
 4. Open Items
 --------------
 
-The open items of ``signoff/pending`` at the time of writing are given in the
-table below with their run 009 figures. The release run states which of them
-remain, with its own figures.
+The table below gives the items that stood open in ``signoff/pending`` after
+run 009, with their run 009 figures. It has not yet been refreshed for run
+018, whose sign-off had not given its verdict when this note was written. Of
+these rows ``signoff/pending`` now holds only ``writes_127_full_rate``, so a
+miss of any other row fails a sign-off run instead of standing open. The
+release run states which of them remain, with its own figures.
 
 ========================  ========================================================
 Item                      Run 009
