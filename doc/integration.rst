@@ -71,8 +71,9 @@ The cclk figures count from the ``lclk`` pin. The lclk minimum belongs to the
 divider and the reset synchronisers beside the clock pin, not to port
 registers. The mean that sign-off reads with the specified
 ``BUFx4_ASAP7_75t_L`` driving the pin is not given for run 018, because its
-sign-off run had not ended when these notes were written. The Liberty views carry the same tree latency in their arcs, and each view's
-header states its figures.
+sign-off run had not ended when these notes were written. The Liberty views
+carry the same tree latency in their arcs, and each view's header states its
+figures.
 
 2.2 Forwarded clock
 ~~~~~~~~~~~~~~~~~~~
@@ -81,12 +82,12 @@ header states its figures.
 second rising edge of ``lclk`` by the tree and divider delay, which the clock
 check of run 018 puts at 312.6 ps at SS and 186.1 ps at FF at the pin (late
 arrival with the 5% derate). The south budgets of section 5 count from
-``s_cclk`` at this pin, so the control fabric's AXI4-Lite master must be clocked by ``s_cclk`` as it
-leaves the block, and the wire from the pin to the master counts against the
-900 ps of the budget. The master must not run on a copy of lclk or cclk of its
-own. ``s_cclk`` is loaded with 5 fF in the block's timing. In run 018 its slew at
-the pin was not among the ten worst clock-tree slews at SS, the last of which
-read 48.7 ps, so it is within the 60 ps limit.
+``s_cclk`` at this pin, so the control fabric's AXI4-Lite master must be
+clocked by ``s_cclk`` as it leaves the block, and the wire from the pin to the
+master counts against the 900 ps of the budget. The master must not run on a
+copy of lclk or cclk of its own. ``s_cclk`` is loaded with 5 fF in the block's
+timing. In run 018 its slew at the pin was not among the ten worst clock-tree
+slews at SS, the last of which read 48.7 ps, so it is within the 60 ps limit.
 
 ``s_cclk`` stops low shortly after ``por_n`` is asserted and runs again
 shortly after its release, as the Interface Specification, section 9.2 gives,
@@ -284,8 +285,8 @@ sparser map raises the drop.
 With these feed points and each register file at its Liberty power plus the
 specification's 3 mW, the static IR drop must stay within 3% per rail. The
 drop of run 018 is not given, because its sign-off run had not ended when
-these notes were written. The drop of the chip's grid up
-to the bumps adds to it, so the two levels must share the chip's budget.
+these notes were written. The drop of the chip's grid up to the bumps adds to
+it, so the two levels must share the chip's budget.
 
 ------------------
 8. Register Files
@@ -361,8 +362,8 @@ shift  FF      pass, 179 clock gates held open          584.1 ps     6.8 ps
 =====  ======  =======================================  ===========  ==========
 
 Sign-off's own slack of run 018 was not available when these notes were
-written, so the two were not compared. ``make check-handoff-faults`` is not part of ``make signoff``
-and was not run on the run 018 database.
+written, so the two were not compared. ``make check-handoff-faults`` is not
+part of ``make signoff`` and was not run on the run 018 database.
 
 The RTL, the pin order and the report of hold-buffer area by cause
 (lclk-to-cclk paths, register-file pins and scan chains) are handed over with
@@ -435,7 +436,8 @@ writes alone at 127 ns        55.68 GB/s                                 64 GB/s
 The skew, insertion and slew figures are from the project's clock check with
 the 5% derate and the register-file clock pins included, so they differ from
 section 2.1. Run 013 split the grid's M7 straps into straps of 0.544 um, and
-the DRC deck found no judged marker on its placed grid. Writes alone reach
+the DRC deck found no judged marker on its placed grid. The routed layout of
+run 018 is checked by its sign-off run. Writes alone reach
 full rate up to a host round trip of 105.8 ns, which the specification
 derives, and no slot count within 64 to 128 changes that.
 
