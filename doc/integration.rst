@@ -24,7 +24,7 @@ which ran ``make signoff`` in a clean clone of commit ``38d6c79``, and each
 names it. The clone was made at ``1aa6d7d`` and moved to ``38d6c79`` during
 placement, which changes no input of the stages before the ECO. Where run 018
 gave no figure, the text says so. The release run replaces these figures, and
-section 11 lists the open items.
+section 11 lists what run 018 missed.
 
 ---------
 2. Clocks
@@ -69,9 +69,9 @@ cclk   FF      153.9  172.7  185.4
 
 The cclk figures count from the ``lclk`` pin. The lclk minimum belongs to the
 divider and the reset synchronisers beside the clock pin, not to port
-registers. The mean that sign-off reads with the specified
-``BUFx4_ASAP7_75t_L`` driving the pin is not given for run 018, because its
-sign-off run had not ended when these notes were written. The Liberty views
+registers. With the specified ``BUFx4_ASAP7_75t_L`` driving the pin, sign-off
+of run 018 read a mean of 223.3 ps on fclk and 259.6 ps on lclk at SS. The
+Liberty views
 carry the same tree latency in their arcs, and each view's header states its
 figures.
 
@@ -262,8 +262,8 @@ flop's clock net. Run 018 placed 163 of them. A latch passes the bit without
 inversion and takes no shift. ``SDFHx*`` has only an inverted output, so each
 chain inverts once per flop, and ``scan_out`` is the last flop's inverted
 output. The chain list with every flop in order is ``scan_chains_cts.txt`` in
-the flow's build folder. The shift simulation of run 018 (``make check-scan``)
-had not ended when these notes were written.
+the flow's build folder. Run 018 shifted no chain, because its
+``make check-scan`` was terminated before the simulation (section 11).
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1, the reset inputs are
 held high, and the 100 MHz scan clock drives the ``lclk`` and ``fclk`` pins.
@@ -283,9 +283,8 @@ both directions. The bump map of the accelerator is not fixed yet, and a
 sparser map raises the drop.
 
 With these feed points and each register file at its Liberty power plus the
-specification's 3 mW, the static IR drop must stay within 3% per rail. The
-drop of run 018 is not given, because its sign-off run had not ended when
-these notes were written. The drop of the chip's grid up to the bumps adds to
+specification's 3 mW, sign-off of run 018 read a static IR drop of 2.25% on
+VDD and 2.21% on VSS, within the 3% per rail. The drop of the chip's grid up to the bumps adds to
 it, so the two levels must share the chip's budget.
 
 ------------------
@@ -361,8 +360,10 @@ func   FF      pass                                     185.4 ps     6.8 ps
 shift  FF      pass, 179 clock gates held open          584.1 ps     6.8 ps
 =====  ======  =======================================  ===========  ==========
 
-Sign-off's own slack of run 018 was not available when these notes were
-written, so the two were not compared. ``make check-handoff-faults`` is not
+The setup slack equals the 13.7 ps at SS and the 584.1 ps in shift at FF that
+sign-off read in run 018. The hold slack is 0.4 ps below sign-off's 6.7 ps at
+SS and 0.2 ps above its 6.6 ps at FF, and the difference was not traced to a
+path. ``make check-handoff-faults`` is not
 part of ``make signoff`` and was not run on the run 018 database.
 
 The RTL, the pin order and the report of hold-buffer area by cause
@@ -412,37 +413,36 @@ every line of the table in both modes.
 11. Open Items
 --------------
 
-The block is not signed off. The table below has not yet been refreshed for
-run 018, whose sign-off had not given its verdict when these notes were
-written. It still gives the misses of run 009 that touch integration, from
-the sign-off run and the project's checks on the run 009 database.
+The sign-off run of run 018 ended with the line below, and the project's
+clock, four-state, hold-buffer, cell and hand-off checks passed.
+
+::
+
+    SIGNOFF PASS lifford_ord: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The block is still not signed off. The items that run 018 missed or did not
+check are given in the table below.
 
 ============================  =========================================  ==================================
-Item                          Run 009                                    Limit
+Item                          Run 018                                    Limit
 ============================  =========================================  ==================================
-setup, SS, func               -25.6 ps, cclk to lclk, 8 endpoints        0
-hold, FF, shift               -2.8 ps from ``scan_in[30]``               0
-lclk skew, SS                 132.4 ps                                   80 ps
-fclk skew, SS                 120.2 ps                                   80 ps
-lclk insertion, SS            373.8 ps                                   350 ps
-cclk insertion, SS            435.4 ps                                   420 ps
-clock-tree slew, SS           142.5 ps at ``s_cclk``, 31 pins over       60 ps
-port register skew, SS        lclk 78.0 ps at 59 of 1,476 registers      50 ps
-signal slew, SS               348.8 ps, 34 pins over                     320 ps (Liberty)
-M7 maximum width (M7.W.2)     71 markers on the grid's 1.088 um straps   0.64 um
+scan shift (``check-scan``)   not run, terminated before the simulation  every chain shifts, no mismatch
 writes alone at 127 ns        55.68 GB/s                                 64 GB/s
 ============================  =========================================  ==================================
 
-The skew, insertion and slew figures are from the project's clock check with
-the 5% derate and the register-file clock pins included, so they differ from
-section 2.1. Run 013 split the grid's M7 straps into straps of 0.544 um, and
-the DRC deck found no judged marker on its placed grid. The routed layout of
-run 018 is checked by its sign-off run. Writes alone reach
-full rate up to a host round trip of 105.8 ns, which the specification
-derives, and no slot count within 64 to 128 changes that.
+The ``make check-scan`` of run 018 started to rebuild the ECO stage and was
+terminated there, so no chain was shifted and ``make signoff`` failed. The
+Makefile of ``38d6c79`` adds an input to the ECO stage's stamp, and the
+running make had read the Makefile of ``1aa6d7d``, so the check's own make
+found the stamp changed. The rebuild wrote no database, and sign-off and the
+other checks read the final database of the run. A check that cannot run
+fails, so the scan shift stays open until a run shifts every chain.
 
-In run 018 the ECO stage ran on the routed database before the GDS was
-written, with 364 threshold-voltage swaps in func and one in shift. The
-project's clock check of run 018 passed at SS and FF in both modes, with
-lclk skew 72.9 ps, fclk skew 71.2 ps, lclk insertion 318.8 ps, cclk insertion
-325.0 ps and the worst clock-tree slew 57.7 ps at SS in func.
+Writes alone reach full rate up to a host round trip of 105.8 ns, which the
+specification derives, and no slot count within 64 to 128 changes that. In
+run 018 the ECO stage ran on the routed database before the GDS was written,
+with 364 threshold-voltage swaps in func and one in shift. The project's clock
+check passed at SS and FF in both modes, with lclk skew 72.9 ps, fclk skew
+71.2 ps, lclk insertion 318.8 ps, cclk insertion 325.0 ps and the worst
+clock-tree slew 57.7 ps at SS in func. The DRC deck found no judged marker on
+the routed layout, and hold buffers took 4.84% of the standard-cell area.
