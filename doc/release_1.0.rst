@@ -71,34 +71,29 @@ extraction rules hold one corner.
 4. Open Items
 --------------
 
-The table below gives the items that stood open in ``signoff/pending`` after
-run 009, with their run 009 figures. It has not yet been refreshed for run
-018, whose sign-off had not given its verdict when this note was written. Of
-these rows ``signoff/pending`` now holds only ``writes_127_full_rate``, so a
-miss of any other row fails a sign-off run instead of standing open. The
-release run states which of them remain, with its own figures.
+Run 018, a ``make signoff`` of commit ``38d6c79`` from a clean clone, ended
+its sign-off run with ``SIGNOFF PASS lifford_ord: 28 passed``. Its project
+checks of clocks, four-state reset, hold buffers, cells and the hand-off
+views passed. The items that it missed or did not check are given in the
+table below with their run 018 figures. The release run states which of them
+remain, with its own figures.
 
 ========================  ========================================================
-Item                      Run 009
+Item                      Run 018
 ========================  ========================================================
-``slack``                 setup -25.6 ps at SS (func, 8 endpoints), hold -2.8 ps
-                          at FF (shift, 1 endpoint)
-``check_clocks``          lclk skew 132.4 ps and insertion 373.8 ps, fclk skew
-                          120.2 ps, cclk insertion 435.4 ps, 31 clock-tree pins
-                          over 60 ps at SS
-``clocks``                port register skew 78.0 ps at 59 of 1,476 lclk port
-                          registers, clock slew 120.5 ps at TT
-``electrical``            34 signal pins over the 320 ps Liberty slew at SS,
-                          worst 348.8 ps
-``eco_stage``             the ECO stage stands outside the build of the GDS
+``check-scan``            not run, since the check started to rebuild the ECO
+                          stage and was terminated before the shift
+                          simulation, so ``make signoff`` failed
 ``writes_127_full_rate``  writes alone reach 55.68 GB/s at a 127 ns host round
                           trip, full rate up to 105.8 ns
 ========================  ========================================================
 
-The 71 markers of M7.W.2 that run 009 left on the grid's 1.088 um M7 straps
-are no longer listed. Run 013 split the straps into straps of 0.544 um, and
-the DRC deck found no judged marker on its placed grid. The release run
-checks the routed layout.
+The items of run 009 that run 018 closed are no longer listed. Sign-off of
+run 018 read setup slack 13.7 ps and hold slack 6.6 ps, no electrical or
+clock miss and no judged DRC marker on the routed layout, and the project's
+clock check read lclk skew 72.9 ps and the worst clock-tree slew 57.7 ps at
+SS. The ECO stage ran in the build of the GDS. ``signoff/pending`` holds only
+``writes_127_full_rate``.
 
 Until every item is closed, the block is handed over from the best routed
 database as not signed off.
