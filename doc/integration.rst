@@ -19,9 +19,12 @@ on the M8/M9 mesh. The ports, formats, registers and resets are specified in
 the lifford-ord Interface Specification, and the architecture, floorplan and
 clocking in the lifford-ord Specification.
 
-The block is not signed off. The figures in these notes come from run 009,
-the last full build, and each names it. The release run replaces them, and
-section 11 lists what run 009 missed.
+The block is not signed off. The figures in these notes come from run 018,
+which ran ``make signoff`` in a clean clone of commit ``38d6c79``, and each
+names it. The clone was made at ``1aa6d7d`` and moved to ``38d6c79`` during
+placement, which changes no input of the stages before the ECO. Where run 018
+gave no figure, the text says so. The release run replaces these figures, and
+section 11 lists what run 018 missed.
 
 ---------
 2. Clocks
@@ -46,43 +49,45 @@ pins, and cclk follows lclk through the block's clock mux.
 The chip's clock tree must deliver ``fclk`` and ``lclk`` to the block's pins
 early by the block's own insertion delay, so that the block's registers are
 clocked with the neighbours' registers. The arrival at the register clock pins
-of run 009, measured from an ideal edge at each clock pin with one corner
+of run 018, measured from an ideal edge at each clock pin with one corner
 loaded (``make views``), is given in the table below in ps. The register-file
 clock pins are left out. The mean is the figure to balance against.
 
 =====  ======  =====  =====  =====
 Clock  Corner  Min    Mean   Max
 =====  ======  =====  =====  =====
-fclk   SS      174.5  197.2  253.9
-fclk   TT      138.1  156.8  205.4
-fclk   FF      118.5  136.3  180.0
-lclk   SS       44.6  262.0  339.9
-lclk   TT       36.2  207.3  276.6
-lclk   FF       32.1  179.0  243.8
-cclk   SS      337.2  353.5  398.0
-cclk   TT      256.7  271.2  316.8
-cclk   FF      213.4  227.1  273.1
+fclk   SS      188.1  216.3  247.4
+fclk   TT      150.6  171.8  191.8
+fclk   FF      132.1  149.2  167.1
+lclk   SS       45.8  252.5  304.2
+lclk   TT       37.6  200.5  239.3
+lclk   FF       33.6  173.9  205.3
+cclk   SS      249.0  276.1  295.1
+cclk   TT      187.6  209.2  223.9
+cclk   FF      153.9  172.7  185.4
 =====  ======  =====  =====  =====
 
 The cclk figures count from the ``lclk`` pin. The lclk minimum belongs to the
 divider and the reset synchronisers beside the clock pin, not to port
 registers. With the specified ``BUFx4_ASAP7_75t_L`` driving the pin, sign-off
-of run 009 read a mean of 204.1 ps on fclk and 269.1 ps on lclk at SS. The
-Liberty views carry the same tree latency in their arcs, and each view's
-header states its figures.
+of run 018 read a mean of 223.3 ps on fclk and 259.6 ps on lclk at SS. The
+Liberty views
+carry the same tree latency in their arcs, and each view's header states its
+figures.
 
 2.2 Forwarded clock
 ~~~~~~~~~~~~~~~~~~~
 
 ``s_cclk`` is cclk as it leaves the south edge. Its rising edges follow every
 second rising edge of ``lclk`` by the tree and divider delay, which the clock
-check of run 009 puts at 441.6 ps at SS and 289.4 ps at FF at the pin (late
-arrival with the 5% derate). The south budgets of section 5 count from ``s_cclk`` at this pin,
-so the control fabric's AXI4-Lite master must be clocked by ``s_cclk`` as it
-leaves the block, and the wire from the pin to the master counts against the
-900 ps of the budget. The master must not run on a copy of lclk or cclk of its
-own. ``s_cclk`` is loaded with 5 fF in the block's timing. Its slew at the pin
-was 142.5 ps at SS in run 009, over the 60 ps limit (section 11).
+check of run 018 puts at 312.6 ps at SS and 186.1 ps at FF at the pin (late
+arrival with the 5% derate). The south budgets of section 5 count from
+``s_cclk`` at this pin, so the control fabric's AXI4-Lite master must be
+clocked by ``s_cclk`` as it leaves the block, and the wire from the pin to the
+master counts against the 900 ps of the budget. The master must not run on a
+copy of lclk or cclk of its own. ``s_cclk`` is loaded with 5 fF in the block's
+timing. In run 018 its slew at the pin was not among the ten worst clock-tree
+slews at SS, the last of which read 48.7 ps, so it is within the 60 ps limit.
 
 ``s_cclk`` stops low shortly after ``por_n`` is asserted and runs again
 shortly after its release, as the Interface Specification, section 9.2 gives,
@@ -188,7 +193,7 @@ North  M5, M7  ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, from west 
 Every pin, with its edge, layer, position along the edge and interface group,
 is listed in ``lifford_ord_pins.txt``, which ``make pin-order`` writes from
 the final database into the views folder. Bus bits alternate between the two
-layers of their edge. The pin counts of run 009 are given in the table below.
+layers of their edge. The pin counts of run 018 are given in the table below.
 
 =====  ==========  =====  ======  =====
 Edge   Interface   Clock  Resets  Total
@@ -224,12 +229,14 @@ A budget against fclk or lclk counts from the mean clock arrival at the
 block's registers, so the neighbour sees the block's insertion delay cancel
 apart from its 5% OCV share. In the hand-off SDC each such budget names the
 register that sits nearest the mean at SS, TT and FF as its
-``-reference_pin``. For run 009 these are, in both modes,
-``u_cache_queue.sb_pstamp[63][1]_reg/CLK`` on fclk (within 0.4 ps of the mean
-at every corner), ``u_egress.u_io_stage.g_entry[1].value[83]_reg/CLK`` on
-lclk (within 0.8 ps) and, for the cclk chains in func,
-``u_regs.s_rdata[0]_reg/CLK`` on cclk. A new layout
-names other registers, so the SDC is rebuilt with every layout.
+``-reference_pin``. For run 018 these are
+``u_cache_queue.sb_pstamp[6][4]_reg/CLK`` on fclk in both modes (within
+0.4 ps of the mean at every corner), on lclk
+``u_egress.u_io_stage.g_entry[1].value[293]_reg/CLK`` in func (within 0.5 ps)
+and ``u_egress.u_data_stage.g_entry[1].value[451]_reg/CLK`` in shift (within
+0.2 ps), and, for the cclk chains in func, ``u_regs.lclk_taken[3]_reg/CLK`` on
+cclk. A new layout names other registers, so the SDC is rebuilt with every
+layout.
 
 -------
 6. Scan
@@ -237,8 +244,8 @@ names other registers, so the SDC is rebuilt with every layout.
 
 The scan ports are ``test_mode``, ``scan_en``, ``scan_in[31:0]`` and
 ``scan_out[31:0]``. Every flop is a scan flop (``SDFH``), and every chain
-holds the flops of one clock domain, so no lockup latch is needed. The chains
-of run 009 are given in the table below.
+holds the flops of one clock domain. The chains of run 018, in the order
+after the clock tree, are given in the table below.
 
 ======  ======  =========================================  ======  ==========
 Domain  Chains  Ports                                      Flops   Length
@@ -248,11 +255,15 @@ lclk    20      ``scan_in[29:10]``, ``scan_out[29:10]``     7,055  352 to 353
 cclk    2       ``scan_in[31:30]``, ``scan_out[31:30]``       103  51 to 52
 ======  ======  =========================================  ======  ==========
 
-``SDFHx*`` has only an inverted output, so each chain inverts once per flop,
-and ``scan_out`` is the last flop's inverted output. The chain list with every
-flop in order is ``scan_chains.txt`` in the flow's build folder. Run 009
-shifted all 32 chains of the final netlist at 100 MHz (``make check-scan``)
-without a mismatch.
+After the clock tree the flops of each domain are ordered by leaf clock
+driver. A link whose capture clock is still more than 15 ps later than its
+launch clock at FF gets a ``DLLx1`` lockup latch, clocked by the launching
+flop's clock net. Run 018 placed 163 of them. A latch passes the bit without
+inversion and takes no shift. ``SDFHx*`` has only an inverted output, so each
+chain inverts once per flop, and ``scan_out`` is the last flop's inverted
+output. The chain list with every flop in order is ``scan_chains_cts.txt`` in
+the flow's build folder. Run 018 shifted no chain, because its
+``make check-scan`` was terminated before the simulation (section 11).
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1, the reset inputs are
 held high, and the 100 MHz scan clock drives the ``lclk`` and ``fclk`` pins.
@@ -272,9 +283,9 @@ both directions. The bump map of the accelerator is not fixed yet, and a
 sparser map raises the drop.
 
 With these feed points and each register file at its Liberty power plus the
-specification's 3 mW, sign-off of run 009 read a static IR drop of 2.64% on
-VDD and 2.43% on VSS, within the 3% per rail. The drop of the chip's grid up
-to the bumps adds to it, so the two levels must share the chip's budget.
+specification's 3 mW, sign-off of run 018 read a static IR drop of 2.25% on
+VDD and 2.21% on VSS, within the 3% per rail. The drop of the chip's grid up to the bumps adds to
+it, so the two levels must share the chip's budget.
 
 ------------------
 8. Register Files
@@ -335,7 +346,7 @@ shift the clock gates that the SDC holds open are not counted.
 ``make check-handoff-faults`` adds a constraint on a port that does not exist
 and must see that check fail.
 
-On the run 009 database every run read the netlist, the SPEF and the SDC
+On the run 018 database every run read the netlist, the SPEF and the SDC
 without a warning, found every loaded net annotated and no unconstrained
 endpoint. The runs are given in the table below with the worst slack that
 OpenSTA then read.
@@ -343,18 +354,17 @@ OpenSTA then read.
 =====  ======  =======================================  ===========  ==========
 Mode   Corner  Result                                   Setup        Hold
 =====  ======  =======================================  ===========  ==========
-func   SS      pass                                     -25.6 ps     14.9 ps
-shift  SS      pass, 47 clock gates held open           381.9 ps     14.9 ps
-func   FF      pass                                     234.5 ps     0.9 ps
-shift  FF      pass, 47 clock gates held open           622.8 ps     -3.1 ps
-func   SS      fails, SDC with ``w_req_spare`` added    -25.6 ps     14.9 ps
+func   SS      pass                                     13.7 ps      6.3 ps
+shift  SS      pass, 179 clock gates held open          344.0 ps     6.3 ps
+func   FF      pass                                     185.4 ps     6.8 ps
+shift  FF      pass, 179 clock gates held open          584.1 ps     6.8 ps
 =====  ======  =======================================  ===========  ==========
 
-The setup slack at SS equals the -25.6 ps that sign-off read in run 009. The
-hold slack in shift at FF is 0.3 ps below sign-off's -2.8 ps. The hand-off SDC
-keeps one reference register for every corner, where sign-off picks one at
-each corner, but the difference was not traced to a path. The fault run failed
-on ``Warning 366: ... port 'w_req_spare' not found``.
+The setup slack equals the 13.7 ps at SS and the 584.1 ps in shift at FF that
+sign-off read in run 018. The hold slack is 0.4 ps below sign-off's 6.7 ps at
+SS and 0.2 ps above its 6.6 ps at FF, and the difference was not traced to a
+path. ``make check-handoff-faults`` is not
+part of ``make signoff`` and was not run on the run 018 database.
 
 The RTL, the pin order and the report of hold-buffer area by cause
 (lclk-to-cclk paths, register-file pins and scan chains) are handed over with
@@ -403,31 +413,36 @@ every line of the table in both modes.
 11. Open Items
 --------------
 
-The block is not signed off. The misses of run 009 that touch integration are
-given in the table below, from the sign-off run and the project's checks on
-the run 009 database.
+The sign-off run of run 018 ended with the line below, and the project's
+clock, four-state, hold-buffer, cell and hand-off checks passed.
+
+::
+
+    SIGNOFF PASS lifford_ord: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The block is still not signed off. The items that run 018 missed or did not
+check are given in the table below.
 
 ============================  =========================================  ==================================
-Item                          Run 009                                    Limit
+Item                          Run 018                                    Limit
 ============================  =========================================  ==================================
-setup, SS, func               -25.6 ps, cclk to lclk, 8 endpoints        0
-hold, FF, shift               -2.8 ps from ``scan_in[30]``               0
-lclk skew, SS                 132.4 ps                                   80 ps
-fclk skew, SS                 120.2 ps                                   80 ps
-lclk insertion, SS            373.8 ps                                   350 ps
-cclk insertion, SS            435.4 ps                                   420 ps
-clock-tree slew, SS           142.5 ps at ``s_cclk``, 31 pins over       60 ps
-port register skew, SS        lclk 78.0 ps at 59 of 1,476 registers      50 ps
-signal slew, SS               348.8 ps, 34 pins over                     320 ps (Liberty)
-M7 maximum width (M7.W.2)     71 markers on the grid's 1.088 um straps   0.64 um
+scan shift (``check-scan``)   not run, terminated before the simulation  every chain shifts, no mismatch
 writes alone at 127 ns        55.68 GB/s                                 64 GB/s
 ============================  =========================================  ==================================
 
-The skew, insertion and slew figures are from the project's clock check with
-the 5% derate and the register-file clock pins included, so they differ from
-section 2.1. Run 013 split the grid's M7 straps into straps of 0.544 um, and
-the DRC deck found no judged marker on its placed grid. The routed layout is
-checked by the next full run. Writes alone reach full rate up to a host round trip of
-105.8 ns, and no slot count within 64 to 128 changes that. The ECO stage that
-would repair the slew and timing misses on the routed wires stands outside the
-build of the GDS until its detailed routing passes.
+The ``make check-scan`` of run 018 started to rebuild the ECO stage and was
+terminated there, so no chain was shifted and ``make signoff`` failed. The
+Makefile of ``38d6c79`` adds an input to the ECO stage's stamp, and the
+running make had read the Makefile of ``1aa6d7d``, so the check's own make
+found the stamp changed. The rebuild wrote no database, and sign-off and the
+other checks read the final database of the run. A check that cannot run
+fails, so the scan shift stays open until a run shifts every chain.
+
+Writes alone reach full rate up to a host round trip of 105.8 ns, which the
+specification derives, and no slot count within 64 to 128 changes that. In
+run 018 the ECO stage ran on the routed database before the GDS was written,
+with 364 threshold-voltage swaps in func and one in shift. The project's clock
+check passed at SS and FF in both modes, with lclk skew 72.9 ps, fclk skew
+71.2 ps, lclk insertion 318.8 ps, cclk insertion 325.0 ps and the worst
+clock-tree slew 57.7 ps at SS in func. The DRC deck found no judged marker on
+the routed layout, and hold buffers took 4.84% of the standard-cell area.
