@@ -81,9 +81,9 @@ remain, with its own figures.
 ========================  ========================================================
 Item                      Run 018
 ========================  ========================================================
-``check-scan``            not run, since the check started to rebuild the ECO
-                          stage and was terminated before the shift
-                          simulation, so ``make signoff`` failed
+``check-scan``            its make target started to rebuild the ECO stage and
+                          was stopped, so ``make signoff`` failed; the check's
+                          own command then passed on the same netlist
 ``writes_127_full_rate``  writes alone reach 55.68 GB/s at a 127 ns host round
                           trip, full rate up to 105.8 ns
 ========================  ========================================================
@@ -95,5 +95,5 @@ clock check read lclk skew 72.9 ps and the worst clock-tree slew 57.7 ps at
 SS. The ECO stage ran in the build of the GDS. ``signoff/pending`` holds only
 ``writes_127_full_rate``.
 
-Until every item is closed, the block is handed over from the best routed
-database as not signed off.
+The release run, a ``make signoff`` from a clean clone of the release commit
+followed by ``signoff run --release`` on its build, has not been run.

@@ -181,6 +181,9 @@ Cells (flow report)             55,021                      55,381
 Utilization (check-cells)       53.72%                      54.31%
 ==============================  ==========================  ==========================
 
+The stopped ECO rerun overwrote ``logs/eco_func.log``. The ECO figures above
+were read from that log before, at 12:45 to 12:50 UTC.
+
 ``make signoff`` exited with check-scan failed, for the cause in section 4,
 and every other job passed. ``signoff run --release`` was not run on this
 build. CI was not run on commit ``38d6c79``.
