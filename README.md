@@ -48,7 +48,9 @@ area at FF, every buffer under a named cause), scan shift through every
 reordered chain, four-state reset, SLVT share and utilization, and the
 hand-off views read in plain OpenSTA. The flow's final reports meet setup
 (+13.7 ps at SS) and hold (+5.3 ps at SS in shift, +6.6 ps at FF) in both
-modes with no slew, capacitance or fanout violation. The whole sign-off run passed every check that applies, slack, clocks, electrical, parasitics, power (198.3 mW), IR, DRC and LVS included.
+modes with no slew, capacitance or fanout violation. The whole sign-off run
+passed every check that applies, slack, clocks, electrical, parasitics, power
+(198.3 mW), IR, DRC and LVS included.
 
 Open:
 
@@ -58,8 +60,9 @@ Open:
   again. It was stopped before it wrote anything, and check-scan's own
   command then passed on the same final netlist (run 018 record). A
   `make signoff` that runs start to end on one commit has not been run.
-- `signoff run --release` has not been run on this build, and the release
-  note and integration notes still carry run 009 figures in places.
+- Release 1.0: the release run (a `make signoff` from a clean clone of the
+  release commit, then `signoff run --release` on its build) has not been
+  made. The integration notes and the release note carry run 018's figures.
 - The DRC deck ran on 56 of the die's 276 windows, as sign-off's note says;
   159,537 markers of 18 rules that stock blocks break too are not judged.
 - Writes alone at a 127 ns round trip reach 55.68 GB/s (derived bound
