@@ -185,5 +185,14 @@ The stopped ECO rerun overwrote ``logs/eco_func.log``. The ECO figures above
 were read from that log before, at 12:45 to 12:50 UTC.
 
 ``make signoff`` exited with check-scan failed, for the cause in section 4,
-and every other job passed. ``signoff run --release`` was not run on this
-build. CI was not run on commit ``38d6c79``.
+and every other job passed. CI was not run on commit ``38d6c79``.
+
+``signoff run --release`` then ran on the same build (its own ``--out``),
+with the clone's ``runs/signoff.csv`` as the record had written it, and
+ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS lifford_ord: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is not yet the release run that the release note asks for, which starts
+from a clean clone of the release commit.

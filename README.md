@@ -60,9 +60,11 @@ Open:
   again. It was stopped before it wrote anything, and check-scan's own
   command then passed on the same final netlist (run 018 record). A
   `make signoff` that runs start to end on one commit has not been run.
-- Release 1.0: the release run (a `make signoff` from a clean clone of the
-  release commit, then `signoff run --release` on its build) has not been
-  made. The integration notes and the release note carry run 018's figures.
+- Release 1.0: `signoff run --release` on run 018's build ended `SIGNOFF
+  PASS lifford_ord: 29 passed`, but the release run proper (a `make signoff`
+  from a clean clone of the release commit, then `--release` on its build)
+  has not been made. The integration notes and the release note carry run
+  018's figures.
 - The DRC deck ran on 56 of the die's 276 windows, as sign-off's note says;
   159,537 markers of 18 rules that stock blocks break too are not judged.
 - Writes alone at a 127 ns round trip reach 55.68 GB/s (derived bound
