@@ -184,4 +184,10 @@ C15        Three clock gate clones at 93 to 97 ps of       major     A tree net 
            clock slew after four moved onto one delay                move over 60 ps on its new net goes back. The   route, run 018
            buffer's net; lclk skew 84.7 ps at global                 ECO steps early or late gates and leaf
            route.                                                    buffers one Vt flavour towards the mean.
+C16        The ECO's clock step reads setup at its         minor     No change in release 1.0: the ECO's setup       run 018 routed design,
+           registers' outputs, not at a clock gate's own             step recovers the loss (-31.0 to +5.0 ps in     clock step path script
+           enable check. ICGx3 from LVT to RVT raised the            run 018). The step's test of a swap should      of the run records
+           library setup time at ENA from 60.6 to 93.2               also read the slack at the gate's ENA pin.
+           ps; 25 gate enables fell below zero, worst
+           -31.0 ps, on run 018's routed design.
 =========  ==============================================  ========  ==============================================  ========================
