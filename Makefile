@@ -21,7 +21,7 @@ SETTINGS := flow/settings.tcl flow/sram.tcl
 LAYOUT_SETTINGS := $(SETTINGS) flow/settings_layout.tcl
 
 .PHONY: synth floorplan pdn place cts route eco finish views ir signoff model clean ci ci-function ci-flow \
-        check-floorplan check-floorplan-faults pin-order check-handoff check-handoff-faults
+        check-floorplan check-floorplan-faults check-floorplan-routed check-floorplan-routed-faults pin-order check-handoff check-handoff-faults
 
 # Each stage after placement is reported in both modes at both corners.
 stage_reports = $(foreach mode,func shift,$(foreach corner,slow fast,$(BUILD_DIR)/reports/$(1)_$(mode)_$(corner).txt))
@@ -263,6 +263,19 @@ check-floorplan-faults: place
 	    > $(BUILD_DIR)/logs/check_floorplan_faults.log 2>&1; then \
 	    echo "check-floorplan-faults: the check passed a database with planted faults"; exit 1; fi
 	grep -c '^FAIL' $(BUILD_DIR)/logs/check_floorplan_faults.log
+
+# The same check on the final database, with the chains as the scan order left
+# them (lockup latches included), and on a copy of it with planted faults
+check-floorplan-routed: finish
+	CHECK_DB=$(BUILD_DIR)/final.odb CHECK_CHAINS=$(BUILD_DIR)/scan_chains_cts.txt \
+	    openroad -no_init -no_splash -exit checks/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan_routed.log
+
+check-floorplan-routed-faults: finish
+	openroad -no_init -no_splash -exit tests/cases/floorplan_routed_faults.tcl > $(BUILD_DIR)/logs/floorplan_routed_faults.log 2>&1
+	if CHECK_DB=$(BUILD_DIR)/faults/final_faults.odb CHECK_CHAINS=$(BUILD_DIR)/scan_chains_cts.txt \
+	    openroad -no_init -no_splash -exit checks/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan_routed_faults.log 2>&1; then \
+	    echo "check-floorplan-routed-faults: the check passed a database with planted faults"; exit 1; fi
+	grep '^FAIL' $(BUILD_DIR)/logs/check_floorplan_routed_faults.log
 
 # ------------------------------------------------------------------------------
 # Continuous integration

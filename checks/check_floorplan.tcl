@@ -303,8 +303,12 @@ if {$outside == 0} {
 # Routing layers
 # ------------------------------------------------------------------------------
 
+# A placed database has no signal wire, so this part judges a routed one. The
+# wire decoder reports the layer of each path, segment and via in turn.
 set top_level [[[$block getTech] findLayer $top_signal_layer] getRoutingLevel]
 set above 0
+set routed 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -313,17 +317,22 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
+    incr routed
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
             incr above
+            break
         }
     }
 }
 if {$above} {
-    fail "routing: $above signal shapes above $top_signal_layer"
+    fail "routing: $above of $routed routed signal nets reach above $top_signal_layer"
+} elseif {$routed} {
+    pass "routing: none of $routed routed signal nets reaches above $top_signal_layer"
 } else {
-    pass "routing: no signal shape above $top_signal_layer"
+    pass "routing: no signal net is routed yet"
 }
 
 # ------------------------------------------------------------------------------
@@ -372,8 +381,9 @@ proc clock_domain {inst} {
     return none
 }
 
-# What drives a net, seen through the buffers that repair put in: an input
-# port's name or a flop's instance name
+# What drives a net, seen through the buffers that repair put in and the
+# lockup latches that the scan order puts in after the tree: an input port's
+# name or a flop's instance name
 proc driver_of {net} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -385,8 +395,11 @@ proc driver_of {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set inst [$iterm getInst]
-                if {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master] || [string match HB* $master]} {
                     set next [[$inst findITerm A] getNet]
+                } elseif {[string match DLL* $master]} {
+                    set next [[$inst findITerm D] getNet]
                 } else {
                     return [$inst getName]
                 }
