@@ -19,13 +19,13 @@ on the M8/M9 mesh. The ports, formats, registers and resets are specified in
 the lifford-ord Interface Specification, and the architecture, floorplan and
 clocking in the lifford-ord Specification.
 
-The block passed sign-off in run 018 (``SIGNOFF PASS``), and release 1.0 is
-not yet cut. The figures in these notes come from run 018,
-which ran ``make signoff`` in a clean clone of commit ``38d6c79``, and each
-names it. The clone was made at ``1aa6d7d`` and moved to ``38d6c79`` during
-placement, which changes no input of the stages before the ECO. Where run 018
-gave no figure, the text says so. The release run replaces these figures, and
-section 11 lists what run 018 missed.
+Release 1.0 is the block of run 019, which ran ``make signoff`` from start
+to end in a clean clone of commit ``d111c3a`` and passed sign-off
+(``SIGNOFF PASS``), with ``signoff run --release`` passing on the same
+build. The figures in these notes come from run 019, and each names it. Its
+final netlist and layout are identical to those of run 018, from the same
+flow. Where run 019 gave no figure, the text says so, and section 11 lists
+the open items.
 
 ---------
 2. Clocks
@@ -50,7 +50,7 @@ pins, and cclk follows lclk through the block's clock mux.
 The chip's clock tree must deliver ``fclk`` and ``lclk`` to the block's pins
 early by the block's own insertion delay, so that the block's registers are
 clocked with the neighbours' registers. The arrival at the register clock pins
-of run 018, measured from an ideal edge at each clock pin with one corner
+of run 019, measured from an ideal edge at each clock pin with one corner
 loaded (``make views``), is given in the table below in ps. The register-file
 clock pins are left out. The mean is the figure to balance against.
 
@@ -71,7 +71,7 @@ cclk   FF      153.9  172.7  185.4
 The cclk figures count from the ``lclk`` pin. The lclk minimum belongs to the
 divider and the reset synchronisers beside the clock pin, not to port
 registers. With the specified ``BUFx4_ASAP7_75t_L`` driving the pin, sign-off
-of run 018 read a mean of 223.3 ps on fclk and 259.6 ps on lclk at SS. The
+of run 019 read a mean of 223.3 ps on fclk and 259.6 ps on lclk at SS. The
 Liberty views
 carry the same tree latency in their arcs, and each view's header states its
 figures.
@@ -81,13 +81,13 @@ figures.
 
 ``s_cclk`` is cclk as it leaves the south edge. Its rising edges follow every
 second rising edge of ``lclk`` by the tree and divider delay, which the clock
-check of run 018 puts at 312.6 ps at SS and 186.1 ps at FF at the pin (late
+check of run 019 puts at 312.6 ps at SS and 186.1 ps at FF at the pin (late
 arrival with the 5% derate). The south budgets of section 5 count from
 ``s_cclk`` at this pin, so the control fabric's AXI4-Lite master must be
 clocked by ``s_cclk`` as it leaves the block, and the wire from the pin to the
 master counts against the 900 ps of the budget. The master must not run on a
 copy of lclk or cclk of its own. ``s_cclk`` is loaded with 5 fF in the block's
-timing. In run 018 its slew at the pin was not among the ten worst clock-tree
+timing. In run 019 its slew at the pin was not among the ten worst clock-tree
 slews at SS, the last of which read 48.7 ps, so it is within the 60 ps limit.
 
 ``s_cclk`` stops low shortly after ``por_n`` is asserted and runs again
@@ -194,7 +194,7 @@ North  M5, M7  ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, from west 
 Every pin, with its edge, layer, position along the edge and interface group,
 is listed in ``lifford_ord_pins.txt``, which ``make pin-order`` writes from
 the final database into the views folder. Bus bits alternate between the two
-layers of their edge. The pin counts of run 018 are given in the table below.
+layers of their edge. The pin counts of run 019 are given in the table below.
 
 =====  ==========  =====  ======  =====
 Edge   Interface   Clock  Resets  Total
@@ -205,9 +205,11 @@ South  107         1      1       109
 North  66          0      0       66
 =====  ==========  =====  ======  =====
 
-The floorplan check (``make check-floorplan``) fails when a pin leaves its
+The floorplan check (``make check-floorplan`` on the placed database,
+``make check-floorplan-routed`` on the final one) fails when a pin leaves its
 planned edge or layers, or on the west and east edges its half or the 12 um
-band at the centre.
+band at the centre. On the final database of run 019 it passed, with all
+2,708 ports in place.
 
 5.2 Port budgets
 ~~~~~~~~~~~~~~~~
@@ -230,7 +232,7 @@ A budget against fclk or lclk counts from the mean clock arrival at the
 block's registers, so the neighbour sees the block's insertion delay cancel
 apart from its 5% OCV share. In the hand-off SDC each such budget names the
 register that sits nearest the mean at SS, TT and FF as its
-``-reference_pin``. For run 018 these are
+``-reference_pin``. For run 019 these are
 ``u_cache_queue.sb_pstamp[6][4]_reg/CLK`` on fclk in both modes (within
 0.4 ps of the mean at every corner), on lclk
 ``u_egress.u_io_stage.g_entry[1].value[293]_reg/CLK`` in func (within 0.5 ps)
@@ -245,7 +247,7 @@ layout.
 
 The scan ports are ``test_mode``, ``scan_en``, ``scan_in[31:0]`` and
 ``scan_out[31:0]``. Every flop is a scan flop (``SDFH``), and every chain
-holds the flops of one clock domain. The chains of run 018, in the order
+holds the flops of one clock domain. The chains of run 019, in the order
 after the clock tree, are given in the table below.
 
 ======  ======  =========================================  ======  ==========
@@ -259,11 +261,11 @@ cclk    2       ``scan_in[31:30]``, ``scan_out[31:30]``       103  51 to 52
 After the clock tree the flops of each domain are ordered by leaf clock
 driver. A link whose capture clock is still more than 15 ps later than its
 launch clock at FF gets a ``DLLx1`` lockup latch, clocked by the launching
-flop's clock net. Run 018 placed 163 of them. A latch passes the bit without
+flop's clock net. Run 019 placed 163 of them. A latch passes the bit without
 inversion and takes no shift. ``SDFHx*`` has only an inverted output, so each
 chain inverts once per flop, and ``scan_out`` is the last flop's inverted
 output. The chain list with every flop in order is ``scan_chains_cts.txt`` in
-the flow's build folder. In run 018 every chain shifted without a mismatch
+the flow's build folder. In run 019 every chain shifted without a mismatch
 (32 chains, 790 shifts), by the check's own command after its ``make``
 target was stopped (section 11).
 
@@ -285,7 +287,7 @@ both directions. The bump map of the accelerator is not fixed yet, and a
 sparser map raises the drop.
 
 With these feed points and each register file at its Liberty power plus the
-specification's 3 mW, sign-off of run 018 read a static IR drop of 2.25% on
+specification's 3 mW, sign-off of run 019 read a static IR drop of 2.25% on
 VDD and 2.21% on VSS, within the 3% per rail. The drop of the chip's grid up to the bumps adds to
 it, so the two levels must share the chip's budget.
 
@@ -348,7 +350,7 @@ shift the clock gates that the SDC holds open are not counted.
 ``make check-handoff-faults`` adds a constraint on a port that does not exist
 and must see that check fail.
 
-On the run 018 database every run read the netlist, the SPEF and the SDC
+On the run 019 database every run read the netlist, the SPEF and the SDC
 without a warning, found every loaded net annotated and no unconstrained
 endpoint. The runs are given in the table below with the worst slack that
 OpenSTA then read.
@@ -363,10 +365,10 @@ shift  FF      pass, 179 clock gates held open          584.1 ps     6.8 ps
 =====  ======  =======================================  ===========  ==========
 
 The setup slack equals the 13.7 ps at SS and the 584.1 ps in shift at FF that
-sign-off read in run 018. The hold slack is 0.4 ps below sign-off's 6.7 ps at
+sign-off read in run 019. The hold slack is 0.4 ps below sign-off's 6.7 ps at
 SS and 0.2 ps above its 6.6 ps at FF, and the difference was not traced to a
-path. ``make check-handoff-faults`` is not
-part of ``make signoff`` and was not run on the run 018 database.
+path. ``make check-handoff-faults``, which is not part of ``make signoff``,
+ran on the run 019 views and failed the planted SDC as it must.
 
 The RTL, the pin order and the report of hold-buffer area by cause
 (lclk-to-cclk paths, register-file pins and scan chains) are handed over with
@@ -415,35 +417,29 @@ every line of the table in both modes.
 11. Open Items
 --------------
 
-The sign-off run of run 018 ended with the line below, and the project's
+The sign-off run of run 019 ended with the line below, and the project's
 clock, four-state, hold-buffer, cell and hand-off checks passed.
 
 ::
 
     SIGNOFF PASS lifford_ord: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The items that run 018 missed or checked outside ``make signoff`` are given
-in the table below.
+The items that stay open are given in the table below.
 
 ============================  =========================================  ==================================
-Item                          Run 018                                    Limit
+Item                          Run 019                                    Limit
 ============================  =========================================  ==================================
-scan shift (``check-scan``)   passed by the check's own command, 32      every chain shifts, no mismatch
-                              chains, 790 shifts, outside make
 writes alone at 127 ns        55.68 GB/s                                 64 GB/s
 ============================  =========================================  ==================================
 
-The ``make check-scan`` of run 018 started to rebuild the ECO stage and was
-stopped there, so ``make signoff`` failed. The Makefile of ``38d6c79`` adds
-an input to the ECO stage's stamp, and the running make had read the
-Makefile of ``1aa6d7d``, so the check's own make found the stamp changed.
-The rebuild wrote no database. The check's command
-(``checks/scan_shift/scan_shift.sh``) then ran on the same final netlist and
-chain list and passed (``SCAN PASS``).
+The ECO's clock step costs setup at the enables of the clock gates that it
+moves from LVT to RVT, whose setup time there is about 33 ps longer. The
+ECO's setup step recovers it; the step itself does not read that check
+(lifford-ord Design Review, finding C16).
 
 Writes alone reach full rate up to a host round trip of 105.8 ns, which the
 specification derives, and no slot count within 64 to 128 changes that. In
-run 018 the ECO stage ran on the routed database before the GDS was written,
+run 019 the ECO stage ran on the routed database before the GDS was written,
 with 364 threshold-voltage swaps in func and one in shift. The project's clock
 check passed at SS and FF in both modes, with lclk skew 72.9 ps, fclk skew
 71.2 ps, lclk insertion 318.8 ps, cclk insertion 325.0 ps and the worst

@@ -25,19 +25,31 @@ scanned and fed.
 
 The release is built by ``make signoff`` from a clean checkout of the release
 commit, which rebuilds every stage from synthesis to GDS and the hand-off
-views and runs ``signoff run`` with the project's checks beside it.
-``make check-handoff check-handoff-faults`` then reads the views in plain
-OpenSTA. The release run fills in the table below.
+views and runs ``signoff run`` with the project's checks beside it. Run 019
+did so, and the table below gives its results.
 
-=====================  ==============================================
-Item                   Value
-=====================  ==============================================
-release commit         filled in by the release run
-run record             filled in by the release run
-``signoff run``        verdict line of the release run
-project checks         results of the release run
-hand-off STA check     ``make check-handoff`` result of the release run
-=====================  ==============================================
+==========================  ==============================================================
+Item                        Value
+==========================  ==============================================================
+release commit              ``d111c3a``
+run record                  Run 019: make signoff from a clean clone, release 1.0
+``make signoff``            ran from start to end in a clean clone of ``d111c3a`` beside
+                            the locked limits, 14:24:59 to 17:28:51 UTC on 2026-12-25,
+                            and ended without an error
+``signoff run``             ``SIGNOFF PASS lifford_ord: 28 passed; not applicable: frozen,
+                            antenna, rebuilt, levels, faults, record``
+``signoff run --release``   ``SIGNOFF PASS lifford_ord: 29 passed; not applicable: frozen,
+                            antenna, rebuilt, levels, faults``, on the same build
+project checks              check-clocks, check-scan, check-xprop, report-hold,
+                            check-cells: PASS
+hand-off STA check          ``make check-handoff``: PASS in func and shift at SS and FF
+==========================  ==============================================================
+
+Commits after ``d111c3a`` change documents, run records and project checks
+outside the flow's stages; they change no input of any stage. One of them,
+``f6a5a1d``, mends the floorplan check, which at ``d111c3a`` stopped on a
+routed database; ``make check-floorplan-routed`` of that commit passed on run
+019's final database, with every pin on its planned edge, layers and half.
 
 ---------------
 3. Deliverables
@@ -71,29 +83,26 @@ extraction rules hold one corner.
 4. Open Items
 --------------
 
-Run 018, a ``make signoff`` of commit ``38d6c79`` from a clean clone, ended
-its sign-off run with ``SIGNOFF PASS lifford_ord: 28 passed``. Its project
-checks of clocks, four-state reset, hold buffers, cells and the hand-off
-views passed. The items that it missed or did not check are given in the
-table below with their run 018 figures. The release run states which of them
-remain, with its own figures.
+Run 019 signed the design off. Its figures: setup slack +13.7 ps at SS in
+func, hold slack +6.6 ps at FF, lclk port skew 25.4 ps with no port
+register over, no signal pin over its slew limit, static IR drop 2.25% on
+VDD and 2.21% on VSS, power 198.3 mW, and no judged DRC marker. The
+project's clock check read lclk skew 72.9 ps, fclk 71.2 ps and cclk 49.2 ps,
+lclk insertion 318.8 ps and the worst clock-tree slew 57.7 ps at SS, and
+hold buffers took 4.84% of the standard-cell area at FF. The open items are
+given in the table below.
 
 ========================  ========================================================
-Item                      Run 018
+Item                      Run 019
 ========================  ========================================================
-``check-scan``            its make target started to rebuild the ECO stage and
-                          was stopped, so ``make signoff`` failed; the check's
-                          own command then passed on the same netlist
 ``writes_127_full_rate``  writes alone reach 55.68 GB/s at a 127 ns host round
-                          trip, full rate up to 105.8 ns
+                          trip, and full rate up to 105.8 ns, as the
+                          lifford-ord Specification, section 7, derives;
+                          listed in ``signoff/pending``
+ECO clock step            costs setup at the enables of clock gates that it moves
+                          to RVT, which the ECO's setup step recovers
+                          (lifford-ord Design Review, finding C16)
+DRC sample                sign-off's DRC deck ran on 56 of the die's 276 windows
+register-file views       the register files have a typical Liberty view only,
+                          read at every corner
 ========================  ========================================================
-
-The items of run 009 that run 018 closed are no longer listed. Sign-off of
-run 018 read setup slack 13.7 ps and hold slack 6.6 ps, no electrical or
-clock miss and no judged DRC marker on the routed layout, and the project's
-clock check read lclk skew 72.9 ps and the worst clock-tree slew 57.7 ps at
-SS. The ECO stage ran in the build of the GDS. ``signoff/pending`` holds only
-``writes_127_full_rate``.
-
-The release run, a ``make signoff`` from a clean clone of the release commit
-followed by ``signoff run --release`` on its build, has not been run.

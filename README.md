@@ -8,12 +8,12 @@ and PCIe ordering rules on lclk (1.0 GHz), and hands them to the CXL link
 layer on the east edge. H2D GO and WritePull responses retire a 128-slot
 scoreboard. An AXI4-Lite register port on the south edge runs on cclk, lclk
 divided by two. The design is one flat ASAP7 block of 46,697 cells at
-SLOTS = 128 (55,381 standard cells after routing in run 018), with full scan in 32 chains, built
+SLOTS = 128 (55,381 standard cells after routing in run 019), with full scan in 32 chains, built
 for sign-off in the modes func and shift.
 
-![Floorplan of the routed design, run 018](doc/images/routed.png)
+![Floorplan of the routed design, run 019](doc/images/routed.png)
 
-The picture is the final database of run 018 (commit `38d6c79`), drawn by
+The picture is the final database of run 019 (commit `d111c3a`), drawn by
 `flow/routed_image.py` as `make finish` does. The nine 128x64 register files
 of the .cache queue stand on the north edge and the ten 64x64 register files
 of the .io queue on the south edge, in facing pairs. Standard cells are
@@ -29,19 +29,23 @@ by `flow/clock_tree_image.py`.
 
 ## Status
 
-Run 018 signed the design off: its whole sign-off run ended SIGNOFF PASS.
-The RTL is frozen at commit `5f73433`, and the outline is fixed at a
-222.480 x 110.160 um core (die 25,568 um2). Release 1.0 is not yet cut.
+Release 1.0 is signed off. Run 019, the release run, ran `make signoff
+THREADS=12` from start to end in a fresh clone of commit `d111c3a` beside the
+locked limits, without a change to the clone. It rebuilt every stage from
+synthesis through placement, the clock tree, global and detailed routing,
+the ECO and finish to GDS and the views, then ran the whole `signoff run
+--record` and the project's checks, and ended without an error. The RTL is
+frozen at commit `5f73433`, and the outline is fixed at a 222.480 x 110.160
+um core (die 25,568 um2). The figures below come from run 019 unless a row
+names another. Its sign-off run ended
 
-Run 018 ran `make signoff THREADS=12` in a fresh clone of main beside the
-locked limits, made at commit `1aa6d7d` and moved during placement to
-`38d6c79`, whose only change, the clock step of the ECO, touches no earlier
-stage. It rebuilt every stage from synthesis to GDS and the views, then ran
-the whole `signoff run --record` and the project's checks. The figures below
-come from that run unless a row names another. The sign-off run ended
-`SIGNOFF PASS lifford_ord: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`.
+    SIGNOFF PASS lifford_ord: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Closed in run 018, by the project's checks: clock skew and insertion in
+and `signoff run --release` on the same build ended
+
+    SIGNOFF PASS lifford_ord: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Closed in run 019, by the project's checks: clock skew and insertion in
 every clock, mode and corner (lclk skew 72.9 ps, fclk 71.2 ps, cclk 49.2 ps
 at SS), clock-tree slew (worst 57.7 ps at SS), hold buffers (4.84% of cell
 area at FF, every buffer under a named cause), scan shift through every
@@ -50,25 +54,24 @@ hand-off views read in plain OpenSTA. The flow's final reports meet setup
 (+13.7 ps at SS) and hold (+5.3 ps at SS in shift, +6.6 ps at FF) in both
 modes with no slew, capacitance or fanout violation. The whole sign-off run
 passed every check that applies, slack, clocks, electrical, parasitics, power
-(198.3 mW), IR, DRC and LVS included.
+(198.3 mW), IR, DRC and LVS included. The final netlist and layout are
+identical to run 018's, built by the same flow. At the release commit the floorplan
+check stopped on a routed database (CI runs it on the placed one); commit
+`f6a5a1d` mends it, and it then passed on run 019's final database.
 
 Open:
 
-- `make signoff` itself exited with check-scan failed. The clone was moved to
-  `38d6c79` after make had read its Makefile, and that commit adds the clock
-  script to the ECO's stamp inputs, so the check's sub-make started the ECO
-  again. It was stopped before it wrote anything, and check-scan's own
-  command then passed on the same final netlist (run 018 record). A
-  `make signoff` that runs start to end on one commit has not been run.
-- Release 1.0: `signoff run --release` on run 018's build ended `SIGNOFF
-  PASS lifford_ord: 29 passed`, but the release run proper (a `make signoff`
-  from a clean clone of the release commit, then `--release` on its build)
-  has not been made. The integration notes and the release note carry run
-  018's figures.
+- Writes alone at a 127 ns round trip reach 55.68 GB/s (derived bound
+  105.8 ns), listed in `signoff/pending`.
 - The DRC deck ran on 56 of the die's 276 windows, as sign-off's note says;
   159,537 markers of 18 rules that stock blocks break too are not judged.
-- Writes alone at a 127 ns round trip reach 55.68 GB/s (derived bound
-  105.8 ns).
+- The ECO's clock step does not read the setup check at a clock gate's own
+  enable: moving gates from LVT to RVT lengthens their enable setup time by
+  about 33 ps, and the step took setup from -22.3 to -31.0 ps before the
+  ECO's setup step recovered it (lifford-ord Design Review, finding C16;
+  paths read on run 018's routed design).
+- The register files have a typical Liberty view only, read at every
+  corner, so their timing and power are estimates.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -89,15 +92,16 @@ Open:
 | Hold buffers | at most 10% of cell area | 4.84% (5,515 buffers, 402.0 um2) at FF, func and shift | report-hold | met |
 | SLVT share | at most 32% of cells | 16.36% | check-cells | met |
 | Utilization | 54% | 54.31% routed | check-cells | met |
-| Global route overflow | none | 0 | run 018 | met |
-| Detailed-route violations | none | 0 | run 018 | met |
+| Global route overflow | none | 0 | run 019 global route | met |
+| Detailed-route violations | none | 0 | run 019 detailed route | met |
 | Static IR drop per rail | at most 3% | VDD 2.25% (14.1 mV), VSS 2.21% | `signoff run` ir | met |
 | DRC | no class beyond a stock block's | passed | `signoff run` drc | met |
 | LVS | clean | passed | `signoff run` lvs | met |
 | Slew of signal pins (Liberty 320 ps) | none over | 0 pins over at SS, TT and FF (worst 311.1 ps at SS) | `signoff run` electrical | met |
+| Pins on their planned edges, layers and halves; no signal wire above M7 | all | 2,708 ports in place, 59,151 routed nets within M2 to M7 | check-floorplan-routed (commit `f6a5a1d`, on run 019's final database) | met |
 
 The lock check passed in the clone. The record check wrote the run's figures
-to `runs/signoff.csv`. The project's checks gave CHECK CLOCKS PASS at SS and
+to `runs/signoff.csv`, identical to the committed file. The project's checks gave CHECK CLOCKS PASS at SS and
 FF in both modes, REPORT HOLD BUFFERS PASS, SCAN PASS, XPROP PASS, CHECK
 CELLS PASS and HANDOFF STA PASS in both modes at SS and FF.
 
@@ -140,6 +144,7 @@ placement, the floorplan and scan check with its planted faults, and
 | `make signoff` | rebuilds to GDS, then the whole `signoff run --record` and the project's checks side by side; fails where one fails |
 | `make model` | the Murphi models, outside CI |
 | `make check-floorplan` | placed design against the floorplan and scan plan |
+| `make check-floorplan-routed` | the same check on the final database, with the reordered chains |
 | `make check-scan`, `check-xprop` | scan shift through every chain, four-state reset simulation |
 | `make check-clocks`, `report-hold`, `check-cells` | clock tree, hold buffers by named cause, SLVT share and utilization |
 
