@@ -58,13 +58,20 @@ build/signoff/release`` then ran on the same build and ended::
 It ran from 17:30 to 17:58 UTC (1,673 s to its last timed check), and no
 check failed.
 
-The build is the same as run 018's. The stage logs of global routing and the
-ECO read the same lines. The final netlist (``final.v``) and DEF are
+While ``--release`` ran and after it, the planted-fault copy of the
+floorplan check (``faults/final_faults.odb``), the logs of section 6 and the
+placement timing reports (which ``make check-floorplan`` builds and ``make
+signoff`` does not) were written into the same build; sign-off reads none of
+them.
+
+The build is the same as run 018's. The global-route log reads the same
+lines as run 018's, and the ECO's summary lines are those that run 018's
+record quotes. The final netlist (``final.v``) and DEF are
 byte-identical to run 018's, the SPEF differs only in its date line, and
 KLayout's layout compare finds the two GDS files identical (their headers
 carry the date). ``runs/signoff.csv``, which the record step wrote in the
 clone, is identical to the committed file of run 018. Every figure below
-therefore equals run 018's.
+was read from run 019's build and equals run 018's.
 
 Lines of the sign-off report (``build/signoff/full/report.json``)::
 
@@ -195,6 +202,10 @@ at a lockup latch's data input in a copy, and the check failed it with both::
 
     FAIL  routing: 1 of 59152 routed signal nets reach above M7
     FAIL  chain 6: 1 links not wired scan_in, SI from QN, to scan_out
+
+``make check-floorplan`` and ``make check-floorplan-faults`` of ``f6a5a1d``,
+which CI runs, passed on run 019's placed database (``routing: no signal net
+is routed yet``) and failed its planted copy with 6 faults reported.
 
 ``make check-handoff-faults`` also ran on run 019's views and failed its
 planted SDC as it must::
