@@ -409,6 +409,29 @@ buffer can go only where it is spare in both modes and at SS too. The list of
 every buffer, with its cause, path, slack and run delay, is written beside the
 report (``build/checks-timing/hold_buffers_<mode>.txt``).
 
+The report of run 019, on its final database and SPEF at FF, is given in the
+table below (56,600 standard cells of 8,314.49 um2 without fill, decap, taps
+and macros; 2,162 runs of buffers). The causes with no buffer in either mode
+(outputs on any edge, no timed path) are left out.
+
+================  =================================  =================================
+Cause             func: buffers, um2, share, spare   shift: buffers, um2, share, spare
+================  =================================  =================================
+lclk and cclk     180, 13.12, 0.16%, 172             132, 9.62, 0.12%, 98
+SRAM pins         70, 5.10, 0.06%, 10                70, 5.10, 0.06%, 10
+scan chains       325, 23.69, 0.28%, 25              325, 23.69, 0.28%, 20
+west inputs       4,045, 294.88, 3.55%, 566          4,045, 294.88, 3.55%, 465
+east inputs       175, 12.76, 0.15%, 25              175, 12.76, 0.15%, 0
+south inputs      161, 11.74, 0.14%, 156             179, 13.05, 0.16%, 174
+gated subtrees    458, 33.39, 0.40%, 246             462, 33.68, 0.41%, 250
+one subtree       101, 7.36, 0.09%, 87               127, 9.26, 0.11%, 113
+total             5,515, 402.04, 4.84%, 1,287        5,515, 402.04, 4.84%, 1,130
+================  =================================  =================================
+
+The west inputs, with 1,240 of the block's signal pins, hold most of the
+area. Every input budget has a minimum delay of 0 (section 5.2), so the
+hold of each input path is repaired inside the block.
+
 ``make report-hold-faults`` plants runs of buffers on one path of each cause
 in a copy of the placed database, with a different count on each, and checks
 every line of the table in both modes.

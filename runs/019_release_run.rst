@@ -163,8 +163,10 @@ no timed path     0                                  0
 total             5,515, 402.04, 4.84%, 1,287        5,515, 402.04, 4.84%, 1,130
 ================  =================================  =================================
 
-The west inputs take most of it, from the specification's minimum input
-delay of 0 ps on the west edge (design review, C4).
+The west inputs take most of it: every input budget has a minimum delay of
+0, and the west edge has 1,240 of the signal pins (lifford-ord Design
+Review, finding C4). The table also stands in the Integration Notes,
+section 10.
 
 6. Pin order
 ------------
