@@ -428,7 +428,7 @@ one subtree       101, 7.36, 0.09%, 87               127, 9.26, 0.11%, 113
 total             5,515, 402.04, 4.84%, 1,287        5,515, 402.04, 4.84%, 1,130
 ================  =================================  =================================
 
-The west inputs, with 1,240 of the block's signal pins, hold most of the
+The west inputs, on the edge with 1,240 interface pins, hold most of the
 area. Every input budget has a minimum delay of 0 (section 5.2), so the
 hold of each input path is repaired inside the block.
 

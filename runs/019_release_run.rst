@@ -164,7 +164,7 @@ total             5,515, 402.04, 4.84%, 1,287        5,515, 402.04, 4.84%, 1,130
 ================  =================================  =================================
 
 The west inputs take most of it: every input budget has a minimum delay of
-0, and the west edge has 1,240 of the signal pins (lifford-ord Design
+0, and the west edge has 1,240 interface pins (lifford-ord Design
 Review, finding C4). The table also stands in the Integration Notes,
 section 10.
 
