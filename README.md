@@ -55,9 +55,10 @@ hand-off views read in plain OpenSTA. The flow's final reports meet setup
 modes with no slew, capacitance or fanout violation. The whole sign-off run
 passed every check that applies, slack, clocks, electrical, parasitics, power
 (198.3 mW), IR, DRC and LVS included. The final netlist and layout are
-identical to run 018's, built by the same flow. At the release commit the floorplan
-check stopped on a routed database (CI runs it on the placed one); commit
-`f6a5a1d` mends it, and it then passed on run 019's final database.
+identical to run 018's, built by the same flow. At the release commit the
+floorplan check stopped on a routed database (CI runs it on the placed
+one); commit `f6a5a1d` mends it, and it then passed on run 019's final
+database.
 
 Open:
 
@@ -100,10 +101,11 @@ Open:
 | Slew of signal pins (Liberty 320 ps) | none over | 0 pins over at SS, TT and FF (worst 311.1 ps at SS) | `signoff run` electrical | met |
 | Pins on their planned edges, layers and halves; no signal wire above M7 | all | 2,708 ports in place, 59,151 routed nets within M2 to M7 | check-floorplan-routed (commit `f6a5a1d`, on run 019's final database) | met |
 
-The lock check passed in the clone. The record check wrote the run's figures
-to `runs/signoff.csv`, identical to the committed file. The project's checks gave CHECK CLOCKS PASS at SS and
-FF in both modes, REPORT HOLD BUFFERS PASS, SCAN PASS, XPROP PASS, CHECK
-CELLS PASS and HANDOFF STA PASS in both modes at SS and FF.
+The lock check passed in the clone. The record check wrote the run's
+figures to `runs/signoff.csv`, identical to the committed file. The
+project's checks gave CHECK CLOCKS PASS at SS and FF in both modes, REPORT
+HOLD BUFFERS PASS, SCAN PASS, XPROP PASS, CHECK CELLS PASS and HANDOFF STA
+PASS in both modes at SS and FF.
 
 IR is judged with each register file at its Liberty power plus the 3 mW that
 the limits add, about 8.8 mW, where the specification takes 3 mW. The feed
