@@ -102,7 +102,9 @@ Item                      Run 019
 ECO clock step            costs setup at the enables of clock gates that it moves
                           to RVT, which the ECO's setup step recovers
                           (lifford-ord Design Review, finding C16)
-DRC sample                sign-off's DRC deck ran on 56 of the die's 276 windows
+DRC sample                sign-off's DRC deck ran on 56 of the die's 276 windows;
+                          13 more draws by ``--seed`` passed, about 208 windows
+                          in all
 register-file views       the register files have a typical Liberty view only,
                           read at every corner
 ========================  ========================================================

@@ -245,3 +245,38 @@ registers' outputs and the hold slack at their inputs, and does not read
 the gate's own enable check. The ECO's setup step then recovered the loss
 (+5.0 ps after it in run 018). This is entered as C16 in the design review;
 the step was not changed for release 1.0.
+
+8. DRC on further windows
+-------------------------
+
+Sign-off's DRC deck ran on 56 of the die's 276 windows of 10 um in the
+sign-off run and again in ``--release`` (the same 56). ``signoff run
+--only drc --seed N`` draws other windows; it ran on run 019's build for
+seeds 1 to 13, at 7 or 8 cores, one output folder a seed
+(``build/signoff/drc-seedN``). Every run ended ``PASS  drc  3 of 3 items
+passed`` in 312 to 362 s, with 152,973 to 161,461 markers of 17 to 19 rules
+that stock blocks break too noted and not judged.
+
+``runs/scripts/drc_windows.py`` counts the windows that the runs checked,
+naming each by the lower-left corner of its shapes on one metal layer::
+
+    signoff/full: 56 windows, 56 new, 56 in all
+    signoff/drc-seed1: 56 windows, 36 new, 92 in all
+    signoff/drc-seed2: 56 windows, 26 new, 118 in all
+    signoff/drc-seed3: 56 windows, 26 new, 144 in all
+    signoff/drc-seed4: 56 windows, 14 new, 158 in all
+    signoff/drc-seed5: 56 windows, 9 new, 167 in all
+    signoff/drc-seed6: 56 windows, 9 new, 176 in all
+    signoff/drc-seed7: 55 windows, 7 new, 183 in all
+    signoff/drc-seed8: 55 windows, 8 new, 191 in all
+    signoff/drc-seed9: 55 windows, 4 new, 195 in all
+    signoff/drc-seed10: 56 windows, 8 new, 203 in all
+    signoff/drc-seed11: 56 windows, 2 new, 205 in all
+    signoff/drc-seed12: 56 windows, 2 new, 207 in all
+    signoff/drc-seed13: 56 windows, 1 new, 208 in all
+
+So about 208 distinct windows of 276 were checked, with no judged marker.
+The count is approximate: in three runs two windows took one name. The
+union grew by one or two windows a seed at the end, so the draws seem to
+come from fewer than 276 windows; which windows were never drawn, and why,
+was not looked for. The whole die has not been checked in one run.

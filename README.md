@@ -64,8 +64,11 @@ Open:
 
 - Writes alone at a 127 ns round trip reach 55.68 GB/s (derived bound
   105.8 ns), listed in `signoff/pending`.
-- The DRC deck ran on 56 of the die's 276 windows, as sign-off's note says;
-  159,537 markers of 18 rules that stock blocks break too are not judged.
+- The DRC deck ran on 56 of the die's 276 windows in the sign-off run, as
+  sign-off's note says; 159,537 markers of 18 rules that stock blocks break
+  too are not judged. Thirteen more draws (`--only drc --seed 1` to `13`)
+  on run 019's build passed on about 208 distinct windows in all; the rest
+  of the die was not drawn (run 019 record, section 8).
 - The ECO's clock step does not read the setup check at a clock gate's own
   enable: moving gates from LVT to RVT lengthens their enable setup time by
   about 33 ps, and the step took setup from -22.3 to -31.0 ps before the
