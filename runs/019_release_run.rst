@@ -280,3 +280,11 @@ The count is approximate: in three runs two windows took one name. The
 union grew by one or two windows a seed at the end, so the draws seem to
 come from fewer than 276 windows; which windows were never drawn, and why,
 was not looked for. The whole die has not been checked in one run.
+
+9. CI
+-----
+
+``.ci/run`` ran in a fresh clone of commit ``959f5f9``, outside the folder
+of the locked limits, with an empty ``HOME``, and passed in 21 min 16 s
+(``real 21m16.128s``). Its sign-off part found the lock check not
+applicable there, since the clone stood apart from the locked limits.
