@@ -653,6 +653,7 @@ Offset  Name         Access  Reset         Contents
 0x00C   STATUS       RO      live          datapath state
 0x010   ERR_STATUS   W1C     0x00000000    error bits
 0x014   IRQ_ENABLE   RW      0x00000000    interrupt enables
+0x018   ERR_FIRST    RO      0x00000000    first error pointer, from release 1.1
 0x020   CNT_REQ      RO      0x00000000    requests handed over on ``e_req``
 0x024   CNT_DATA     RO      0x00000000    lines handed over on ``e_data``
 0x028   CNT_P        RO      0x00000000    P TLPs handed over on ``e_io``
@@ -680,6 +681,8 @@ EPOCH_LIMIT  [3:0]    limit         F      flag credits, 1 to 15, a write of 0 s
 STATUS       [0]      up            0      datapath out of reset, as ``e_up``
 STATUS       [15:8]   busy          0      slots held, issued or not, 0 to 128
 IRQ_ENABLE   [11:0]   enable        0      one enable per ERR_STATUS bit
+ERR_FIRST    [3:0]    index         0      ERR_STATUS bit set first, while held is 1
+ERR_FIRST    [4]      held          0      a first error is recorded
 ===========  =======  ============  =====  ===============================================
 
 The error bits of ERR_STATUS are given in the table below. Each is set by the
@@ -722,6 +725,25 @@ set. Apart from such writes, ERR_STATUS is cleared only by a cclk reset or
 power-on reset, and events during a cclk reset may be lost. ``s_irq`` is high
 while any bit is set in both ERR_STATUS and IRQ_ENABLE, and follows a change of
 either within one cclk cycle.
+
+From release 1.1, ERR_FIRST records which ERR_STATUS bit was set first. A bit
+is newly set in a cclk cycle when its event sets it while it is clear, and
+also when its event comes in the cycle of a write that clears it, since the
+bit then stays set. While held is 0, the first cycle in which one or more bits
+are newly set records the lowest-numbered of them in index and sets held.
+While held is 1, further events leave ERR_FIRST unchanged.
+
+A write to ERR_STATUS that clears the bit named by index drops the pointer,
+and held and index return to 0. A clearing write in the cycle in which that
+bit is set again leaves the pointer held. A bit newly set in the cycle of the
+write that drops the pointer is recorded as above.
+
+Events are ordered as ERR_STATUS takes them, by cclk cycle. Errors from fclk
+pass the handshake of the Specification, section 4.9, and errors from lclk are
+gathered per cclk cycle, so events at the ports less than 16 cclk cycles apart
+may be recorded in either order. A cclk reset and power-on reset clear
+ERR_FIRST, as they clear ERR_STATUS, and a datapath reset alone leaves it
+unchanged. In release 1.0 the offset 0x018 is unmapped.
 
 8.6 Writes during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
