@@ -252,6 +252,7 @@ model:
 
 include checks/checks.mk
 include checks/timing.mk
+include eco/eco.mk
 
 check-floorplan: place
 	openroad -no_init -no_splash -exit checks/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log

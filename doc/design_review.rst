@@ -15,8 +15,10 @@ The architecture was reviewed before any design work against concrete failing
 cases, and again after it was revised. Findings R1 to R12 come from the first
 review and S1 to S5 from the second, and one reported fault was not taken.
 Findings F1 to F6 were made later, in the testbench, the model checks and the
-flow, C1 to C11 in the review of the sign-off of run 009, and C12 to C15 in
-that of run 014. Each is listed in the table below with its severity, the fix now in the
+flow, C1 to C11 in the review of the sign-off of run 009, C12 to C15 in
+that of run 014, and C16 in that of run 018. E1 to E4 come from the review of
+the release 1.1 change plan, made against the requirements, the plan, the
+release 1.0 RTL and a first draft of the RTL patch, before the ECO was run. Each is listed in the table below with its severity, the fix now in the
 specification or the reason for none, and the testbench run or flow check that
 covers it. Testbench runs are named as in the testbench.
 
@@ -190,4 +192,23 @@ C16        The ECO's clock step reads setup at its         minor     No change i
            library setup time at ENA from 60.6 to 93.2               also read the slack at the gate's ENA pin.
            ps; 25 gate enables fell below zero, worst
            -31.0 ps, on run 018's routed design.
+E1         A datapath reset clears the fclk error word of  major     The seven fclk error bits are taken into one    err_first run of the
+           the handshake while cclk reads it. ERR_STATUS             cclk flop a bit (``fclk_taken``), which         testbench, ECO
+           took it one flop a bit, but the pointer                   ERR_STATUS and the pointer read, and which is   equivalence and crossing
+           combines several bits, so it could name a bit             the only destination of the crossing. fclk      check
+           that ERR_STATUS never set, or an index of 12              errors reach ERR_STATUS one cclk cycle later,
+           to 15 that no write can drop.                             within the bound of 16.
+E2         lclk errors during a long cclk reset are taken  minor     The Interface Specification, section 8.5,       documentation
+           together in the first cycle after it, so                  states that the order of errors during a cclk
+           ERR_FIRST records the lowest, even 50 cclk                reset is not kept.
+           cycles apart.
+E3         After the pointer is dropped, a bit still set   minor     Section 8.5 defines the first bit since the     err_first run of the
+           is not recorded, so a later bit is named                  pointer was last empty, and states the drop     testbench
+           first, and the held rule contradicted the                 cycle as an exception.
+           drop-cycle rule.
+E4         The plan named no single leaf net or chain      minor     Each new flop takes the leaf nets of its        ECO shift simulation and
+           link for the new flops, and the shift                     nearest ``err_status`` flop, the chain link is  routed floorplan check
+           simulation and floorplan check would read the             named, and the ECO writes its own chain list.
+           release 1.0 chain list.                                   Section 12 of the Specification gives the
+                                                                     chain lengths of release 1.1.
 =========  ==============================================  ========  ==============================================  ========================

@@ -27,13 +27,22 @@ release 1.0 with a final netlist and layout equal to run 019's.
 ----------------
 
 The change is confined to ``ord_regs``. Every ERR_STATUS bit has a set input
-from the error events (``{lclk_sticky, fclk_errors}``) and a clear input from
-a write to ERR_STATUS (``err_clear``). The new logic is given in the table
-below.
+from the error events and a clear input from a write to ERR_STATUS
+(``err_clear``). The seven fclk error bits, which arrive through the
+fclk-to-cclk handshake, are first taken into one cclk flop a bit
+(``fclk_taken``), and both ERR_STATUS and the pointer read those flops. A
+datapath reset can clear the handshake's word while cclk reads it, and logic
+that combines several of its bits, as the pointer's does, could then record a
+bit that ERR_STATUS never sets. fclk errors reach ERR_STATUS one cclk cycle
+later than in release 1.0, at most 11.3 cclk cycles after the beat in error,
+within the 16 of the Interface Specification, section 8.5. The new logic is
+given in the table below.
 
 ================  ==========================================================
 Signal            Function
 ================  ==========================================================
+``fclk_taken``    the handshake's error word, one cclk flop a bit
+``err_set``       ``{lclk_sticky, fclk_taken}``, the set inputs of ERR_STATUS
 ``err_new``       ``err_set & (~err_status | err_clear)``, the bits newly set
                   in this cycle
 ``new_index``     lowest index with ``err_new`` set
@@ -47,55 +56,66 @@ Signal            Function
                   ERR_FIRST is ignored with OKAY
 ================  ==========================================================
 
-``cclk_reset`` clears the pointer, as it clears ERR_STATUS, so a cclk reset
-and power-on reset clear it and a datapath reset alone does not.
+``cclk_reset`` clears the pointer and ``fclk_taken``, as it clears
+ERR_STATUS, so a cclk reset and power-on reset clear them and a datapath reset
+alone does not.
 
-The registers whose next state changes are listed in the table below. Every
-other register keeps its function, which the equivalence check of the ECO's
-sign-off proves against the synthesis of the patched RTL.
+The registers whose next state changes are listed in the table below
+(``eco/registers.txt``). Every other register keeps its function, which the
+equivalence check of the ECO's sign-off proves against the synthesis of the
+patched RTL.
 
-==============================  =====  =========================================
-Register                        Bits   Change
-==============================  =====  =========================================
-``u_regs.first_held``           1      new
-``u_regs.first_index``          4      new
-``u_regs.s_rdata``              [4:0]  reads ERR_FIRST at word 0x006
-``u_regs.s_rresp``              [1]    word 0x006 is mapped
-``u_regs.s_bresp``              [1]    word 0x006 is mapped
-==============================  =====  =========================================
+==============================  ======  =========================================
+Register                        Bits    Change
+==============================  ======  =========================================
+``u_regs.fclk_taken``           [6:0]   new
+``u_regs.first_held``           1       new
+``u_regs.first_index``          [3:0]   new
+``u_regs.err_status``           [6:0]   set from ``fclk_taken``
+``u_regs.s_rdata``              [4:0]   reads ERR_FIRST at word 0x006
+``u_regs.s_rresp``              [1]     word 0x006 is mapped
+``u_regs.s_bresp``              [1]     word 0x006 is mapped
+==============================  ======  =========================================
 
-The new flops take ``fclk_errors``, which is the output of the fclk-to-cclk
-error handshake, so the ECO's crossing list names them beside
-``u_regs.err_status`` as destinations of the qualified crossing from
-``u_error_handshake.held``. All other paths into them are cclk or lclk, both
-timed as synchronous paths (the Specification, section 4.10).
+The crossing from ``u_error_handshake.held`` has ``u_regs.fclk_taken`` as its
+only destination in the ECO's crossing list. All other paths into the new
+flops are cclk or lclk, both timed as synchronous paths (the Specification,
+section 4.10), and the clock-level bound of 909 ps between fclk and cclk
+covers the new fclk paths, so no timing exception is added.
 
 ------------------
 3. ECO Procedure
 ------------------
 
 The RTL and testbench changes are patches in ``eco/``, which make applies to
-a copy of the sources. The ECO is a flow script on the release 1.0 database:
+a copy of the sources. The ECO is a set of flow scripts in ``eco/`` that start
+from the release 1.0 database:
 
 1. The patched RTL is synthesised by the flow's own synthesis script. Its
    netlist is ``files.synth`` of the ECO's sign-off.
 2. For each register in the table above, the fan-in cone of its D input is
    copied from the patched netlist into the database, back to register
-   outputs, ports and constants, which are found by name. The D input is
-   moved to the copy, and the old cone's gates that no longer drive anything
-   are removed.
-3. The new flops are scan flops, clocked by the ungated cclk leaf net that
-   clocks ``u_regs.err_status``, and are joined to the cclk scan chain that
-   holds ``u_regs.err_status`` next to it.
-4. The fillers are lifted, the new cells are placed with every other cell
-   held, and the fillers that do not overlap a new cell are put back in
-   place. The gaps left are filled anew.
-5. Timing is repaired on the new paths, with no Vt swap or other change of a
-   clock-tree cell.
-6. Only the nets whose pins changed are routed. Every other net keeps its
-   wiring.
-7. Fill checks, the final database, netlist, parasitics and GDS, and the
-   views follow, as in release 1.0.
+   outputs, macros, clock cells and ports, which are found by name. The D
+   input is moved to the copy, and the old cone's gates that no longer drive
+   anything are removed (``eco_netlist.tcl``).
+3. The new flops are scan flops. Each takes the ungated cclk leaf net and the
+   ``scan_en`` leaf net of the nearest ``err_status`` flop once it is placed.
+   They are joined, in the order of the table, to the cclk chain 31 after the
+   last ``err_status`` flop that does not end it, and the ECO writes its own
+   chain list for the shift simulation and the floorplan check.
+4. The fillers in a window around the new cells are lifted, the new cells are
+   placed with every other cell locked, and each lifted filler that overlaps
+   no new cell is put back under its name (``eco_place.tcl``,
+   ``eco_fill.tcl``). Finish fills the gaps left.
+5. Hold and setup of the paths into the changed registers and the new scan
+   links are repaired with the flow's hold buffer, ahead of each failing
+   endpoint. Every start cell and net is held, the clock tree too, so no cell
+   of the tree is swapped or resized (``eco_repair.tcl``).
+6. Only the nets whose pins changed are routed, and every other net keeps its
+   wiring (``eco_route.tcl``).
+7. The release 1.0 finish script then fills, checks and writes the final
+   database, netlist, parasitics and GDS, and the views follow, as in release
+   1.0.
 
 ---------------
 4. Estimates

@@ -726,24 +726,29 @@ power-on reset, and events during a cclk reset may be lost. ``s_irq`` is high
 while any bit is set in both ERR_STATUS and IRQ_ENABLE, and follows a change of
 either within one cclk cycle.
 
-From release 1.1, ERR_FIRST records which ERR_STATUS bit was set first. A bit
-is newly set in a cclk cycle when its event sets it while it is clear, and
-also when its event comes in the cycle of a write that clears it, since the
-bit then stays set. While held is 0, the first cycle in which one or more bits
-are newly set records the lowest-numbered of them in index and sets held.
-While held is 1, further events leave ERR_FIRST unchanged.
+From release 1.1, ERR_FIRST records which ERR_STATUS bit was set first since
+the pointer was last empty. A bit is newly set in a cclk cycle when its event
+sets it while it is clear, and also when its event comes in the cycle of a
+write that clears it, since the bit then stays set. While held is 0, the first
+cycle in which one or more bits are newly set records the lowest-numbered of
+them in index and sets held. While held is 1, further events leave ERR_FIRST
+unchanged, except in the cycle of a write that drops the pointer.
 
 A write to ERR_STATUS that clears the bit named by index drops the pointer,
 and held and index return to 0. A clearing write in the cycle in which that
 bit is set again leaves the pointer held. A bit newly set in the cycle of the
-write that drops the pointer is recorded as above.
+write that drops the pointer is recorded as above. Bits that stay set when the
+pointer is dropped are not recorded again, so the next pointer names the next
+bit to be newly set.
 
 Events are ordered as ERR_STATUS takes them, by cclk cycle. Errors from fclk
 pass the handshake of the Specification, section 4.9, and errors from lclk are
 gathered per cclk cycle, so events at the ports less than 16 cclk cycles apart
-may be recorded in either order. A cclk reset and power-on reset clear
-ERR_FIRST, as they clear ERR_STATUS, and a datapath reset alone leaves it
-unchanged. In release 1.0 the offset 0x018 is unmapped.
+may be recorded in either order. During a cclk reset, errors from fclk may be
+lost and errors from lclk are taken together in the first cycle after it, so
+their order is not kept. A cclk reset and power-on reset clear ERR_FIRST, as
+they clear ERR_STATUS, and a datapath reset alone leaves it unchanged. In
+release 1.0 the offset 0x018 is unmapped.
 
 8.6 Writes during traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~

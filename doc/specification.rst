@@ -374,7 +374,11 @@ fclk copies the sampled value as it copies the generation (section 3.2).
 
 Error events from lclk are held sticky until cclk takes them. Error events
 from fclk are held in a pending register and passed by a toggle handshake, so
-repeated events merge until the handshake completes. The event counters live
+repeated events merge until the handshake completes. From release 1.1 the
+handshake's word is taken into one cclk flop a bit (``fclk_taken``), which
+ERR_STATUS and the first error pointer ERR_FIRST read (Interface
+Specification, section 8.5). A datapath reset can clear the word while cclk
+reads it, so no logic that combines several of its bits reads it directly. The event counters live
 in lclk, where the datapath reset clears them, and are read as a synchronous
 path.
 
@@ -928,6 +932,10 @@ fclk    3,623   10      362 or 363
 lclk    7,055   20      352 or 353
 cclk    103     2       51 or 52
 ======  ======  ======  ================
+
+Release 1.1 adds twelve cclk flops to chain 31, after the last ``err_status``
+flop that does not end it, so the cclk chains then hold 51 and 64 flops
+(Release 1.1 Change Plan, section 3).
 
 ------------------------
 13. Sign-off Targets

@@ -1,0 +1,55 @@
+# ==============================================================================
+# eco_fill.tcl   Put the lifted fillers back where they still fit
+# ==============================================================================
+
+source flow/settings.tcl
+
+set eco_dir $::env(ECO_FLOW)
+read_db $eco_dir/eco_repaired_shift.odb
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# Cells placed by the ECO, by row
+set placed_by_row {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend placed_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+set restored 0
+set dropped  {}
+set handle [open $eco_dir/fillers_lifted.txt r]
+while {[gets $handle line] >= 0} {
+    lassign $line name master_name x y orient
+    set master [$db findMaster $master_name]
+    set x_high [expr {$x + [$master getWidth]}]
+    set overlap 0
+    if {[dict exists $placed_by_row $y]} {
+        foreach span [dict get $placed_by_row $y] {
+            if {[lindex $span 0] < $x_high && [lindex $span 1] > $x} {
+                set overlap 1
+                break
+            }
+        }
+    }
+    if {$overlap} {
+        lappend dropped $name
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+close $handle
+puts "ECO fill: $restored fillers put back, [llength $dropped] dropped under new cells"
+
+set handle [open $eco_dir/fillers_dropped.txt w]
+puts $handle [join [lmap name $dropped {string map {\\ {}} $name}] \n]
+close $handle
+
+write_db $eco_dir/eco_filled.odb
