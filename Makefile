@@ -220,15 +220,20 @@ check-handoff-faults:
 # ------------------------------------------------------------------------------
 
 # The whole sign-off run and the project's own checks on the final database,
-# side by side. Every check runs, and the target fails when any of them fails.
+# side by side, for each release. Every check runs, and the target fails when
+# any of them fails.
 SIGNOFF_OUT := build/signoff/full
-SIGNOFF_OWN := check-scan check-xprop check-clocks report-hold check-cells check-handoff
+SIGNOFF_OWN := check-scan check-xprop check-clocks report-hold check-cells check-handoff check-floorplan-routed
 SIGNOFF_JOBS := signoff-run $(addprefix signoff-own-,$(SIGNOFF_OWN))
 
 .PHONY: signoff-run $(addprefix signoff-own-,$(SIGNOFF_OWN))
 
+# Release 1.0 first, then the release 1.1 ECO on its database (eco/eco.mk).
 signoff: finish views
-	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_JOBS)) $(SIGNOFF_JOBS)
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_JOBS)) $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
 
 signoff-run:
 	signoff run signoff/lifford_ord.toml --record -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD_DIR)/logs/signoff.log 2>&1; \
@@ -282,15 +287,15 @@ check-floorplan-routed-faults: finish
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The bench, its mutants and coverage run beside the flow, which ends at global
-# placement
+# The bench, its mutants and coverage of each release run beside the flow,
+# which ends at global placement
 ci-function:
 	signoff run signoff/lifford_ord.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci-function
 
 ci-flow: check-floorplan check-floorplan-faults
 
 ci:
-	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) -j 3 ci-function ci-flow eco-ci-function
 	signoff run signoff/lifford_ord.toml --early $(BUILD_DIR)/placed.odb -j 8 --out build/signoff/ci-early
 
 clean:

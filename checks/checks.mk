@@ -5,6 +5,7 @@
 CHECKS_DIR   := build/checks
 SCAN_NETLIST ?= $(BUILD_DIR)/final.v
 SCAN_CHAINS  ?= $(BUILD_DIR)/scan_chains_cts.txt
+XPROP_RTL    ?= rtl
 
 .PHONY: check-scan check-scan-faults check-xprop check-xprop-faults
 
@@ -55,7 +56,7 @@ check-scan-faults: $(SCAN_NETLIST) $(SCAN_CHAINS)
 # ------------------------------------------------------------------------------
 
 check-xprop:
-	checks/xprop/xprop.sh rtl $(CHECKS_DIR)/xprop
+	checks/xprop/xprop.sh $(XPROP_RTL) $(CHECKS_DIR)/xprop
 
 # Each RTL copy must fail on the port behind its removed reset
 XPROP_FAULTS := output_stage_reset:e_req_valid bvalid_reset:s_bvalid

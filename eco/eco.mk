@@ -123,3 +123,47 @@ $(ECO_FLOW)/views/lifford_ord_%.sdc: $(ECO_FLOW)/final.gds $(STAMPS)/views.sha
 
 $(ECO_FLOW)/views/lifford_ord_pins.txt: $(ECO_FLOW)/final.gds $(STAMPS)/pins.sha
 	BUILD_DIR=$(ECO_FLOW) $(ECO_OPENROAD) flow/pin_order.tcl 2>&1 | tee $(ECO_FLOW)/logs/pin_order.log
+
+# ------------------------------------------------------------------------------
+# Sign-off of the ECO
+# ------------------------------------------------------------------------------
+
+# The ECO's whole sign-off run and the project's checks on its database, with
+# the ECO's own chain list, patched RTL and views. The checks are called with
+# their inputs named, so that no stage of release 1.0 is remade for them.
+ECO_SIGNOFF_OUT := build/signoff/eco
+ECO_OWN         := check-scan check-xprop check-clocks report-hold check-cells check-handoff
+ECO_JOBS        := eco-signoff-run $(addprefix eco-own-,$(ECO_OWN)) eco-own-check-floorplan-routed
+ECO_CHECK_VARS  := CHECKS_DIR=$(ECO_DIR)/checks SCAN_NETLIST=$(ECO_FLOW)/final.v \
+                   SCAN_CHAINS=$(ECO_FLOW)/scan_chains_cts.txt XPROP_RTL=$(ECO_SRC)/rtl \
+                   TIMING_DIR=$(ECO_DIR)/checks-timing TIMING_DB=$(ECO_FLOW)/final.odb \
+                   TIMING_REFERENCE_DB=$(BUILD_DIR)/placed.odb TIMING_TREE_DB=$(BUILD_DIR)/cts.odb \
+                   TIMING_SPEF_SS=$(ECO_FLOW)/final.spef TIMING_SPEF_FF=$(ECO_FLOW)/final.spef \
+                   HANDOFF_CHECK_DIR=$(ECO_DIR)/checks-handoff
+
+.PHONY: eco-signoff-run $(addprefix eco-own-,$(ECO_OWN)) eco-own-check-floorplan-routed
+
+eco-signoff: eco-layout eco-views
+	$(MAKE) --no-print-directory -k -j $(words $(ECO_JOBS)) $(ECO_JOBS)
+
+eco-signoff-run:
+	@mkdir -p $(ECO_FLOW)/logs
+	signoff run signoff/lifford_ord_eco.toml --record -j $(THREADS) --out $(ECO_SIGNOFF_OUT) > $(ECO_FLOW)/logs/signoff.log 2>&1; \
+	status=$$?; tail -40 $(ECO_FLOW)/logs/signoff.log; exit $$status
+
+$(addprefix eco-own-,$(ECO_OWN)): eco-own-%:
+	@HANDOFF_DIR=$(ECO_FLOW)/views $(MAKE) --no-print-directory $* $(ECO_CHECK_VARS) > $(ECO_FLOW)/logs/$*.log 2>&1; \
+	status=$$?; echo "== eco $*"; cat $(ECO_FLOW)/logs/$*.log; [ $$status -eq 0 ] || echo "eco $* FAILED"; exit $$status
+
+eco-own-check-floorplan-routed:
+	@CHECK_DB=$(ECO_FLOW)/final.odb CHECK_CHAINS=$(ECO_FLOW)/scan_chains_cts.txt \
+	    openroad -no_init -no_splash -exit checks/check_floorplan.tcl > $(ECO_FLOW)/logs/check_floorplan_routed.log 2>&1; \
+	status=$$?; echo "== eco check-floorplan-routed"; cat $(ECO_FLOW)/logs/check_floorplan_routed.log; \
+	[ $$status -eq 0 ] || echo "eco check-floorplan-routed FAILED"; exit $$status
+
+# ------------------------------------------------------------------------------
+# Continuous integration of the ECO's function
+# ------------------------------------------------------------------------------
+
+eco-ci-function: $(ECO_DIR)/design.json
+	signoff run signoff/lifford_ord_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/eco-ci-function
