@@ -49,7 +49,63 @@ if {[llength $open_nets]} {
     error "[llength $open_nets] nets have no wire: [lrange $open_nets 0 9]"
 }
 
-drt::check_drc -output_file $build_dir/reports/final_drc.rpt
+# ------------------------------------------------------------------------------
+# Router DRC
+# ------------------------------------------------------------------------------
+
+# The memory of drt::check_drc grows with its box, to 46.2 GB for the whole
+# die at 12 threads (run 019), so the die is checked in strips of seven
+# workers, each seven global-routing cells wide. A strip is checked with one
+# worker of margin on both sides, because a marker beside a worker edge is
+# found only by the worker beyond it, and keeps the markers whose box starts
+# inside it. Every marker is then reported once.
+
+# Detailed routing's category, superseded by the strips
+set routed_markers [$block findMarkerCategory DRC]
+if {$routed_markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $routed_markers
+}
+
+set worker_cells 7
+set strip_cells  [expr {7 * $worker_cells}]
+set grid_x       [concat [[$block getGCellGrid] getGridX] [[$block getDieArea] xMax]]
+set cells        [expr {[llength $grid_x] - 1}]
+set die_y        [list [[$block getDieArea] yMin] [[$block getDieArea] yMax]]
+
+set strips {}
+for {set start 0} {$start < $cells} {incr start $strip_cells} {
+    set end    [expr {min($start + $strip_cells, $cells)}]
+    set name   "DRC [expr {[llength $strips] + 1}]"
+    set left   [lindex $grid_x [expr {max($start - $worker_cells, 0)}]]
+    set right  [lindex $grid_x [expr {min($end + $worker_cells, $cells)}]]
+    drt::check_drc -box [list $left [lindex $die_y 0] $right [lindex $die_y 1]] \
+        -output_file $build_dir/reports/final_drc_strip.rpt -marker_name $name
+
+    set low  [expr {$start == 0 ? -inf : [lindex $grid_x $start]}]
+    set high [expr {$end == $cells ? inf : [lindex $grid_x $end]}]
+    set category [$block findMarkerCategory $name]
+    foreach group [$category getMarkerCategories] {
+        foreach marker [$group getMarkers] {
+            set x [[$marker getBBox] xMin]
+            if {$x < $low || $x >= $high} {
+                odb::dbMarker_destroy $marker
+            }
+        }
+    }
+    $category setDescription [format "x %.3f to %.3f um" \
+        [ord::dbu_to_microns [lindex $grid_x $start]] [ord::dbu_to_microns [lindex $grid_x $end]]]
+    lappend strips $category
+}
+
+set report [open $build_dir/reports/final_drc.rpt w]
+foreach category $strips {
+    $category writeTR $build_dir/reports/final_drc_strip.rpt
+    set strip_report [open $build_dir/reports/final_drc_strip.rpt]
+    puts -nonewline $report [read $strip_report]
+    close $strip_report
+}
+close $report
+file delete $build_dir/reports/final_drc_strip.rpt
 
 # ------------------------------------------------------------------------------
 # Outputs
