@@ -52,4 +52,31 @@ set handle [open $eco_dir/fillers_dropped.txt w]
 puts $handle [join [lmap name $dropped {string map {\\ {}} $name}] \n]
 close $handle
 
+# ------------------------------------------------------------------------------
+# Nets to route
+# ------------------------------------------------------------------------------
+
+# Every net whose pins changed loses its wire and is routed again whole.
+set handle [open $eco_dir/nets_changed.txt r]
+set names [lsort -unique [string map {\\ {}} [split [string trim [read $handle]] \n]]]
+close $handle
+set routed {}
+foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$net eq "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} {
+        continue
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    lappend routed [$net getName]
+}
+set handle [open $eco_dir/nets_route.txt w]
+puts $handle [join $routed \n]
+close $handle
+puts "ECO fill: [llength $routed] nets to route"
+
 write_db $eco_dir/eco_filled.odb

@@ -60,10 +60,12 @@ if {[llength $open_nets]} {
 # found only by the worker beyond it, and keeps the markers whose box starts
 # inside it. Every marker is then reported once.
 
-# Detailed routing's category, superseded by the strips
-set routed_markers [$block findMarkerCategory DRC]
-if {$routed_markers ne "NULL"} {
-    odb::dbMarkerCategory_destroy $routed_markers
+# Categories of earlier checks, superseded by the strips: detailed routing's,
+# and an earlier finish's on a database that is finished again by an ECO
+foreach category [$block getMarkerCategories] {
+    if {[string match DRC* [$category getName]]} {
+        odb::dbMarkerCategory_destroy $category
+    }
 }
 
 set worker_cells 7
