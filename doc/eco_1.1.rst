@@ -121,16 +121,21 @@ from the release 1.0 database:
 4. Estimates
 ---------------
 
-The ECO's own sign-off targets bound the change. They are set from the
-estimates in the table below, made from the synthesis of the patched RTL
-before the ECO was run.
+The ECO's own sign-off targets bound the change. They were set from the
+estimates in the table below, which come from the cone extraction and a
+trial of the netlist, placement, hold and fill steps on the release 1.0
+database, before any routing or sign-off of the ECO. Fillers count as cells:
+those under new cells are removed, and finish fills the gaps left with new
+ones.
 
-===============  ========  ===============================================
-Figure           Bound     Estimate
-===============  ========  ===============================================
-cells_added      TBD
-cells_removed    TBD
-cells_resized    TBD
-cells_moved      TBD
-nets_rerouted    TBD
-===============  ========  ===============================================
+===============  =====  ====================================================
+Figure           Bound  Estimate
+===============  =====  ====================================================
+cells_added      1,600  281 cone cells, 12 flops, 18 hold buffers, and new
+                        fillers in the gaps, at most one for each of the
+                        1,021 fillers removed
+cells_removed    1,300  94 cells of the old cones, 1,021 fillers
+cells_resized    0      no start cell is sized, since every one is held
+cells_moved      0      every start cell is locked during placement
+nets_rerouted    600    470 nets whose pins changed
+===============  =====  ====================================================

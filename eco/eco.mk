@@ -49,7 +49,7 @@ INPUTS_eco_netlist := eco/cone_extract.py eco/registers.txt eco/eco_netlist.tcl 
 INPUTS_eco_place   := eco/eco_place.tcl $(SETTINGS)
 INPUTS_eco_repair  := eco/eco_repair.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 INPUTS_eco_fill    := eco/eco_fill.tcl $(SETTINGS)
-INPUTS_eco_route   := eco/eco_route.tcl flow/global_route.tcl flow/detail_route.tcl $(LAYOUT_SETTINGS)
+INPUTS_eco_route   := eco/eco_route.tcl eco/eco_route.py flow/global_route.tcl flow/detail_route.tcl $(LAYOUT_SETTINGS)
 INPUTS_eco_finish  := $(INPUTS_finish)
 
 $(ECO_STAMPS)/%.sha: FORCE
@@ -80,7 +80,8 @@ $(ECO_FLOW)/eco_filled.odb: $(ECO_FLOW)/eco_repaired_shift.odb $(ECO_STAMPS)/eco
 
 # Only the nets whose pins changed are routed; every other wire is held.
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco_filled.odb $(ECO_STAMPS)/eco_route.sha
-	$(ECO_ENV) $(ECO_TIME) $(ECO_OPENROAD) eco/eco_route.tcl 2>&1 | tee $(ECO_FLOW)/logs/eco_route.log
+	ECO_IN=$(ECO_FLOW)/eco_filled.odb ECO_OUT=$@ ECO_NETS=$(ECO_FLOW)/nets_route.txt \
+	    $(ECO_TIME) $(ECO_OPENROAD) eco/eco_route.tcl 2>&1 | tee $(ECO_FLOW)/logs/eco_route.log
 
 # The release 1.0 finish on the ECO's database: fill of the gaps left, the
 # final checks, database, netlist, parasitics and GDS

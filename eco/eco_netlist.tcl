@@ -181,9 +181,10 @@ dict for {name net} $new_nets {
 # read. Registers, macros, clock cells and physical cells are never removed.
 set removable {^(INV|BUF|HB|AND|OR|NAND|NOR|XOR|XNOR|A2O|AO|OA|AOI|OAI|MAJ|MAJI|FA|HA|TIE)}
 set removed_cells {}
-set work $old_d_nets
+# The work list holds names, since a net met twice may be gone by then.
+set work [lmap net $old_d_nets {$net getName}]
 while {[llength $work]} {
-    set net  [lindex $work 0]
+    set net  [$block findNet [lindex $work 0]]
     set work [lrange $work 1 end]
     if {$net eq "NULL" || [$net getBTermCount] > 0} {
         continue
@@ -220,7 +221,7 @@ while {[llength $work]} {
         }
         foreach input [$inst getITerms] {
             if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                lappend work [$input getNet]
+                lappend work [[$input getNet] getName]
                 dict set changed_nets [[$input getNet] getName] 1
             }
         }

@@ -30,3 +30,38 @@ start  = "build/flow/final.odb"
 keep   = ["placement", "clock_tree", "pins", "pin_order", "outline"]
 except = []
 reason = "to be filled from the check's own report"
+
+# ------------------------------------------------------------------------------
+# Faults of the release 1.1 change
+# ------------------------------------------------------------------------------
+
+# The pointer's priority is reversed in the patched copy of the sources, and
+# the err_first run of the bench must fail on it.
+[[fault]]
+name  = "err_first_priority"
+build = "make eco-src && patch -p1 -d build/eco/src < tests/cases/err_first_priority.patch"
+fails = "bench"
+
+# ------------------------------------------------------------------------------
+# Size of the change, from the estimates of the change plan
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 1600
+
+[[goal]]
+figure = "cells_removed"
+max    = 1300
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 600
