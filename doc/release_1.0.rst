@@ -83,7 +83,11 @@ extraction rules hold one corner.
 4. Open Items
 --------------
 
-Run 019 signed the design off. Its figures: setup slack +13.7 ps at SS in
+Run 019 gave SIGNOFF PASS from the sign-off command, and every project check
+passed, with one requirement missed and listed: writes alone at a 127 ns host
+round trip reach 55.68 GB/s, not full rate (first row of the table below).
+By the specification's rule a listed miss leaves the design not signed off.
+Its figures: setup slack +13.7 ps at SS in
 func, hold slack +6.6 ps at FF, lclk port skew 25.4 ps with no port
 register over, no signal pin over its slew limit, static IR drop 2.25% on
 VDD and 2.21% on VSS, power 198.3 mW, and no judged DRC marker. The
@@ -104,7 +108,10 @@ ECO clock step            costs setup at the enables of clock gates that it move
                           (lifford-ord Design Review, finding C16)
 DRC sample                sign-off's DRC deck ran on 56 of the die's 276 windows;
                           13 more draws by ``--seed`` passed, about 208 windows
-                          in all
+                          in all, and no further draws are made
+finish memory             finish peaked at 46.2 GB at 12 threads in run 019; the
+                          router's DRC check now runs in strips (20.8 GB), which
+                          leaves final.def, final.v and the GDS unchanged
 register-file views       the register files have a typical Liberty view only,
                           read at every corner
 ========================  ========================================================

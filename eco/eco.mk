@@ -80,7 +80,7 @@ $(ECO_FLOW)/eco_filled.odb: $(ECO_FLOW)/eco_repaired_shift.odb $(ECO_STAMPS)/eco
 
 # Only the nets whose pins changed are routed; every other wire is held.
 $(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco_filled.odb $(ECO_STAMPS)/eco_route.sha
-	ECO_IN=$(ECO_FLOW)/eco_filled.odb ECO_OUT=$@ ECO_NETS=$(ECO_FLOW)/nets_route.txt \
+	ECO_IN=$(ECO_FLOW)/eco_filled.odb ECO_OUT=$@ ECO_NETS=$(ECO_FLOW)/nets_route.txt ECO_CELLS=$(ECO_FLOW)/cells_placed.txt \
 	    $(ECO_TIME) $(ECO_OPENROAD) eco/eco_route.tcl 2>&1 | tee $(ECO_FLOW)/logs/eco_route.log
 
 # The release 1.0 finish on the ECO's database: fill of the gaps left, the

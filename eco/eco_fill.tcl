@@ -9,11 +9,21 @@ read_db $eco_dir/eco_repaired_shift.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-# Cells placed by the ECO, by row
+# Cells placed by the ECO (new cells and hold buffers), by row
+set added {}
+set handle [open $eco_dir/cells_added.txt r]
+while {[gets $handle name] >= 0} {
+    dict set added $name 1
+}
+close $handle
+set placed_names {}
 set placed_by_row {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
         continue
+    }
+    if {[dict exists $added [string map {\\ {}} [$inst getName]]] || [string match eco_hold_* [$inst getName]]} {
+        dict set placed_names [$inst getName] 1
     }
     set box [$inst getBBox]
     dict lappend placed_by_row [$box yMin] [list [$box xMin] [$box xMax]]
@@ -74,6 +84,15 @@ foreach name $names {
     }
     lappend routed [$net getName]
 }
+# Cells that the ECO placed, whose pins the router must reach
+set handle [open $eco_dir/cells_placed.txt w]
+foreach inst [$block getInsts] {
+    if {[dict exists $placed_names [$inst getName]]} {
+        puts $handle [string map {\\ {}} [$inst getName]]
+    }
+}
+close $handle
+
 set handle [open $eco_dir/nets_route.txt w]
 puts $handle [join $routed \n]
 close $handle

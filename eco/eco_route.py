@@ -3,6 +3,7 @@
 # ==============================================================================
 
 import hashlib
+import os
 import sys
 
 import odb
@@ -152,18 +153,37 @@ def hold(eco_in, net_file, scratch_out):
 
     # Pin shapes of the changed nets, bucketed on a 1 um grid, to find held
     # wiring that lies on them
+    # A pin is reached through a via to the layer above, so wiring on that
+    # layer within one of its pitches of the pin blocks it as well.
     bucket = block.getDbUnitsPerMicron()
+    tech = db.getTech()
     pins = {}
+
+    def add_pin(layer_name, box, name, net_name):
+        for x in range(box[0] // bucket, box[2] // bucket + 1):
+            for y in range(box[1] // bucket, box[3] // bucket + 1):
+                pins.setdefault((layer_name, x, y), []).append((box, name, net_name))
+
+    # With ECO_CELLS, only the pins of the cells that the ECO placed are
+    # checked, since a start cell's pin already has its access.
+    placed = None
+    if os.environ.get("ECO_CELLS"):
+        placed = set(read_names(os.environ["ECO_CELLS"]))
     for net in changed:
         for iterm in net.getITerms():
+            if placed is not None and iterm.getInst().getName().replace("\\", "") not in placed:
+                continue
             name = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
             for layer, rect in iterm.getGeometries():
                 if layer is None or layer.getType() != "ROUTING":
                     continue
                 box = (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
-                for x in range(box[0] // bucket, box[2] // bucket + 1):
-                    for y in range(box[1] // bucket, box[3] // bucket + 1):
-                        pins.setdefault((layer.getName(), x, y), []).append((box, name, net.getName()))
+                add_pin(layer.getName(), box, name, net.getName())
+                above = tech.findRoutingLayer(layer.getRoutingLevel() + 1)
+                if above is not None:
+                    halo = above.getPitch()
+                    add_pin(above.getName(), (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo),
+                            name, net.getName())
     blocked = set()
     blockers = set()
 
@@ -258,7 +278,8 @@ def overlap(first, second):
 
 
 def open_terms(net):
-    """Terminals that the net's wire does not reach, and its count of wire islands."""
+    """Terminals that the net's wire does not reach, and its count of wire
+    islands, pieces joined by a terminal's shapes counting as one."""
     boxes = []
     paths = odb.dbWirePathItr()
     paths.begin(net.getWire())
@@ -294,8 +315,6 @@ def open_terms(net):
             if any(layer_a == layer_b and overlap(box_a, box_b)
                    for layer_a, box_a in boxes[i] for layer_b, box_b in boxes[j]):
                 parent[root(i)] = root(j)
-    islands = len({root(i) for i in range(len(boxes))})
-
     missing = []
     terms = []
     for iterm in net.getITerms():
@@ -317,6 +336,13 @@ def open_terms(net):
         if not hits:
             missing.append(name)
         reached |= hits
+
+        # A terminal's own shapes join the wire pieces that land on it.
+        hits = sorted(hits)
+        for other in hits[1:]:
+            if root(other) != root(hits[0]):
+                parent[root(other)] = root(hits[0])
+    islands = len({root(i) for i in range(len(boxes))})
     return missing, islands
 
 
@@ -505,6 +531,18 @@ def check(eco_out, net_file, drc_report, marker_file, margin_um):
             while paths.getNextShape(path_shape):
                 xs += [path_shape.shape.xMin(), path_shape.shape.xMax()]
                 ys += [path_shape.shape.yMin(), path_shape.shape.yMax()]
+    # Nets that were lifted off new pins can span the die, and a whole-die
+    # check took 49 GB, so with ECO_CELLS the box is the placed cells'
+    # window. Finish checks the whole die in strips.
+    if os.environ.get("ECO_CELLS"):
+        placed = set(read_names(os.environ["ECO_CELLS"]))
+        xs = []
+        ys = []
+        for inst in block.getInsts():
+            if inst.getName().replace("\\", "") in placed:
+                inst_box = inst.getBBox()
+                xs += [inst_box.xMin(), inst_box.xMax()]
+                ys += [inst_box.yMin(), inst_box.yMax()]
     margin = int(float(margin_um) * block.getDbUnitsPerMicron())
     die = block.getDieArea()
     box = (max(min(xs) - margin, die.xMin()), max(min(ys) - margin, die.yMin()),
