@@ -27,6 +27,11 @@ final netlist and layout are identical to those of run 018, from the same
 flow. Where run 019 gave no figure, the text says so, and section 11 lists
 the open items.
 
+Release 1.1 adds the register ERR_FIRST at offset 0x018 as an ECO on release
+1.0's final database, with the same outline, pins, pin order, placement and
+clock tree (run 020, lifford-ord Release 1.1). These notes hold for it too,
+except where they name release 1.1.
+
 ---------
 2. Clocks
 ---------
@@ -257,6 +262,10 @@ fclk    10      ``scan_in[9:0]``, ``scan_out[9:0]``         3,623  362 to 363
 lclk    20      ``scan_in[29:10]``, ``scan_out[29:10]``     7,055  352 to 353
 cclk    2       ``scan_in[31:30]``, ``scan_out[31:30]``       103  51 to 52
 ======  ======  =========================================  ======  ==========
+
+Release 1.1 adds twelve cclk flops to chain 31, after ``u_regs.err_status[2]``,
+so its cclk chains hold 51 and 64 flops (115 in all). Its chain list is
+``scan_chains_cts.txt`` in the ECO's build folder.
 
 After the clock tree the flops of each domain are ordered by leaf clock
 driver. A link whose capture clock is still more than 15 ps later than its

@@ -59,10 +59,10 @@ global_route -congestion_report_file $eco_dir/congestion.rpt -verbose
 # so it stops after 30.
 detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 30 -verbose 1
 
-# End-of-line and corner markers against held wiring are let stand: the
-# release 1.0 database carries 670 of them (router check of run 019's
-# finish), and sign-off's routing and DRC checks passed it. Any other
-# violation stops the ECO.
+# End-of-line and corner markers against held wiring are let stand here, so
+# that the run reaches finish and sign-off, which judge them. In run 020
+# sign-off's routing and DRC checks failed on such markers at the rerouted
+# nets (signoff/pending). Any other violation stops the ECO.
 set accepted {Lef58EolKeepOut eolKeepOut Lef58SpacingEndOfLine EOL {Corner Spacing}}
 set violations {}
 if {[file exists $eco_dir/route_drc.rpt]} {
@@ -91,10 +91,9 @@ exec {*}$helper splice $eco_in $eco_nets $eco_dir/routed.odb $eco_out $eco_dir/e
 
 # The router checks plain spacing to the special shapes, but neither corner
 # spacing nor end-of-line keep-out, so drt::check_drc runs on the spliced
-# database around the routed nets. A short on a routed net fails the
-# script. Its other markers on routed nets fail it only under
-# ECO_MARKER_LIMIT, because the released database carries markers of the
-# same kinds that the full route accepted.
+# database around the placed cells. A short on a routed net fails the
+# script. Its other markers on routed nets are counted, and fail it only
+# under ECO_MARKER_LIMIT; sign-off's routing check judges them.
 set check_margin 1.0
 exec {*}$helper check $eco_out $eco_nets $eco_dir/check_drc.rpt $eco_dir/markers.txt $check_margin \
     >@ stdout 2>@ stderr

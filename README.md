@@ -29,15 +29,73 @@ by `flow/clock_tree_image.py`.
 
 ## Status
 
-Release 1.0 is signed off. Run 019, the release run, ran `make signoff
-THREADS=12` from start to end in a fresh clone of commit `d111c3a` beside the
-locked limits, without a change to the clone. It rebuilt every stage from
-synthesis through placement, the clock tree, global and detailed routing,
-the ECO and finish to GDS and the views, then ran the whole `signoff run
---record` and the project's checks, and ended without an error. The RTL is
-frozen at commit `5f73433`, and the outline is fixed at a 222.480 x 110.160
-um core (die 25,568 um2). The figures below come from run 019 unless a row
-names another. Its sign-off run ended
+Two releases are built. Release 1.0 is the design as it was routed and handed
+over. Release 1.1 adds the register ERR_FIRST (offset 0x018, the first error
+pointer) as an ECO on release 1.0's final database, as the Release 1.1 Change
+Plan (`doc/eco_1.1.rst`) and the release note (`doc/release_1.1.rst`)
+describe.
+
+Release 1.0 gave SIGNOFF PASS from the sign-off command, and every project
+check passed on its database, with one requirement missed and listed: writes
+alone at a 127 ns host round trip reach 55.68 GB/s, not full rate. The
+Specification, section 7, derives full rate for writes alone up to a 105.8
+ns round trip. By the specification's rule that listed miss leaves the design
+not signed off, and it stands in `signoff/pending`. Release 1.1 is not signed
+off: its sign-off run failed the routing and DRC checks on the nets that the
+ECO routed again, and both stand in `signoff/pending` too.
+
+### Release 1.1
+
+Run 020 applied the ECO to release 1.0's final database in the working build
+and ran the ECO's whole sign-off configuration (`signoff/lifford_ord_eco.toml`)
+and the project's checks on the result. Its figures come from the ECO scripts
+of commit `f07bc23` and the sign-off configuration of commit `7807982`. The ECO copied the fan-in cones of 26 registers from the
+patched synthesis (311 cells added with 18 hold buffers, 94 removed, none
+resized or moved), placed them with every start cell locked, and routed only
+858 nets. Its sign-off run ended
+
+    SIGNOFF FAIL lifford_ord_eco (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, record
+
+Routing found 183 LEF rule markers (161 corner spacing, 18 end-of-line
+keep-out, 3 end-of-line spacing, 1 metal spacing, no short) and the DRC deck
+62 spacing markers (M2.S.6, M3.S.6, M4.S.2), where release 1.0 passed both.
+The ECO's router takes the held wiring as special shapes and checks neither
+corner spacing nor end-of-line rules against it; its own check had found 133
+such markers on the routed nets. Every other check passed: equivalence with
+the patched synthesis, the RTL comparison, crossings, timing (setup +13.1 ps
+at SS, hold +6.2 ps at FF), power (198.3 mW), IR (2.25%), LVS, the planted
+fault of the new logic (the errors run fails on it), and the frozen check
+keeping placement, clock tree, pins, pin order and
+outline, and the ECO's own bounds on cells added, removed, resized and moved
+and on nets rerouted. The project's checks all passed on the ECO's database:
+shift simulation through all 32 chains (790 shifts, 0 failing), four-state
+reset on the patched RTL, clock check (lclk skew 72.9 ps, fclk 71.6, cclk
+48.7 at SS), hold buffers 4.81% of cell area, SLVT 16.37%, utilization
+54.40%, the routed floorplan check and the hand-off STA of its views. The
+flow's final reports give setup +13.1 ps at SS and hold +6.2 ps at FF, against
++13.7 and +6.6 ps in release 1.0. Run 020's record gives the before-and-after
+table.
+
+Open for release 1.1:
+
+- Routing and DRC of the rerouted nets, as above (`signoff/pending`). The
+  next step is a route in which held wiring is seen with its full rules, or a
+  repair of the marked nets, and a new sign-off run.
+- `make signoff` from a clean clone, which rebuilds release 1.0 and then the
+  ECO, has not run; run 020 ran the ECO stages in a build whose release 1.0
+  stages are run 019's.
+
+### Release 1.0
+
+Run 019, the release run, ran `make signoff THREADS=12` from start to end in
+a fresh clone of commit `d111c3a` beside the locked limits, without a change
+to the clone. It rebuilt every stage from synthesis through placement, the
+clock tree, global and detailed routing, the Vt-swap ECO and finish to GDS and
+the views, then ran the whole `signoff run --record` and the project's checks,
+and ended without an error. The RTL of release 1.0 is frozen at commit
+`5f73433`, and the outline is fixed at a 222.480 x 110.160 um core (die
+25,568 um2). The figures below come from run 019 unless a row names another.
+Its sign-off run ended
 
     SIGNOFF PASS lifford_ord: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -54,13 +112,17 @@ hand-off views read in plain OpenSTA. The flow's final reports meet setup
 (+13.7 ps at SS) and hold (+5.3 ps at SS in shift, +6.6 ps at FF) in both
 modes with no slew, capacitance or fanout violation. The whole sign-off run
 passed every check that applies, slack, clocks, electrical, parasitics, power
-(198.3 mW), IR, DRC and LVS included. The final netlist and layout are
-identical to run 018's, built by the same flow. At the release commit the
-floorplan check stopped on a routed database (CI runs it on the placed
-one); commit `f6a5a1d` mends it, and it then passed on run 019's final
-database.
+(198.3 mW), IR, DRC and LVS included. At the release commit the floorplan
+check stopped on a routed database (CI runs it on the placed one); commit
+`f6a5a1d` mends it, and it then passed on run 019's final database.
 
-Open:
+Finish peaked at 46.2 GB in run 019, in the router's whole-die DRC check
+after fill. The check now runs in eight strips (commit `0003f5c`): rerun on
+run 019's database at 12 threads, finish peaked at 20.8 GB in 385 s, and
+final.def, final.v and the GDS equal run 019's. final.odb differs only in its
+DRC marker categories, one for each strip.
+
+Open for release 1.0:
 
 - Writes alone at a 127 ns round trip reach 55.68 GB/s (derived bound
   105.8 ns), listed in `signoff/pending`.
@@ -68,14 +130,18 @@ Open:
   sign-off's note says; 159,537 markers of 18 rules that stock blocks break
   too are not judged. Thirteen more draws (`--only drc --seed 1` to `13`)
   on run 019's build passed on about 208 distinct windows in all; the rest
-  of the die was not drawn (run 019 record, section 8).
-- The ECO's clock step does not read the setup check at a clock gate's own
-  enable: moving gates from LVT to RVT lengthens their enable setup time by
-  about 33 ps, and the step took setup from -22.3 to -31.0 ps before the
-  ECO's setup step recovered it (lifford-ord Design Review, finding C16;
-  paths read on run 018's routed design).
+  of the die was not drawn, and no further draws are made (run 019 record,
+  section 8).
+- The Vt-swap ECO's clock step does not read the setup check at a clock
+  gate's own enable: moving gates from LVT to RVT lengthens their enable
+  setup time by about 33 ps, and the step took setup from -22.3 to -31.0 ps
+  before the ECO's setup step recovered it (lifford-ord Design Review,
+  finding C16; paths read on run 018's routed design). The release 1.1 ECO
+  swaps no clock-tree cell.
 - The register files have a typical Liberty view only, read at every
   corner, so their timing and power are estimates.
+
+The table gives release 1.0's targets and run 019's figures.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -117,11 +183,11 @@ accelerator's bump map is fixed. `make ir` is the project's own estimate of
 the drop; it reads higher than sign-off, so it serves to compare grids
 (run 013), not to sign off.
 
-The ECO stage, in the chain to GDS, swaps Vt flavours only, which needs no
-new routing: clock gates and leaf buffers towards their clock's mean, then
-slew, setup and hold. A routing ECO on the routed database still reruns the
-whole die's detailed routing and stops with DRT-1231 (run 012), so buffers
-are placed before detailed routing.
+Release 1.0's ECO stage, in the chain to GDS, swaps Vt flavours only, which
+needs no new routing: clock gates and leaf buffers towards their clock's
+mean, then slew, setup and hold. A whole-die detailed route on the routed
+database stopped with DRT-1231 (run 012); the release 1.1 ECO instead routes
+only its changed nets, with every other net held as fixed wiring.
 
 Open items stand in `signoff/pending` with their figures. The run records
 in `runs/` give each run's reports, causes and fixes.
@@ -133,10 +199,19 @@ Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout
 and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The model
 checks need Debian's `rumur` (`apt-get install rumur`).
 
-The test command is `make ci`, which `.ci/run` calls. It runs
-`signoff run --only lock,design,bench,mutants,coverage` beside the flow to global
-placement, the floorplan and scan check with its planted faults, and
-`signoff run --early` on the placed database.
+The test command is `make ci`, which `.ci/run` calls. It runs, side by side,
+release 1.0's `signoff run --only lock,design,bench`, the release 1.1 ECO
+configuration's `--only lock,design,bench,mutants,coverage` on the patched
+copy of the sources, and the flow to global placement with the floorplan and
+scan check and its planted faults; then `signoff run --early` on the placed
+database. Release 1.0's RTL is frozen, and its mutants and coverage run in
+`make signoff`. The time of this split on a fresh clone is given in run 020's record.
+
+Release 1.0 is built from `rtl/`, `tb/` and `flow/` as they stand. Release
+1.1 is built from them by the ECO: make copies the sources to
+`build/eco/src`, applies the patches in `eco/`, synthesises the copy with
+`flow/synth.tcl`, and runs the scripts in `eco/` on release 1.0's final
+database into `build/eco/flow`.
 
 | Target | What it does |
 |---|---|
@@ -146,7 +221,10 @@ placement, the floorplan and scan check with its planted faults, and
 | `make views` | hand-off views: GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF, SDC per mode, pin order |
 | `make pin-order` | the pin table along each edge, from the final database |
 | `make check-handoff` | the hand-off netlist, SPEF and SDC read in plain OpenSTA, in both modes at SS and FF |
-| `make signoff` | rebuilds to GDS, then the whole `signoff run --record` and the project's checks side by side; fails where one fails |
+| `make signoff` | rebuilds release 1.0 to GDS and signs it off (the whole `signoff run --record` and the project's checks side by side), then builds and signs off the release 1.1 ECO; fails where one fails |
+| `make eco-src`, `eco-synth` | the patched copy of the sources in `build/eco/src`, and its synthesis |
+| `make eco-layout`, `eco-views` | the release 1.1 ECO on release 1.0's final database, to GDS, reports and views in `build/eco/flow` |
+| `make eco-signoff` | the ECO configuration's whole sign-off run and the project's checks on the ECO's database |
 | `make model` | the Murphi models, outside CI |
 | `make check-floorplan` | placed design against the floorplan and scan plan |
 | `make check-floorplan-routed` | the same check on the final database, with the reordered chains |
@@ -166,6 +244,7 @@ link to a cache folder.
 | `constraints/` | SDC for func and shift |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `checks/`, `tests/cases/` | the project's own checks and their fault inputs |
-| `signoff/` | sign-off configuration, limits and open items |
+| `signoff/` | sign-off configurations of release 1.0 and of the release 1.1 ECO, their shared settings, limits and open items |
+| `eco/` | the release 1.1 patches of the RTL and testbench, and the ECO's scripts |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | run table and run records |
