@@ -173,13 +173,23 @@ IR drop, VDD and VSS                    2.25%, 2.21%        2.25% (worst rail)
 7. CI
 -----------
 
-``.ci/run`` started at 03:24 UTC on a fresh clone of ``7807982`` with an
-empty HOME, beside the ECO's sign-off run. Its floorplan check and planted
-faults passed, and one bench and coverage run passed (2,019 s); it had not
-ended when this record was written. On a machine shared with the sign-off
-run, the ECO's bench, mutants and coverage alone took 54 min earlier in the
-session (``make eco-ci-function``), well over the 20 minutes that CI aims
-at.
+``.ci/run`` ran on a fresh clone of ``7807982`` with an empty HOME, 03:24 to
+04:17 UTC, beside the ECO's sign-off run at 12 threads, and passed in 52 min
+58 s (without ``../shared``, so the lock check was not applicable). The
+split is given in the table below, with each run's own times.
+
+=================================================  =========================
+Run                                                Time
+=================================================  =========================
+release 1.0 ``--only lock,design,bench``           bench 358 s
+ECO ``--only lock,design,bench,mutants,coverage``  bench 2,019 s, coverage
+                                                   2,020 s, mutants 3,121 s
+flow to global placement, floorplan check          passed, within the run
+``--early`` on the placed database                 56 s
+=================================================  =========================
+
+The ECO's mutants set the time, far over the 20 minutes that CI aims at.
+The split was not measured on an idle machine.
 
 ----------------------
 8. Not checked

@@ -205,7 +205,9 @@ configuration's `--only lock,design,bench,mutants,coverage` on the patched
 copy of the sources, and the flow to global placement with the floorplan and
 scan check and its planted faults; then `signoff run --early` on the placed
 database. Release 1.0's RTL is frozen, and its mutants and coverage run in
-`make signoff`. The time of this split on a fresh clone is given in run 020's record.
+`make signoff`. On a fresh clone of `7807982`, beside a sign-off run, CI
+passed in 53 min, set by the ECO's mutants (52 min), well over the 20 minutes
+it aims at (run 020 record, section 7).
 
 Release 1.0 is built from `rtl/`, `tb/` and `flow/` as they stand. Release
 1.1 is built from them by the ECO: make copies the sources to
