@@ -47,34 +47,34 @@ ECO routed again, and both stand in `signoff/pending` too.
 ### Release 1.1
 
 Run 020 applied the ECO to release 1.0's final database in the working build
-and ran the ECO's whole sign-off configuration (`signoff/lifford_ord_eco.toml`)
-and the project's checks on the result. Its figures come from the ECO scripts
-of commit `f07bc23` and the sign-off configuration of commit `7807982`. The ECO copied the fan-in cones of 26 registers from the
-patched synthesis (311 cells added with 18 hold buffers, 94 removed, none
-resized or moved), placed them with every start cell locked, and routed only
-858 nets. Its sign-off run ended
+and ran the ECO's whole sign-off configuration
+(`signoff/lifford_ord_eco.toml`) and the project's checks on the result. Its
+figures come from the ECO scripts of commit `f07bc23` and the sign-off
+configuration of commit `7807982`. The ECO copied the fan-in cones of 26
+registers from the patched synthesis (311 cells added with 18 hold buffers, 94
+removed, none resized or moved), placed them with every start cell locked, and
+routed only 858 nets. Its sign-off run ended
 
     SIGNOFF FAIL lifford_ord_eco (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, record
 
-Routing found 183 LEF rule markers (161 corner spacing, 18 end-of-line
-keep-out, 3 end-of-line spacing, 1 metal spacing, no short) and the DRC deck
-62 spacing markers (M2.S.6, M3.S.6, M4.S.2), where release 1.0 passed both.
-The ECO's router takes the held wiring as special shapes and checks neither
-corner spacing nor end-of-line rules against it; its own check had found 133
-such markers on the routed nets. Every other check passed: equivalence with
-the patched synthesis, the RTL comparison, crossings, timing (setup +13.1 ps
-at SS, hold +6.2 ps at FF), power (198.3 mW), IR (2.25%), LVS, the planted
-fault of the new logic (the errors run fails on it), and the frozen check
-keeping placement, clock tree, pins, pin order and
-outline, and the ECO's own bounds on cells added, removed, resized and moved
-and on nets rerouted. The project's checks all passed on the ECO's database:
-shift simulation through all 32 chains (790 shifts, 0 failing), four-state
-reset on the patched RTL, clock check (lclk skew 72.9 ps, fclk 71.6, cclk
-48.7 at SS), hold buffers 4.81% of cell area, SLVT 16.37%, utilization
-54.40%, the routed floorplan check and the hand-off STA of its views. The
-flow's final reports give setup +13.1 ps at SS and hold +6.2 ps at FF, against
-+13.7 and +6.6 ps in release 1.0. Run 020's record gives the before-and-after
-table.
+Routing found 183 LEF rule markers (161 corner spacing, 18 end-of-line keep-
+out, 3 end-of-line spacing, 1 metal spacing, no short) and the DRC deck 62
+spacing markers (M2.S.6, M3.S.6, M4.S.2), where release 1.0 passed both. The
+ECO's router takes the held wiring as special shapes and checks neither corner
+spacing nor end-of-line rules against it; its own check had found 133 such
+markers on the routed nets. Every other check passed: equivalence with the
+patched synthesis, the RTL comparison, crossings, timing (setup +13.1 ps at
+SS, hold +6.2 ps at FF), power (198.3 mW), IR (2.25%), LVS, the planted fault
+of the new logic (the errors run fails on it), and the frozen check keeping
+placement, clock tree, pins, pin order and outline, and the ECO's own bounds
+on cells added, removed, resized and moved and on nets rerouted. The project's
+checks all passed on the ECO's database: shift simulation through all 32
+chains (790 shifts, 0 failing), four-state reset on the patched RTL, clock
+check (lclk skew 72.9 ps, fclk 71.6, cclk 48.7 at SS), hold buffers 4.81% of
+cell area, SLVT 16.37%, utilization 54.40%, the routed floorplan check and the
+hand-off STA of its views. The flow's final reports give setup +13.1 ps at SS
+and hold +6.2 ps at FF, against +13.7 and +6.6 ps in release 1.0. Run 020's
+record gives the before-and-after table.
 
 Open for release 1.1:
 
@@ -84,6 +84,11 @@ Open for release 1.1:
 - `make signoff` from a clean clone, which rebuilds release 1.0 and then the
   ECO, has not run; run 020 ran the ECO stages in a build whose release 1.0
   stages are run 019's.
+- CI took 53 min on a fresh clone beside a sign-off run, set by the ECO's
+  mutants; it aims at 20 minutes.
+- The release 1.0 sign-off run was not repeated after finish moved its
+  router DRC check into strips; final.def, final.v and the GDS equal run
+  019's.
 
 ### Release 1.0
 
