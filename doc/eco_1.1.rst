@@ -112,8 +112,17 @@ from the release 1.0 database:
    endpoint. Every start cell and net is held, the clock tree too, so no cell
    of the tree is swapped or resized (``eco_repair.tcl``).
 6. Only the nets whose pins changed are routed, and every other net keeps its
-   wiring (``eco_route.tcl``).
-7. The release 1.0 finish script then fills, checks and writes the final
+   wiring (``eco_route.tcl``). The router sees the held nets as special
+   wiring, to which it keeps plain spacing but neither corner spacing nor the
+   end-of-line rules.
+7. The routed nets are then repaired against the held nets that share a LEF
+   rule marker with them (partners). Each round checks the routed nets'
+   extent with the router's rule check, keeps the routed nets and the
+   partners as regular nets with their wires in a scratch copy, and lets the
+   router rip up and reroute only the nets of each marker. The wires of the
+   routed nets and partners are spliced back, and every other net is
+   compared unchanged (``eco_reroute.tcl``, two rounds).
+8. The release 1.0 finish script then fills, checks and writes the final
    database, netlist, parasitics and GDS, and the views follow, as in release
    1.0.
 
@@ -133,12 +142,21 @@ cells_added      350    281 cone cells, 12 flops and 18 hold buffers
 cells_removed    120    94 gates and hold buffers of the old cones
 cells_resized    0      no start cell is sized, since every one is held
 cells_moved      0      every start cell is locked during placement
-nets_rerouted    1,000  470 nets whose pins changed, 388 nets whose wiring
+nets_rerouted    1,300  470 nets whose pins changed, 388 nets whose wiring
                         lay on a new cell's pin or within one pitch above
-                        it, and the nets of the removed gates
+                        it, and the nets of the removed gates (944 counted),
+                        and the partner nets of the route repair: 159 after
+                        run 020's route, of which a trial repair changed
+                        147, and those of a second round
 ===============  =====  ====================================================
 
 A first set of bounds counted fillers as cells (1,600 added, 1,300 removed)
 and left out the nets lifted off new pins (600 rerouted). A trial of the
 frozen check on the routed ECO read 311 cells added, 94 removed and 944 nets
 rerouted, and the bounds above were then set from the counts in the table.
+Run 020's sign-off then failed its routing and DRC checks on rule markers
+between routed and held nets, and the route repair (step 7) was added. Its
+trial on run 020's routed database, with the held nets named in that
+sign-off's markers as partners, changed the wires of 147 of the 159
+partners, and the bound on rerouted nets was raised from 1,000 to 1,300 for
+that, before run 021.

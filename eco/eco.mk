@@ -50,6 +50,8 @@ INPUTS_eco_place   := eco/eco_place.tcl $(SETTINGS)
 INPUTS_eco_repair  := eco/eco_repair.tcl flow/constraints.tcl $(SDC) $(LAYOUT_SETTINGS)
 INPUTS_eco_fill    := eco/eco_fill.tcl $(SETTINGS)
 INPUTS_eco_route   := eco/eco_route.tcl eco/eco_route.py flow/global_route.tcl flow/detail_route.tcl $(LAYOUT_SETTINGS)
+INPUTS_eco_reroute := eco/eco_reroute.tcl eco/eco_reroute_round.tcl eco/eco_reroute.py eco/eco_route.py \
+                      $(LAYOUT_SETTINGS)
 INPUTS_eco_finish  := $(INPUTS_finish)
 
 $(ECO_STAMPS)/%.sha: FORCE
@@ -79,9 +81,16 @@ $(ECO_FLOW)/eco_filled.odb: $(ECO_FLOW)/eco_repaired_shift.odb $(ECO_STAMPS)/eco
 	$(ECO_ENV) $(ECO_TIME) $(ECO_OPENROAD) eco/eco_fill.tcl 2>&1 | tee $(ECO_FLOW)/logs/eco_fill.log
 
 # Only the nets whose pins changed are routed; every other wire is held.
-$(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco_filled.odb $(ECO_STAMPS)/eco_route.sha
+$(ECO_FLOW)/eco_routed.odb: $(ECO_FLOW)/eco_filled.odb $(ECO_STAMPS)/eco_route.sha
 	ECO_IN=$(ECO_FLOW)/eco_filled.odb ECO_OUT=$@ ECO_NETS=$(ECO_FLOW)/nets_route.txt ECO_CELLS=$(ECO_FLOW)/cells_placed.txt \
 	    $(ECO_TIME) $(ECO_OPENROAD) eco/eco_route.tcl 2>&1 | tee $(ECO_FLOW)/logs/eco_route.log
+
+# The routed nets are repaired against the held nets around them, which the
+# router then sees with every rule.
+$(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco_routed.odb $(ECO_STAMPS)/eco_reroute.sha
+	ECO_IN=$(ECO_FLOW)/eco_routed.odb ECO_OUT=$@ ECO_NETS=$(ECO_FLOW)/eco_routed_route/nets.txt \
+	    ECO_SCRATCH=$(ECO_FLOW)/eco_routed_route/routed.odb \
+	    $(ECO_TIME) $(ECO_OPENROAD) eco/eco_reroute.tcl 2>&1 | tee $(ECO_FLOW)/logs/eco_reroute.log
 
 # The release 1.0 finish on the ECO's database: fill of the gaps left, the
 # final checks, database, netlist, parasitics and GDS
@@ -166,5 +175,7 @@ eco-own-check-floorplan-routed:
 # Continuous integration of the ECO's function
 # ------------------------------------------------------------------------------
 
+# The ECO's mutants took 52 min in CI beside its other checks, and run in the
+# ECO's whole sign-off (make eco-signoff and make signoff) instead.
 eco-ci-function: $(ECO_DIR)/design.json
-	signoff run signoff/lifford_ord_eco.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/eco-ci-function
+	signoff run signoff/lifford_ord_eco.toml --only lock,design,bench,coverage -j 4 --out build/signoff/eco-ci-function

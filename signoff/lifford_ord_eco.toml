@@ -87,4 +87,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1000
+max    = 1300
