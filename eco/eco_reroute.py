@@ -1,10 +1,9 @@
 # ==============================================================================
-# eco_reroute.py  Marker check, repair scratch and splice for the ECO route repair
+# eco_reroute.py  Marker check and repair scratch for the ECO route repair
 # ==============================================================================
 
-# Run by eco_reroute.tcl with openroad -python. The database helpers
-# (loading, wire signatures, wire copy, connectivity) are those of
-# eco_route.py.
+# Run by eco_reroute.tcl with openroad -python. The database helpers, and the
+# splice that the repair shares with the route, are those of eco_route.py.
 
 import os
 import sys
@@ -12,33 +11,13 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco_route import (copy_wire, fail, held_signatures, listed_nets, load, open_terms,  # noqa: E402
-                       overlap, placement_signature, read_names, special_signatures, wire_signature)
+from eco_route import (disconnect_special_terms, fail, listed_nets, load, make_special,  # noqa: E402
+                       read_names, wire_shapes)
 
 
 def shape_boxes(wire):
     """Routing-layer rectangles of a wire, vias included, as (layer, box)."""
-    boxes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        path_shape = odb.dbWirePathShape()
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                x = shape.xMin() - via.getBBox().xMin()
-                y = shape.yMin() - via.getBBox().yMin()
-                for box in via.getBoxes():
-                    layer = box.getTechLayer()
-                    if layer is not None and layer.getType() == "ROUTING":
-                        boxes.append((layer.getName(), (box.xMin() + x, box.yMin() + y,
-                                                        box.xMax() + x, box.yMax() + y)))
-            else:
-                boxes.append((shape.getTechLayer().getName(),
-                              (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
-    return boxes
+    return [item for _, _, routing, _ in wire_shapes(wire) for item in routing]
 
 
 # ------------------------------------------------------------------------------
@@ -46,9 +25,10 @@ def shape_boxes(wire):
 # ------------------------------------------------------------------------------
 
 def markers(eco_db, net_file, partner_file, marker_file, report_dir):
-    """drt::check_drc in strips over the routed nets' extent. Every marker
-    between a routed net and another net is written to marker_file, and the
-    other net, if it is not routed, is added to partner_file."""
+    """drt::check_drc in strips over the routed nets' extent. Every marker on
+    a routed or partner net, the nets whose wires the repair may change, is
+    written to marker_file, and each other net that it names is added to
+    partner_file."""
     import openroad
 
     tech = openroad.Tech()
@@ -107,14 +87,15 @@ def markers(eco_db, net_file, partner_file, marker_file, report_dir):
             found.append((kind, layer, values[:4], nets, sources))
 
     partners = set(read_names(partner_file)) if os.path.exists(partner_file) else set()
+    changing = routed_names | partners
     new = set()
     kept = []
     for kind, layer, values, nets, sources in found:
-        if not any(net in routed_names for net in nets):
+        if not any(net in changing for net in nets):
             continue
         kept.append((kind, layer, values, sources))
         for net in nets:
-            if net not in routed_names and net not in partners:
+            if net not in changing:
                 new.add(net)
     with open(marker_file, "w") as handle:
         for kind, layer, values, sources in kept:
@@ -126,18 +107,24 @@ def markers(eco_db, net_file, partner_file, marker_file, report_dir):
     pairs = sum(1 for _, _, _, sources in kept if sum(s.startswith("net:") for s in sources) > 1)
     print(f"eco route repair: check_drc in x {grid_x[first] / block.getDbUnitsPerMicron():.1f} to "
           f"{grid_x[last] / block.getDbUnitsPerMicron():.1f} um: {len(found)} markers, {len(kept)} on routed "
-          f"nets ({pairs} between two nets), {len(new)} new partner nets")
+          f"and partner nets ({pairs} between two nets), {len(new)} new partner nets")
 
 
 # ------------------------------------------------------------------------------
 # Repair scratch: the routed nets and their partners regular
 # ------------------------------------------------------------------------------
 
-def hold_near(eco_in, net_file, partner_file, routed_scratch, scratch_out):
+def hold_near(eco_in, net_file, partner_file, routed_scratch, scratch_out, steer_file):
     """Scratch copy in which the routed nets keep their wires, and so do the
     partner nets, the held nets that share a marker with them: both stay
     regular, so that the router sees them with every rule of the technology
-    LEF. All other nets become special, as in eco_route.py's hold step."""
+    LEF. All other nets become special, as in eco_route.py's hold step.
+
+    steer_file, unless it is "-", holds the markers found after a round.
+    A marker between two nets that were both regular in that round, which
+    the router saw and left, becomes an obstruction of its box, less 1 nm on
+    each side, on its layer in the scratch copy only, so that the router
+    moves a wire off it. A marker box of no width or height is not steered."""
     db, block = load(eco_in)
     changed = listed_nets(block, net_file)
     changed_names = {net.getName() for net in changed}
@@ -163,127 +150,47 @@ def hold_near(eco_in, net_file, partner_file, routed_scratch, scratch_out):
             odb.dbGuide.create(net, layer, via_layer, guide.getBox(), guide.isCongested())
             guides += 1
 
+    # Corner spacing between two regular wires that drt::check_drc reports
+    # but the router's own check does not (three such markers stayed after
+    # the first round on run 021's database) is steered by an obstruction
+    # in the gap between the two corners.
+    steered = 0
+    if steer_file != "-":
+        units = block.getDbUnitsPerMicron()
+        before = set(read_names(steer_file + ".regular"))
+        with open(steer_file) as handle:
+            for line in handle:
+                fields = line.split()
+                nets = [field[4:] for field in fields[6:] if field.startswith("net:")]
+                if len(nets) < 2 or not all(net in before for net in nets):
+                    continue
+                layer = block.getTech().findLayer(fields[1])
+                if layer is None:
+                    fail(f"marker layer {fields[1]} is not in the technology")
+                x1, y1, x2, y2 = (int(round(float(value) * units)) for value in fields[2:6])
+                if x2 - x1 < 3 or y2 - y1 < 3:
+                    continue
+                odb.dbObstruction.create(block, layer, x1 + 1, y1 + 1, x2 - 1, y2 - 1)
+                steered += 1
+
     held = 0
     shapes = 0
     for net in block.getNets():
         if net.isSpecial() or net.getName() in regular:
             continue
         net.clearGuides()
-        wire = net.getWire()
-        if wire is not None:
-            swire = odb.dbSWire.create(net, "ROUTED")
-            paths = odb.dbWirePathItr()
-            paths.begin(wire)
-            path = odb.dbWirePath()
-            while paths.getNextPath(path):
-                path_shape = odb.dbWirePathShape()
-                while paths.getNextShape(path_shape):
-                    shape = path_shape.shape
-                    if shape.isVia():
-                        via = shape.getTechVia() or shape.getVia()
-                        odb.dbSBox.create(swire, via, shape.xMin() - via.getBBox().xMin(),
-                                          shape.yMin() - via.getBBox().yMin(), "NONE")
-                    else:
-                        odb.dbSBox.create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                          shape.xMax(), shape.yMax(), "NONE")
-                    shapes += 1
-            odb.dbWire.destroy(wire)
-        net.setSpecial()
+        shapes += make_special(net)
         held += 1
-    # As in the hold step: the special signal nets' cell terminals are
-    # disconnected, since the router crashes writing access points for them.
-    for net in block.getNets():
-        if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
-            for iterm in list(net.getITerms()):
-                iterm.disconnect()
+    disconnect_special_terms(block)
     kept = sum(1 for name in partners if block.findNet(name) is not None and not block.findNet(name).isSpecial())
     print(f"eco route repair: {len(changed)} routed nets ({guides} guides), {kept} partner nets kept "
-          f"regular, {held} held nets, {shapes} held shapes")
+          f"regular, {held} held nets, {shapes} held shapes, {steered} steering obstructions")
     odb.write_db(db, scratch_out)
 
 
-# ------------------------------------------------------------------------------
-# Splice
-# ------------------------------------------------------------------------------
-
-def splice(eco_in, net_file, partner_file, routed_scratch, eco_out, report):
-    """The wires of the routed nets and of the partner nets are copied from
-    the repaired scratch into the input database. Every other net's wire,
-    the special nets and the placement are compared before and after."""
-    target_db, target = load(eco_in)
-    names = set(read_names(net_file)) | (set(read_names(partner_file)) if os.path.getsize(partner_file) else set())
-    nets = [target.findNet(name) for name in sorted(names)]
-    if any(net is None for net in nets):
-        fail("a routed or partner net is not in the design")
-    held_before = held_signatures(target, names)
-    special_before = special_signatures(target)
-    placement_before = placement_signature(target)
-
-    _, source = load(routed_scratch)
-    rows = []
-    problems = []
-    for net in nets:
-        routed = source.findNet(net.getName())
-        if routed is None or routed.getWire() is None:
-            problems.append(f"{net.getName()} has no wire")
-            continue
-        missing, islands = open_terms(routed)
-        if missing or islands > 1:
-            problems.append(f"{net.getName()} ({islands} islands, unreached {missing[:4]})")
-            continue
-        before = wire_signature(net.getWire()) if net.getWire() is not None else None
-        if net.getWire() is not None:
-            odb.dbWire.destroy(net.getWire())
-        net.clearGuides()
-        copy_wire(routed, net, target)
-        after = wire_signature(net.getWire())
-        if after != wire_signature(routed.getWire()):
-            fail(f"net {net.getName()}: spliced wire differs from the repaired one")
-        rows.append((net.getName(), after != before))
-    odb.write_db(target_db, eco_out)
-
-    _, check = load(eco_out)
-    held_after = held_signatures(check, names)
-    changed_held = sorted(name for name, signature in held_before.items()
-                          if held_after.get(name, "gone") != signature)
-    special_changed = sorted(name for name, signature in special_signatures(check).items()
-                             if special_before.get(name) != signature)
-    placement_changed = placement_signature(check) != placement_before
-    rewired = sorted(name for name, changed in rows if changed)
-    with open(report, "w") as handle:
-        handle.write(f"input                 {eco_in}\n")
-        handle.write(f"output                {eco_out}\n")
-        handle.write(f"nets spliced          {len(rows)}\n")
-        handle.write(f"wires changed         {len(rewired)}\n")
-        handle.write(f"held nets changed     {len(changed_held)}\n")
-        handle.write(f"special nets changed  {len(special_changed)}\n")
-        handle.write(f"placement changed     {'yes' if placement_changed else 'no'}\n\n")
-        for name in rewired:
-            handle.write(f"wire changed {name}\n")
-        for name in problems:
-            handle.write(f"not spliced {name}\n")
-    print(f"eco route repair: {len(rows)} nets spliced, {len(rewired)} wires changed, "
-          f"{len(changed_held)} held nets changed, {len(special_changed)} special nets changed, "
-          f"placement {'changed' if placement_changed else 'unchanged'}")
-    if problems:
-        problems = [f"{len(problems)} nets not spliced: {problems[:5]}"]
-    if changed_held:
-        problems.append(f"{len(changed_held)} held nets changed: {changed_held[:5]}")
-    if special_changed:
-        problems.append(f"{len(special_changed)} special nets changed: {special_changed[:5]}")
-    if placement_changed:
-        problems.append("instance placement changed")
-    if problems:
-        fail("; ".join(problems))
-
+STEPS = {"markers": (markers, 5), "hold_near": (hold_near, 6)}
 
 if __name__ == "__main__":
-    step = sys.argv[1]
-    if step == "markers":
-        markers(*sys.argv[2:7])
-    elif step == "hold_near":
-        hold_near(*sys.argv[2:7])
-    elif step == "splice":
-        splice(*sys.argv[2:8])
-    else:
-        fail(f"unknown step {step}")
+    if len(sys.argv) < 2 or sys.argv[1] not in STEPS or len(sys.argv) != STEPS[sys.argv[1]][1] + 2:
+        fail(f"usage: eco_reroute.py markers (5 arguments) or hold_near (6 arguments), not {sys.argv[1:]}")
+    STEPS[sys.argv[1]][0](*sys.argv[2:])

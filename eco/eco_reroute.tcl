@@ -27,13 +27,14 @@ set eco_dir     [file rootname $eco_out]_reroute
 file delete -force $eco_dir
 file mkdir $eco_dir
 set helper      [list openroad -python -no_splash -exit eco/eco_reroute.py]
+set splicer     [list openroad -python -no_splash -exit eco/eco_route.py splice]
 set router      [list openroad -no_init -no_splash -threads $threads -exit eco/eco_reroute_round.tcl]
 
 # Each round takes about 20 minutes at 8 threads on run 020's database.
 set rounds 2
 
 proc pairs {file} {
-    # Markers on a routed net that name two nets
+    # Markers on a routed or partner net that name two nets
     set count 0
     set handle [open $file]
     foreach line [split [read $handle] "\n"] {
@@ -56,15 +57,32 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     set handle [open $partners]
     set after [llength [lsearch -all -not [split [read $handle] "\n"] ""]]
     close $handle
-    lappend summary "check $round: $found markers between a routed net and another net, $after partner nets"
+    lappend summary "check $round: $found markers between two nets on routed or partner nets, $after partner nets"
     if {$round > $rounds || $found == 0} {
         break
     }
-    exec {*}$helper hold_near $current $eco_nets $partners $eco_scratch $eco_dir/held_$round.odb \
+    # From the second round on, markers between nets that were regular in
+    # the round before steer the router (eco_reroute.py, hold_near).
+    set steer [expr {$round > 1 ? "$eco_dir/markers_$round.txt" : "-"}]
+    if {$round > 1} {
+        file copy -force $eco_dir/spliced_[expr {$round - 1}].txt $steer.regular
+    }
+    exec {*}$helper hold_near $current $eco_nets $partners $eco_scratch $eco_dir/held_$round.odb $steer \
         >@ stdout 2>@ stderr
     exec env ECO_HELD=$eco_dir/held_$round.odb ECO_ROUTED=$eco_dir/routed_$round.odb \
         ECO_DRC=$eco_dir/route_drc_$round.rpt {*}$router >@ stdout 2>@ stderr
-    exec {*}$helper splice $current $eco_nets $partners $eco_dir/routed_$round.odb \
+    # The routed and partner nets are spliced; every other net, the special
+    # nets and the placement are compared unchanged.
+    set handle [open $eco_nets]
+    set names "[string trim [read $handle]]\n"
+    close $handle
+    set handle [open $partners]
+    append names "[string trim [read $handle]]\n"
+    close $handle
+    set handle [open $eco_dir/spliced_$round.txt w]
+    puts -nonewline $handle $names
+    close $handle
+    exec {*}$splicer $current $eco_dir/spliced_$round.txt $eco_dir/routed_$round.odb \
         $eco_dir/round_$round.odb $eco_dir/splice_$round.rpt >@ stdout 2>@ stderr
     file delete $eco_dir/held_$round.odb
     set current $eco_dir/round_$round.odb

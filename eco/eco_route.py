@@ -97,6 +97,71 @@ def wire_signature(wire):
     return hashlib.sha1("\n".join(items).encode()).hexdigest()
 
 
+def wire_shapes(wire):
+    """Each shape of a wire as (via, origin, routing rectangles, all
+    rectangles) for a via and (None, layer, ...) for a segment, the
+    rectangles as (layer name, box), a via's on each of its layers."""
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        path_shape = odb.dbWirePathShape()
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x = shape.xMin() - via.getBBox().xMin()
+                y = shape.yMin() - via.getBBox().yMin()
+                group = [(box.getTechLayer(), (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
+                         for box in via.getBoxes() if box.getTechLayer() is not None]
+                shapes.append((via, (x, y), [(layer.getName(), box) for layer, box in group
+                                             if layer.getType() == "ROUTING"],
+                               [(layer.getName(), box) for layer, box in group]))
+            else:
+                # The shape belongs to the iterator, so only its values are kept.
+                box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                layer = shape.getTechLayer()
+                shapes.append((None, layer, [(layer.getName(), box)], [(layer.getName(), box)]))
+    return shapes
+
+
+def make_special(net, on_box=None):
+    """The net's wire becomes special boxes (segments, vias) of a special net;
+    on_box(layer name, box) sees each routing-layer rectangle. Returns the
+    number of shapes."""
+    wire = net.getWire()
+    count = 0
+    if wire is not None:
+        swire = odb.dbSWire.create(net, "ROUTED")
+        for via, place, routing, _ in wire_shapes(wire):
+            if via is not None:
+                odb.dbSBox.create(swire, via, place[0], place[1], "NONE")
+            else:
+                box = routing[0][1]
+                odb.dbSBox.create(swire, place, box[0], box[1], box[2], box[3], "NONE")
+            if on_box is not None:
+                for layer, box in routing:
+                    on_box(layer, box)
+            count += 1
+        odb.dbWire.destroy(wire)
+    net.setSpecial()
+    return count
+
+
+def disconnect_special_terms(block):
+    """The detailed router finds no access point on a terminal of a special
+    signal net and then crashes while writing access points back
+    (odb::dbITerm::setAccessPoint). The held nets' cell terminals are
+    disconnected in the scratch copy, so their pins stand as plain
+    obstructions. Ports stay connected, as the router's reader crashes on a
+    port without a net."""
+    for net in block.getNets():
+        if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
+            for iterm in list(net.getITerms()):
+                iterm.disconnect()
+
+
 def held_signatures(block, changed):
     signatures = {}
     for net in block.getNets():
@@ -206,50 +271,14 @@ def hold(eco_in, net_file, scratch_out):
         if net.isSpecial() or net.getName() in changed_names:
             continue
         net.clearGuides()
-        wire = net.getWire()
-        if wire is None:
+        if net.getWire() is None:
             if net.getITermCount() + net.getBTermCount() > 1 and net.getSigType() not in ("POWER", "GROUND"):
                 unrouted.append(net.getName())
             net.setSpecial()
             continue
-        swire = odb.dbSWire.create(net, "ROUTED")
-        paths = odb.dbWirePathItr()
-        paths.begin(wire)
-        path = odb.dbWirePath()
-        while paths.getNextPath(path):
-            path_shape = odb.dbWirePathShape()
-            while paths.getNextShape(path_shape):
-                shape = path_shape.shape
-                if shape.isVia():
-                    via = shape.getTechVia() or shape.getVia()
-                    origin_x = shape.xMin() - via.getBBox().xMin()
-                    origin_y = shape.yMin() - via.getBBox().yMin()
-                    odb.dbSBox.create(swire, via, origin_x, origin_y, "NONE")
-                    for box in via.getBoxes():
-                        layer = box.getTechLayer()
-                        if layer is not None and layer.getType() == "ROUTING":
-                            check_pins(net, layer.getName(), (box.xMin() + origin_x, box.yMin() + origin_y,
-                                                              box.xMax() + origin_x, box.yMax() + origin_y))
-                else:
-                    odb.dbSBox.create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                                      shape.xMax(), shape.yMax(), "NONE")
-                    check_pins(net, shape.getTechLayer().getName(),
-                               (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-                shapes += 1
-        odb.dbWire.destroy(wire)
-        net.setSpecial()
+        shapes += make_special(net, lambda layer, box, net=net: check_pins(net, layer, box))
         held += 1
-
-    # The detailed router finds no access point on a terminal of a special
-    # signal net and then crashes while writing access points back
-    # (odb::dbITerm::setAccessPoint). The held nets' cell terminals are
-    # disconnected in the scratch copy, so their pins stand as plain
-    # obstructions. Ports stay connected, as the router's reader crashes on
-    # a port without a net.
-    for net in block.getNets():
-        if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
-            for iterm in list(net.getITerms()):
-                iterm.disconnect()
+    disconnect_special_terms(block)
     # The router checks no fixed shape against another, so a moved or new
     # cell whose pin lies under held wiring would come out shorted.
     # A new cell placed in filler space can have a pin under a wire that ran
@@ -280,25 +309,7 @@ def overlap(first, second):
 def open_terms(net):
     """Terminals that the net's wire does not reach, and its count of wire
     islands, pieces joined by a terminal's shapes counting as one."""
-    boxes = []
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    while paths.getNextPath(path):
-        path_shape = odb.dbWirePathShape()
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                x = shape.xMin() - via.getBBox().xMin()
-                y = shape.yMin() - via.getBBox().yMin()
-                group = [(box.getTechLayer().getName(),
-                          (box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
-                         for box in via.getBoxes() if box.getTechLayer() is not None]
-            else:
-                group = [(shape.getTechLayer().getName(),
-                          (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))]
-            boxes.append(group)
+    boxes = [group for _, _, _, group in wire_shapes(net.getWire())]
 
     parent = list(range(len(boxes)))
 
@@ -449,14 +460,17 @@ def splice(eco_in, net_file, routed_scratch, eco_out, report):
         if missing or islands > 1:
             unrouted.append(f"{net.getName()} ({islands} islands, unreached {missing[:4]})")
             continue
+        before = None
         if net.getWire() is not None:
+            before = wire_signature(net.getWire())
             odb.dbWire.destroy(net.getWire())
         net.clearGuides()
         copy_wire(routed, net, target)
-        if wire_signature(net.getWire()) != wire_signature(routed.getWire()):
+        after = wire_signature(net.getWire())
+        if after != wire_signature(routed.getWire()):
             fail(f"net {net.getName()}: spliced wire differs from the routed one")
         rows.append((net.getName(), net.getITermCount() + net.getBTermCount(),
-                     net.getWire().getLength() / target.getDbUnitsPerMicron()))
+                     net.getWire().getLength() / target.getDbUnitsPerMicron(), after != before))
 
     odb.write_db(target_db, eco_out)
 
@@ -476,20 +490,22 @@ def splice(eco_in, net_file, routed_scratch, eco_out, report):
         handle.write(f"output         {eco_out}\n")
         handle.write(f"nets listed    {len(changed)}\n")
         handle.write(f"nets routed    {len(rows)}\n")
+        handle.write(f"wires changed  {sum(1 for row in rows if row[3])}\n")
         handle.write(f"nets unrouted  {len(unrouted)}\n")
         handle.write(f"wire length    {length:.1f} um\n")
         handle.write(f"held nets      {len(held_before)}\n")
         handle.write(f"held changed   {len(changed_held)}\n")
         handle.write(f"special nets changed  {len(special_changed)}\n")
         handle.write(f"placement changed     {'yes' if placement_changed else 'no'}\n\n")
-        handle.write(f"{'net':60s} {'pins':>5s} {'length um':>10s}\n")
-        for name, pins, wire_length in sorted(rows):
-            handle.write(f"{name:60s} {pins:5d} {wire_length:10.2f}\n")
+        handle.write(f"{'net':60s} {'pins':>5s} {'length um':>10s} {'wire':>8s}\n")
+        for name, pins, wire_length, rewired in sorted(rows):
+            handle.write(f"{name:60s} {pins:5d} {wire_length:10.2f} {'changed' if rewired else 'same':>8s}\n")
         for name in unrouted:
             handle.write(f"unrouted {name}\n")
         for name in changed_held:
             handle.write(f"held net changed {name}\n")
-    print(f"eco route: {len(rows)} of {len(changed)} nets routed, {length:.1f} um, "
+    print(f"eco route: {len(rows)} of {len(changed)} nets routed, "
+          f"{sum(1 for row in rows if row[3])} wires changed, {length:.1f} um, "
           f"{len(changed_held)} held nets changed, {len(special_changed)} special nets changed, "
           f"placement {'changed' if placement_changed else 'unchanged'}")
 
