@@ -116,12 +116,15 @@ from the release 1.0 database:
    wiring, to which it keeps plain spacing but neither corner spacing nor the
    end-of-line rules.
 7. The routed nets are then repaired against the held nets that share a LEF
-   rule marker with them (partners). Each round checks the routed nets'
-   extent with the router's rule check, keeps the routed nets and the
-   partners as regular nets with their wires in a scratch copy, and lets the
-   router rip up and reroute only the nets of each marker. The wires of the
-   routed nets and partners are spliced back, and every other net is
-   compared unchanged (``eco_reroute.tcl``, two rounds).
+   rule marker with them or with a partner (partners). Each round checks
+   the routed nets' extent with the router's rule check, keeps the routed
+   nets and the partners as regular nets with their wires in a scratch
+   copy, and lets the router rip up and reroute only the nets of each
+   marker. From the second round on, a marker between two nets that were
+   both regular in the round before, which the router saw and left, is
+   covered by an obstruction in the scratch copy. The wires of the routed
+   nets and partners are spliced back, and every other net is compared
+   unchanged (``eco_reroute.tcl``, two rounds and a last check).
 8. The release 1.0 finish script then fills, checks and writes the final
    database, netlist, parasitics and GDS, and the views follow, as in release
    1.0.

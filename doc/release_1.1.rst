@@ -28,40 +28,44 @@ Release 1.1 is built as an ECO on the frozen release 1.0 database, as the
 Release 1.1 Change Plan describes: the RTL and testbench changes are patches
 in ``eco/``, and the ECO's scripts copy the changed registers' fan-in cones
 from the patched synthesis into release 1.0's final database, place and
-repair them locally, route only the changed nets, and finish as release 1.0
-does. ``make signoff`` builds and signs off release 1.0, then applies the ECO
-and runs the ECO's sign-off configuration (``signoff/lifford_ord_eco.toml``)
-with the project's checks on the ECO's database. The results are given in
-the table below.
+repair them locally, route only the changed nets, repair those routes
+against the held nets that share a rule marker with them, and finish as
+release 1.0 does. ``make signoff`` builds and signs off release 1.0, then
+applies the ECO and runs the ECO's sign-off configuration
+(``signoff/lifford_ord_eco.toml``) with the project's checks on the ECO's
+database. The results are given in the table below.
 
 ==========================  ==============================================================
 Item                        Value
 ==========================  ==============================================================
-release commit              none, as release 1.1 is not signed off; run 020 ran the
-                            ECO scripts of ``f07bc23``
-run record                  Run 020: release 1.1 ECO on the release 1.0 database
+release commit              none, as release 1.1 is not signed off; run 021 ran the
+                            ECO scripts of ``37e8677``
+run record                  Run 021: release 1.1 ECO with the route repair
 start database              release 1.0's final database (run 019, with finish rerun
                             with the router's DRC check in strips)
-ECO sign-off run            ``SIGNOFF FAIL lifford_ord_eco (not signed off): 28 passed; failed: routing, drc; not applicable: antenna, rebuilt, levels, record``
+ECO sign-off run            ``SIGNOFF FAIL lifford_ord_eco (not signed off): 28 passed; failed: drc; open: routing; not applicable: antenna, rebuilt, levels, record``
 frozen and own bounds       placement, clock tree, pins, pin order and outline kept;
                             311 cells added (at most 350), 94 removed (at most 120),
-                            0 resized, 0 moved, 944 nets rerouted (at most 1,000)
+                            0 resized, 0 moved, 1,099 nets rerouted (at most 1,300)
 project checks              check-scan, check-xprop, check-clocks, report-hold,
                             check-cells, check-floorplan-routed: PASS on the ECO's
                             database
 hand-off STA check          PASS in func and shift at SS and FF on the ECO's views
 ==========================  ==============================================================
 
-Release 1.1 is not signed off. Its sign-off run failed two checks, routing
-and DRC, on the nets that the ECO routed again, and both stand in
-``signoff/pending`` with their figures (section 4). Every other check passed,
+Release 1.1 is not signed off. Its sign-off routing check finds 3 LEF
+corner-spacing markers on M3 on nets that the ECO moved (183 in run 020),
+listed in ``signoff/pending`` (section 4). The DRC deck found nothing in its
+windows; the check failed only on its run-020 row in ``signoff/pending``,
+which is now removed, and was not run again. Every other check passed,
 equivalence with the patched synthesis, the RTL comparison, crossings, the
 frozen check and the ECO's own bounds included.
 
-The flow's final reports of the ECO's database give setup +13.1 ps at SS and
-hold +6.2 ps at FF, against +13.7 and +6.6 ps in release 1.0. The clock check
-gave lclk skew 72.9 ps, fclk 71.6 ps and cclk 48.7 ps at SS, hold buffers took
-4.81% of the standard-cell area, and utilization is 54.40%.
+The flow's final reports of the ECO's database give setup +13.1 ps at SS,
+hold +6.5 ps at FF in func and +5.4 ps at SS in shift, against +13.7, +6.6
+and +5.3 ps in release 1.0. The clock check gave lclk skew 72.9 ps, fclk 71.6
+ps and cclk 48.7 ps at SS, hold buffers took 4.81% of the standard-cell area,
+and utilization is 54.40%.
 
 ---------------
 3. Deliverables
@@ -86,14 +90,12 @@ Item                       State
                            trip; listed in ``signoff/pending``, so the design is
                            not signed off by the specification's rule
 clean-clone build          ``make signoff`` from a clean clone, which rebuilds
-                           release 1.0 and then the ECO, has not run; run 020
-                           ran the ECO in a build whose release 1.0 stages are
-                           run 019's
-routing and DRC           sign-off's routing check finds 183 LEF rule markers
-                           (161 corner spacing, no short) and the DRC deck 62
-                           spacing markers (M2.S.6, M3.S.6, M4.S.2) at the nets
-                           that the ECO routed again; the ECO's router takes held
-                           wiring as special shapes and checks neither corner
-                           spacing nor end-of-line rules against them
+                           release 1.0 and then the ECO, has not run; runs 020
+                           and 021 ran the ECO in a build whose release 1.0
+                           stages are run 019's
+routing                    sign-off's routing check finds 3 LEF corner-spacing
+                           markers on M3 (183 in run 020): two beside an fclk
+                           leaf net that the route repair moved, and one that the
+                           router does not report; listed in ``signoff/pending``
 register-file views        typical Liberty view only, read at every corner
 =========================  ========================================================

@@ -107,7 +107,7 @@ ECO_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(ECO_FLOW)/
 ECO_VIEWS   := $(addprefix $(ECO_FLOW)/views/lifford_ord,.gds .v .spef .lef _slow.lib _typical.lib _fast.lib \
                    _func.sdc _shift.sdc _pins.txt)
 
-eco-layout: $(ECO_FLOW)/final.gds $(ECO_REPORTS) $(ECO_FLOW)/final.png
+eco-layout: $(ECO_FLOW)/final.gds $(ECO_REPORTS) $(ECO_FLOW)/final.png $(ECO_FLOW)/eco_change.png
 eco-views: $(ECO_VIEWS)
 
 $(ECO_FLOW)/reports/final_%.txt: $(ECO_FLOW)/final.gds $(STAMPS)/report.sha
@@ -117,6 +117,12 @@ $(ECO_FLOW)/reports/final_%.txt: $(ECO_FLOW)/final.gds $(STAMPS)/report.sha
 $(ECO_FLOW)/final.png: $(ECO_FLOW)/final.gds $(STAMPS)/image.sha
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py -rd def_file=$(ECO_FLOW)/final.def \
 	    -rd png_file=$@ -rd width=1200 -rd lefs="$(IMAGE_LEFS)"
+
+# The change on the final database: added cells and the wires that differ
+# from release 1.0's (doc/images/eco_1.1_change.png is a copy)
+$(ECO_FLOW)/eco_change.png: $(ECO_FLOW)/final.gds eco/eco_image.py flow/routed_image.py eco/eco_route.py
+	QT_QPA_PLATFORM=offscreen $(ECO_TIME) openroad -python -no_splash -threads 1 -exit eco/eco_image.py \
+	    $(BUILD_DIR)/final.odb $(ECO_FLOW)/final.odb $(ECO_FLOW)/cells_added.txt $@ 1200 2>&1 | tee $(ECO_FLOW)/logs/eco_image.log
 
 $(ECO_FLOW)/views/lifford_ord.gds $(ECO_FLOW)/views/lifford_ord.v $(ECO_FLOW)/views/lifford_ord.spef: $(ECO_FLOW)/views/lifford_ord.%: $(ECO_FLOW)/final.%
 	@mkdir -p $(dir $@)

@@ -37,6 +37,7 @@ Run  Commit   Stage      WNS (ps)         TNS (ps)  Hold (ps)  Overflow  DRC  Ce
 018  38d6c79  signoff    +13.7 (fclk)     0         +6.6       0         0    8,261
 019  d111c3a  signoff    +13.7 (fclk)     0         +6.6       0         0    8,261
 020  7807982  eco 1.1    +13.1 (fclk)     0         +6.2       -         6    8,282
+021  37e8677  eco 1.1    +13.1 (fclk)     0         +5.4       -         10   8,282
 ===  =======  =========  ===============  ========  =========  ========  ===  ===============
 
 Records:
@@ -62,6 +63,7 @@ Records:
 - Run 018: make signoff from a clean clone with the fixes of runs 015 to 017 and the ECO's clock step: SIGNOFF PASS
 - Run 019: make signoff from a clean clone, release 1.0: SIGNOFF PASS, and the ECO clock step's setup loss read on run 018's routed design
 - Run 020: release 1.1 ECO (ERR_FIRST) on release 1.0's final database, with the ECO's sign-off
+- Run 021: release 1.1 ECO with the route repair (routed nets and their marker partners regular, incremental rip-up), with the ECO's sign-off
 
 RTL freeze
 ----------

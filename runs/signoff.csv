@@ -27,11 +27,11 @@ lifford_ord_eco,core_area_um2,24508.4
 lifford_ord_eco,die_area_um2,25568.4
 lifford_ord_eco,excepted_endpoints,1280
 lifford_ord_eco,exceptions,14
-lifford_ord_eco,hold_slack_ns,0.006234
+lifford_ord_eco,hold_slack_ns,0.006504
 lifford_ord_eco,max_delays_ns,0.909
 lifford_ord_eco,period_ns,1
 lifford_ord_eco,power_mw,198.267
 lifford_ord_eco,setup_slack_ns,0.013068
 lifford_ord_eco,synth_cells,46632
 lifford_ord_eco,timed_endpoints,49866
-lifford_ord_eco,wire_length_um,654055
+lifford_ord_eco,wire_length_um,654051
