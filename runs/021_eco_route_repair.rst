@@ -87,6 +87,18 @@ in the round before, which the router saw and left, becomes an obstruction
 in the gap between the two corners, in the scratch copy only. Run 021 ran
 two rounds and a last check.
 
+Three earlier ``make`` starts of the stage were stopped and are not part of
+run 021. The first gave the new stage's stamp the name of the hold-repair
+stage's and started that stage again; it was stopped before it wrote. The
+second crashed in the route's hold step, which kept a shape that belongs to
+the path iterator (since fixed in ``eco_route.py``). The third ran to
+finish, but its marker step judged only markers on routed nets: finish's
+check then listed 33 markers that run 019's does not, most between a partner
+that the router had moved and a held net, and obstructions at marker boxes
+that touch a wire had left shorts against them in the scratch copy. The
+marker step now judges markers on routed and partner nets, and an
+obstruction is the marker box less 1 nm on each side.
+
 ---------------------------
 4. Route and repair figures
 ---------------------------
