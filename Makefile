@@ -228,12 +228,8 @@ SIGNOFF_JOBS := signoff-run $(addprefix signoff-own-,$(SIGNOFF_OWN))
 
 .PHONY: signoff-run $(addprefix signoff-own-,$(SIGNOFF_OWN))
 
-# Release 1.0 first, then the release 1.1 ECO on its database (eco/eco.mk).
 signoff: finish views
-	@status=0; \
-	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_JOBS)) $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_JOBS)) $(SIGNOFF_JOBS)
 
 signoff-run:
 	signoff run signoff/lifford_ord.toml --record -j $(THREADS) --out $(SIGNOFF_OUT) > $(BUILD_DIR)/logs/signoff.log 2>&1; \
@@ -257,7 +253,6 @@ model:
 
 include checks/checks.mk
 include checks/timing.mk
-include eco/eco.mk
 
 check-floorplan: place
 	openroad -no_init -no_splash -exit checks/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/check_floorplan.log
@@ -287,17 +282,15 @@ check-floorplan-routed-faults: finish
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Release 1.0's bench, and the bench, mutants and coverage of the patched
-# release 1.1 sources, run beside the flow, which ends at global placement.
-# Release 1.0's RTL is frozen, and its mutants and coverage run in make
-# signoff.
+# The bench and coverage run beside the flow, which ends at global placement.
+# The mutants run in make signoff.
 ci-function:
-	signoff run signoff/lifford_ord.toml --only lock,design,bench -j 4 --out build/signoff/ci-function
+	signoff run signoff/lifford_ord.toml --only lock,design,bench,coverage -j 4 --out build/signoff/ci-function
 
 ci-flow: check-floorplan check-floorplan-faults
 
 ci:
-	$(MAKE) -j 3 ci-function ci-flow eco-ci-function
+	$(MAKE) -j 2 ci-function ci-flow
 	signoff run signoff/lifford_ord.toml --early $(BUILD_DIR)/placed.odb -j 8 --out build/signoff/ci-early
 
 clean:

@@ -164,7 +164,7 @@ eco-signoff: eco-layout eco-views
 
 eco-signoff-run:
 	@mkdir -p $(ECO_FLOW)/logs
-	signoff run signoff/lifford_ord_eco.toml --record -j $(THREADS) --out $(ECO_SIGNOFF_OUT) > $(ECO_FLOW)/logs/signoff.log 2>&1; \
+	signoff run eco/lifford_ord_eco.toml --record -j $(THREADS) --out $(ECO_SIGNOFF_OUT) > $(ECO_FLOW)/logs/signoff.log 2>&1; \
 	status=$$?; tail -40 $(ECO_FLOW)/logs/signoff.log; exit $$status
 
 $(addprefix eco-own-,$(ECO_OWN)): eco-own-%:
@@ -184,4 +184,4 @@ eco-own-check-floorplan-routed:
 # The ECO's mutants took 52 min in CI beside its other checks, and run in the
 # ECO's whole sign-off (make eco-signoff and make signoff) instead.
 eco-ci-function: $(ECO_DIR)/design.json
-	signoff run signoff/lifford_ord_eco.toml --only lock,design,bench,coverage -j 4 --out build/signoff/eco-ci-function
+	signoff run eco/lifford_ord_eco.toml --only lock,design,bench,coverage -j 4 --out build/signoff/eco-ci-function

@@ -18,5 +18,16 @@ gds   = "build/flow/final.gds"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_error_handshake.held[*]_reg"]
-to     = ["u_regs.err_status[*]_reg"]
-reason = "error word held on fclk from the request toggle until its acknowledge returns, and read on cclk only while the synchronised request differs from the acknowledge"
+to     = ["u_regs.fclk_taken[*]_reg"]
+reason = "error word held on fclk from the request toggle until its acknowledge returns, and taken into one cclk flop a bit only while the synchronised request differs from the acknowledge"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The first error pointer's priority is reversed, and the err_first run of the
+# bench must fail on it.
+[[fault]]
+name  = "err_first_priority"
+patch = "tests/cases/err_first_priority.patch"
+fails = "bench"

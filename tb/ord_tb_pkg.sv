@@ -69,6 +69,7 @@ package ord_tb_pkg;
   localparam logic [11:0] REG_STATUS      = 12'h00C;
   localparam logic [11:0] REG_ERR_STATUS  = 12'h010;
   localparam logic [11:0] REG_IRQ_ENABLE  = 12'h014;
+  localparam logic [11:0] REG_ERR_FIRST   = 12'h018;
   localparam logic [11:0] REG_CNT_REQ     = 12'h020;
   localparam logic [11:0] REG_CNT_DATA    = 12'h024;
   localparam logic [11:0] REG_CNT_P       = 12'h028;
