@@ -123,16 +123,6 @@ set ::clock_tree_built $clock_tree_built
 
 read_sdc $sdc
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# would leave every gated register without a clock in shift. SE is held low
-# here instead. The clock arc of the cell is the same either way.
-if {$mode eq "shift"} {
-    set clock_gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
-    if {[llength $clock_gates]} {
-        set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "name == SE"]
-    }
-}
-
 if {$clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

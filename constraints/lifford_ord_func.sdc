@@ -64,6 +64,14 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks {lclk cclk}] -to [get_
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks {lclk cclk}]
 set_false_path -hold -from [get_clocks {lclk cclk}] -to [get_clocks fclk]
 
+# fclk copies the generation and the sampled flag limit two fclk cycles after
+# its synchroniser takes the lclk ready, and the words change one lclk cycle
+# after that ready rises. The copy therefore has 818 ps from the word's lclk
+# edge, less the lclk insertion delay over fclk's. The bound leaves the 350 ps
+# insertion limit of lclk and 68 ps of setup and margin.
+set generation_copies [get_cells {u_clock_reset.fclk_generation[*]_reg u_clock_reset.fclk_flag_limit[*]_reg}]
+set_max_delay 400 -ignore_clock_latency -from [get_clocks lclk] -to $generation_copies
+
 # ------------------------------------------------------------------------------
 # North, scan ports
 # ------------------------------------------------------------------------------

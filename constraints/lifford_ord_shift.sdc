@@ -34,6 +34,12 @@ set_clock_uncertainty -hold  10 [get_clocks s_cclk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
+# would leave every gated register unclocked and untimed. SE is held at 0 on
+# the gates instead. Their enables are then free, and the clock arc through
+# the gate is the one that an open gate has.
+set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
+
 # ------------------------------------------------------------------------------
 # Interfaces
 # ------------------------------------------------------------------------------
@@ -51,6 +57,10 @@ set_max_delay 909 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks 
 set_max_delay 909 -ignore_clock_latency -from [get_clocks lclk] -to [get_clocks fclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks lclk]
 set_false_path -hold -from [get_clocks lclk] -to [get_clocks fclk]
+
+# The generation and flag-limit copies keep their mission-mode bound.
+set generation_copies [get_cells {u_clock_reset.fclk_generation[*]_reg u_clock_reset.fclk_flag_limit[*]_reg}]
+set_max_delay 400 -ignore_clock_latency -from [get_clocks lclk] -to $generation_copies
 
 # ------------------------------------------------------------------------------
 # North, scan ports

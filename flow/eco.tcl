@@ -25,13 +25,6 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no edge through a clock gate whose SE is held at 1, which
-# leaves the gated registers untimed in shift. SE is held low instead.
-if {$mode eq "shift"} {
-    set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
-    set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "name == SE"]
-}
-
 # With both corners in one session the forwarded clock takes its slow source
 # latency at the fast corner too. Its hold is judged by the reports.
 set_false_path -hold -to [get_clocks s_cclk]

@@ -37,15 +37,6 @@ foreach corner [dict keys $corners] {
 set ::clock_tree_built 1
 source flow/constraints.tcl
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# would leave the gated registers out of the mean in shift. SE is held low on
-# the cells instead, here and in the SDC written, since the clock arc of the
-# ICG is the same either way.
-set clock_gate_case {set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]}
-if {$mode eq "shift"} {
-    eval $clock_gate_case
-}
-
 # ------------------------------------------------------------------------------
 # Mode SDC with its included files
 # ------------------------------------------------------------------------------
@@ -129,12 +120,5 @@ puts $handle "# [string repeat - 78]"
 puts $handle ""
 puts $handle "set_propagated_clock \[all_clocks\]"
 
-if {$mode eq "shift"} {
-    puts $handle ""
-    puts $handle "# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which"
-    puts $handle "# leaves the gated registers unclocked. SE is held low on the cells instead,"
-    puts $handle "# since the clock arc of the ICG is the same either way."
-    puts $handle $clock_gate_case
-}
 close $handle
 puts "wrote $sdc"

@@ -37,13 +37,6 @@ set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no edge through a clock gate whose SE is held at 1, which
-# leaves the gated registers untimed in shift. SE is held low instead.
-if {$mode eq "shift"} {
-    set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
-    set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "name == SE"]
-}
-
 set report $build_dir/reports/${stage}_${mode}_$corner.txt
 set handle [open $report w]
 proc line {text} {

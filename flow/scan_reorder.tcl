@@ -25,10 +25,6 @@ set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_c
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
-# which leaves every gated register untimed in shift. SE is held low here.
-set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
-
 # Groups of leaf clusters whose order is free, their band height (um), the
 # latch cell, and the hold skew (ps) from which a link gets a lockup latch.
 # Below that skew one hold buffer is cheaper than a latch.

@@ -23,11 +23,6 @@ set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_c
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 
-# The shift repair that follows sees no register behind a clock gate, since
-# OpenSTA passes no rising edge through a gate whose SE is held at 1. SE is
-# held low here, so the new links of gated registers are repaired too.
-set_case_analysis 0 [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == SE"]
-
 # Both corners share this session, so the forwarded clock takes its slow
 # latency at the fast corner too, and the south outputs show hold misses that
 # one corner at a time does not (run 009: 314 buffers for -87 ps). As in the

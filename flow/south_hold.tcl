@@ -26,10 +26,6 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 source flow/constraints.tcl
 set_propagated_clock [all_clocks]
-if {$mode eq "shift"} {
-    set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
-    set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "name == SE"]
-}
 set others [lsearch -all -inline -not -exact [lmap clock [all_clocks] {get_name $clock}] s_cclk]
 set_false_path -hold -to [get_clocks $others]
 estimate_parasitics -placement

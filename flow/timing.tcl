@@ -13,14 +13,6 @@ source flow/constraints.tcl
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# leaves every gated register untimed in shift. The clock gates' SE is held
-# low here instead, so their clocks pass and the shift paths are timed.
-if {$mode eq "shift"} {
-    set clock_gates [get_cells -filter "ref_name =~ ICG*" *]
-    set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "name == SE"]
-}
-
 set report $build_dir/reports/timing_$mode.txt
 file delete $report
 

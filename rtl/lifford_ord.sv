@@ -95,6 +95,7 @@ module lifford_ord #(
   logic                cclk_hold;
   logic                fclk_up;
   logic                fclk_reset;
+  logic                fclk_por_reset;
   logic                lclk_up;
   logic                lclk_reset;
   logic [GEN_BITS-1:0] generation;
@@ -118,6 +119,7 @@ module lifford_ord #(
     .cclk_hold       (cclk_hold),
     .fclk_up         (fclk_up),
     .fclk_reset      (fclk_reset),
+    .fclk_por_reset  (fclk_por_reset),
     .lclk_up         (lclk_up),
     .lclk_reset      (lclk_reset),
     .generation      (generation),
@@ -449,7 +451,7 @@ module lifford_ord #(
     .WIDTH (7)
   ) u_error_handshake (
     .source_clk         (fclk),
-    .source_reset       (fclk_reset),
+    .source_reset       (fclk_por_reset),
     .source_events      (fclk_errors),
     .destination_clk    (cclk),
     .destination_events (fclk_errors_in_cclk)

@@ -18,6 +18,7 @@ module ord_clock_reset #(
   output logic                cclk_hold,
   output logic                fclk_up,
   output logic                fclk_reset,
+  output logic                fclk_por_reset,
   output logic                lclk_up,
   output logic                lclk_reset,
   output logic [GEN_BITS-1:0] generation,
@@ -62,6 +63,14 @@ module ord_clock_reset #(
     .clk   (lclk),
     .rst_n (por_n),
     .rst   (por_reset)
+  );
+
+  // Power-on reset alone clears the fclk side of the error handshake, so that
+  // a datapath reset loses no event that waits in it
+  ord_reset_sync u_fclk_por_sync (
+    .clk   (fclk),
+    .rst_n (por_n),
+    .rst   (fclk_por_reset)
   );
 
   // cclk_rst_n is taken on lclk, which runs through every reset

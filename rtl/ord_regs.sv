@@ -92,11 +92,13 @@ module ord_regs #(
   // Sticky on lclk until the cclk side has taken them. cclk is lclk divided
   // by two, so the clear mask is seen on two lclk edges and a bit set on the
   // second of them has already been taken at the cclk edge that ends the mask.
+  // The bits are cleared with the cclk domain, not by a datapath reset, which
+  // would drop an event that cclk has not taken yet.
   logic [4:0] lclk_sticky;
   logic [4:0] lclk_taken;
 
   always_ff @(posedge lclk) begin
-    if (lclk_reset) begin
+    if (cclk_hold) begin
       lclk_sticky <= '0;
     end else begin
       lclk_sticky <= (lclk_sticky & ~lclk_taken) | lclk_errors;
@@ -115,8 +117,7 @@ module ord_regs #(
   // fclk error bits
   // ---------------------------------------------------------------------------
   // The handshake's word is taken into one cclk flop a bit, and only these
-  // flops are read. A datapath reset can clear the word while cclk reads it,
-  // so no logic that combines several of its bits may read it directly.
+  // flops are read, so ERR_STATUS and ERR_FIRST see each word in one cycle.
   logic [6:0] fclk_taken;
 
   always_ff @(posedge cclk) begin
