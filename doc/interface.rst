@@ -198,9 +198,9 @@ Bits     Field      Use
 =======  =========  ====================================================
 
 The request leaves on ``e_req`` in the format of the table below. The CQID is
-``{generation, slot}``, with the generation in CQID[11:7] and the slot in
-CQID[6:0]. The same 12-bit CQID is reported on ``w_cqid`` and is carried back
-on ``e_rsp`` and ``e_rdone_cqid``.
+``{generation, slot}``, with the generation in the upper GEN_BITS bits and the
+slot in the lower log2 SLOTS bits. The same 12-bit CQID is reported on
+``w_cqid`` and is carried back on ``e_rsp`` and ``e_rdone_cqid``.
 
 =======  =========  ====================================================
 Bits     Field      Use
@@ -326,9 +326,10 @@ data without a class W request     1    none        data dropped, a non-W reques
 =================================  ===  ==========  ================================================
 
 A reserved opcode that comes with data sets bits 2 and 1. A class W request
-that finds no free slot sets bit 3 only. A dropped request still gets its
-CQID beat (section 4.4). Whether a request finds a free slot in a cycle in
-which a slot is freed is not specified.
+that finds no free slot sets bit 3 only, and a request of another class that
+comes with data and finds no free slot sets bits 3 and 1. A dropped request
+still gets its CQID beat (section 4.4). Whether a request finds a free slot in
+a cycle in which a slot is freed is not specified.
 
 4.2 TLPs and flags
 ~~~~~~~~~~~~~~~~~~
@@ -378,13 +379,15 @@ Output               Pool         Returned when
 ``w_flag_credit``    EPOCH_LIMIT  the flag has been handed over on ``e_io``
 ===================  ===========  ================================================
 
-The fabric drops every credit count to zero while ``w_up`` is low. From the
-first cycle in which ``w_up`` is high, the block returns each whole pool as
-pulses, mixed with the returns of retired entries. The flag pool is the
-EPOCH_LIMIT value taken for the datapath (section 8.6), and it is loaded in
-the first fclk cycle in which ``w_up`` is high. The credit of a request
-dropped with bit 0 or 2 is added to the count of credits owed first, so it is
-returned one fclk cycle later than the credit of a retired slot would be.
+The fabric drops every credit count to zero while ``w_up`` is low. After
+``w_up`` rises, the block returns each whole pool as pulses, mixed with the
+returns of retired entries. The flag pool is the EPOCH_LIMIT value taken for
+the datapath (section 8.6), and it is loaded in the first fclk cycle in which
+``w_up`` is high. The first pool pulses come in the second fclk cycle in which
+``w_up`` is high, and the first flag credit in the third. The credit of a
+request dropped with bit 0 or 2 is added to the count of credits owed first,
+so it is returned one fclk cycle later than the credit of a retired slot would
+be.
 
 4.4 CQID return channel
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -414,14 +417,14 @@ enable affects the west edge.
 ~~~~~~~~~~~~~~~~~~
 
 The link layer grants ``e_io`` credits by class, one per pulse on
-``e_io_credit_p``, ``e_io_credit_np`` and ``e_io_credit_cpl``. The block holds
-no credits at the end of a datapath reset and counts the pulses taken while
-``e_up`` is high. The pulses are registered at the port before they are
-counted, and pulses while ``e_up`` is low are ignored. The count of each class
-is 8 bits wide, so the link layer must not hold out more than 255 credits of
-one class. A TLP is chosen for ``e_io`` only against a credit of its class,
-which is spent at the choice, so every TLP presented on ``e_io`` has room at
-the link layer.
+``e_io_credit_p``, ``e_io_credit_np`` and ``e_io_credit_cpl``. An input high
+in n lclk cycles grants n credits. The block holds no credits at the end of a
+datapath reset and counts the pulses taken while ``e_up`` is high. The pulses
+are registered at the port before they are counted, and pulses while ``e_up``
+is low are ignored. The count of each class is 8 bits wide, so the link
+layer must not hold out more than 255 credits of one class. A TLP is chosen
+for ``e_io`` only against a credit of its class, which is spent at the choice,
+so every TLP presented on ``e_io`` has room at the link layer.
 
 After ``e_up`` rises the link layer grants one credit for each free entry of
 its receive buffer, not its whole pool, because TLPs accepted before the reset
@@ -465,9 +468,9 @@ repeat    a GO to a slot that has had its GO, or a pull to a slot      9
 ========  ===========================================================  ===
 
 A slot counts as idle from the edge at which it retires, even before its
-number has returned to the allocator. A repeated WritePull that meets a
-retired slot, for example one sent in the cycle after the first, is therefore
-rejected as stale and answered with a bogus line.
+number has returned to the allocator. A repeated response sets bit 9 until its
+slot retires and bit 8 from then on, and a repeated WritePull is answered with
+a bogus line either way.
 
 A combined response is legal only when both of its halves are legal, and
 otherwise the whole response is rejected with the error bit of its first
@@ -685,6 +688,9 @@ ERR_FIRST    [3:0]    index         0      ERR_STATUS bit set first, while held 
 ERR_FIRST    [4]      held          0      a first error is recorded
 ===========  =======  ============  =====  ===============================================
 
+In STATUS busy, a request counts from at most 3 fclk plus 4 lclk cycles after
+the edge that took it until one lclk cycle after its slot retires.
+
 The error bits of ERR_STATUS are given in the table below. Each is set by the
 event named and cleared by writing 1 to it.
 
@@ -722,9 +728,10 @@ the AR handshake and no later than the edge at which ``s_rvalid`` rises.
 An error bit is set within 16 cclk cycles of the edge that took the beat in
 error. A clearing write in the cycle in which the bit is set again leaves it
 set. Apart from such writes, ERR_STATUS is cleared only by a cclk reset or
-power-on reset, and events during a cclk reset may be lost. ``s_irq`` is high
-while any bit is set in both ERR_STATUS and IRQ_ENABLE, and follows a change of
-either within one cclk cycle.
+power-on reset, and events during a cclk reset may be lost. A datapath reset
+alone loses no error event taken before it. ``s_irq`` is high while any bit is
+set in both ERR_STATUS and IRQ_ENABLE, and follows a change of either within
+one cclk cycle.
 
 From release 1.1, ERR_FIRST records which ERR_STATUS bit was set first since
 the pointer was last empty. A bit is newly set in a cclk cycle when its event
@@ -786,7 +793,7 @@ Input           Synchronised on  Resets                                         
 ``fclk_rst_n``  fclk             the datapath on both clocks, counters          registers, divider
 ``lclk_rst_n``  lclk             the datapath on both clocks, counters          registers, divider
 ``cclk_rst_n``  lclk             registers and AXI slave                        datapath, counters
-``por_n``       lclk             datapath, counters, registers, divider,        nothing
+``por_n``       lclk, fclk       datapath, counters, registers, divider,        nothing
                                  generation
 ==============  ===============  =============================================  ======================
 
@@ -796,11 +803,13 @@ overlap form one reset, which ends when the last of them is released.
 
 Every datapath reset ends with a new generation. ``por_n`` clears the
 generation to 0, and the end of every datapath reset advances it by one (mod
-32), the power-on reset and resets asserted together included. The first
-requests after power-on therefore carry generation 1. Responses and
-``e_rdone`` beats for requests sent before a reset are rejected as stale.
-A response or ``e_rdone`` beat must arrive no more than 2^GEN_BITS - 1 = 31
-datapath resets after its request, because a later one can carry the current
+2^GEN_BITS), the power-on reset and resets asserted together included. The
+first requests after power-on therefore carry generation 1. A reset asserted
+before both up outputs are high again after the previous one may share its
+new generation. Responses and ``e_rdone`` beats for requests sent before a
+reset are rejected as stale. A response or ``e_rdone`` beat must arrive no
+more than 2^GEN_BITS - 1 datapath resets after its request (31 at
+SLOTS = 128, 63 at SLOTS = 64), because a later one can carry the current
 generation again and be taken for a live request.
 
 9.2 Ports during reset
@@ -883,8 +892,10 @@ all together    8 cclk cycles (16 ns)           cclk
 
 At power-on the four reset inputs are held low together from power-up, fclk
 and lclk are started, and all four stay low for at least the minimum of
-section 9.4 with both clocks running. They may then be released in any order or in one cycle, and
-the block leaves reset when the last is released, with generation 1.
+section 9.4 with both clocks running. At power-up the west and east control
+outputs are defined from 8 ns after both clocks run. The reset inputs may then
+be released in any order or in one cycle, and the block leaves reset when the
+last is released, with generation 1.
 
 ``por_n`` may be asserted only when the host's outstanding requests on this
 port have been cleared too, because the generation restarts and could match a

@@ -78,8 +78,10 @@ enable on ``scan_en``.
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
 asynchronous reset. Each reset input is asynchronous at its pin and enters
 through an ``ord_reset_sync`` of two flops. ``fclk_rst_n`` is synchronised on
-fclk, and ``lclk_rst_n``, ``cclk_rst_n`` and ``por_n`` on lclk. The
-behaviour seen at the ports is given in the Interface Specification, section 9.
+fclk, and ``lclk_rst_n``, ``cclk_rst_n`` and ``por_n`` on lclk. ``por_n`` has
+a second synchroniser on fclk, which resets only the fclk side of the error
+handshake (section 4.9). The behaviour seen at the ports is given in the
+Interface Specification, section 9.
 
 3.2 Datapath reset
 ~~~~~~~~~~~~~~~~~~
@@ -104,7 +106,8 @@ The generation is a GEN_BITS register in the lclk domain. It is cleared while
 ``por_n`` is asserted, and advances by one whenever the lclk side becomes
 ready again, the power-on reset included. fclk copies the generation and the
 sampled flag limit (section 4.9) while its ports are idle and the lclk side is
-ready, so both are static while ``w_up`` is high.
+ready, so both are static while ``w_up`` is high. The timing of the copy is
+derived in section 4.10.
 
 3.3 Divider and cclk domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -374,13 +377,19 @@ fclk copies the sampled value as it copies the generation (section 3.2).
 
 Error events from lclk are held sticky until cclk takes them. Error events
 from fclk are held in a pending register and passed by a toggle handshake, so
-repeated events merge until the handshake completes. From release 1.1 the
-handshake's word is taken into one cclk flop a bit (``fclk_taken``), which
-ERR_STATUS and the first error pointer ERR_FIRST read (Interface
-Specification, section 8.5). A datapath reset can clear the word while cclk
-reads it, so no logic that combines several of its bits reads it directly. The event counters live
-in lclk, where the datapath reset clears them, and are read as a synchronous
-path.
+repeated events merge until the handshake completes. The handshake's word is
+taken into one cclk flop a bit (``fclk_taken``), which ERR_STATUS and the
+first error pointer ERR_FIRST read (Interface Specification, section 8.5).
+
+Neither path is cleared by a datapath reset, so that no event taken before
+the reset is lost. The fclk side of the handshake is cleared only by
+``por_n``, through its own synchroniser on fclk, and the lclk sticky bits by
+the cclk domain reset, taken from the lclk register ``cclk_hold``. An event
+waiting in the pending register or in the handshake's word therefore crosses
+during the reset as it would without it, within the 16 cclk cycles that the
+Interface Specification allows. The cclk side has no reset of its own, so a cclk reset
+replays no toggle. The event counters live in lclk, where the datapath reset
+clears them, and are read as a synchronous path.
 
 4.10 Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -406,6 +415,30 @@ EPOCH_LIMIT                                        cclk        lclk        synch
                                                                            leaves reset
 CTRL, counters, egress errors, STATUS              lclk, cclk  cclk, lclk  synchronous
 =================================================  ==========  ==========  =================================
+
+Every path between fclk and lclk or cclk is bound to one fclk period,
+909 ps, with clock latency ignored. The fclk copies of the generation and the
+sampled EPOCH_LIMIT need a tighter bound, derived in the table below. When
+the fclk side is already ready, as after a reset of either side, the copy is
+taken at exactly one fclk edge: two fclk periods after the synchroniser's
+first stage takes the lclk ready. The first stage can take the ready at the
+lclk edge that raises it, and the words change one lclk cycle after that
+edge.
+
+==========================================================  ==========
+Step                                                        ps
+==========================================================  ==========
+copy edge after the lclk edge that raises ready, 2 x 909    1818
+words change, one lclk cycle after that edge                -1000
+window from the launching lclk edge                         818
+lclk insertion delay over fclk's, at most lclk's limit      -350
+setup and margin                                            -68
+bound on the data path                                      400
+==========================================================  ==========
+
+Both SDC files hold this bound on the paths into ``fclk_generation`` and
+``fclk_flag_limit``, and sign-off times it at every corner. The routed paths
+are reported in the run record of each release run.
 
 -----------------
 5. Ordering Rules
@@ -608,12 +641,19 @@ The largest round trip at which 128 slots hold full write rate is therefore
 and writes alone reach 128 / 149.2 = 0.858 line per cycle, which is 54.9 GB/s,
 or 86% of the full rate. In mixed traffic at that round trip the full rate
 holds when .io lines make up at least 14.2% of the lines, and the workload
-figure is taken there.
+run is made there.
 
 The requirement's 128 ns cannot be met by any slot count from 64 to 128,
 because the bound is SLOTS nanoseconds less 22.2 ns and the slot must live
 from ingress to its last event. The shortfall at 127 ns stays listed as a
 miss with its measured figure.
+
+In the workload run the fabric presents a request in 85% of fclk cycles and
+a TLP in 80%, as far as its credits allow. The requests are 85% class W and
+5% each of classes RD, RC and GN, with 5% of the reads ordered. The TLPs are
+50% P, 25% NP and 25% Cpl, without flags. The host answers every write with a
+combined GO_WritePull. The run is measured in two windows, which differ only
+in the share of TLPs that carry a line.
 
 The rates measured in the testbench are given in the table below. Launch to
 the ``e_req`` handshake took 8.8 ns, measured in the testbench, against
@@ -626,6 +666,7 @@ Run           Traffic                                                Rate, GB/s
 writes_bound  writes alone, combined responses, 107 ns round trip    64.00
 writes_127    writes alone, combined responses, 127 ns round trip    55.68
 split_rsp     writes alone, WritePull and GO sent apart              32.02
+workload      mixed, 127 ns round trip, every TLP with a line        64.00
 workload      mixed, 127 ns round trip, 40% of TLPs header-only      60.80
 ============  =====================================================  ==========
 

@@ -165,7 +165,7 @@ The table gives release 1.0's targets and run 019's figures.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Throughput, mixed traffic at 127 ns round trip | at least 64 GB/s | 64.00 GB/s | bench workload | met |
+| Throughput, mixed traffic at 127 ns round trip | at least 64 GB/s | 64.00 GB/s | bench workload, window in which every TLP carries a line | met |
 | Latency west to east, no contention | at most 10.727 ns | 8.804 ns | bench latency | met |
 | Writes alone at 127 ns round trip | full rate | 55.68 GB/s | bench writes_127 | open (derived bound 105.8 ns) |
 | Writes alone at 107 ns round trip | full rate | 64.00 GB/s | bench writes_bound | met |
