@@ -1328,6 +1328,7 @@ module lifford_ord_tb;
     end
 
     err_status_cclk_reset();
+    errors_across_datapath_reset();
   endtask
 
   // Class W requests without their line. Each is taken on its own and waits
@@ -1447,6 +1448,198 @@ module lifford_ord_tb;
     drain("ERR_STATUS across cclk resets");
     check_counters("ERR_STATUS across cclk resets");
     check_errors("ERR_STATUS across cclk resets");
+  endtask
+
+  // ERR_STATUS and ERR_FIRST cleared, and read back empty before a case
+  task automatic clear_before_case(string label);
+    logic [31:0] data;
+    clear_all_errors();
+    reg_read(REG_ERR_STATUS, data);
+    if (data !== 32'h0)
+      fail($sformatf("%s: ERR_STATUS reads %h before the case, expected 0", label, data));
+    reg_read(REG_ERR_FIRST, data);
+    if (data !== pointer(0, 0))
+      fail($sformatf("%s: ERR_FIRST reads %h before the case, expected %h", label, data, pointer(0, 0)));
+    if (s_irq !== 1'b0)
+      fail($sformatf("%s: s_irq high before the case", label));
+  endtask
+
+  // Only the later event's bit is enabled, so s_irq rises within 17 cclk
+  // cycles of the edge that took it: 16 for the bit and one for s_irq
+  task automatic watch_irq(realtime edge_at, output realtime irq_at);
+    realtime limit;
+    limit  = 34.0 * lclk_period + lclk_period / 2.0;
+    irq_at = 0;
+    while (irq_at == 0 && $realtime - edge_at < limit) begin
+      @(negedge lclk);
+      if (s_irq === 1'b1)
+        irq_at = $realtime;
+    end
+  endtask
+
+  // Datapath reset asserted offset ns after the edge that took the later event
+  task automatic reset_after_event(realtime edge_at, realtime offset, bit link_side, string label,
+                                   output realtime irq_at);
+    fork
+      begin
+        #(edge_at + offset - $realtime);
+        apply_reset(!link_side, link_side, 0, 0);
+        wait_datapath_up(label);
+      end
+      watch_irq(edge_at, irq_at);
+    join
+  endtask
+
+  // Both bits are read 40 ns after w_up and e_up are high again. The events
+  // are less than 16 cclk cycles apart, so ERR_FIRST may name either.
+  task automatic expect_pair_kept(int early_bit, int late_bit, realtime irq_at, string label, inout int lost);
+    logic [31:0] status;
+    logic [31:0] first;
+    realtime     up_at;
+    up_at = w_up_rose_at > e_up_rose_at ? w_up_rose_at : e_up_rose_at;
+    if (up_at + 40.0 > $realtime)
+      #(up_at + 40.0 - $realtime);
+    reg_read(REG_ERR_STATUS, status);
+    reg_read(REG_ERR_FIRST, first);
+    if (status !== bits(early_bit, late_bit)) begin
+      lost++;
+      fail($sformatf("%s: ERR_STATUS reads %h after the reset, expected %h", label, status,
+                     bits(early_bit, late_bit)));
+    end
+    if (first !== pointer(1, early_bit) && first !== pointer(1, late_bit))
+      fail($sformatf("%s: ERR_FIRST reads %h after the reset, expected %h or %h", label, first,
+                     pointer(1, early_bit), pointer(1, late_bit)));
+    if (irq_at == 0)
+      fail($sformatf("%s: s_irq with bit %0d enabled not raised within 17 cclk cycles of its event", label,
+                     late_bit));
+  endtask
+
+  // Data without a write, then a write without data gap fclk cycles later.
+  // The second event waits in the fclk-to-cclk handshake while the first
+  // crosses, and the reset must not drop it there.
+  task automatic west_pair_then_reset(int gap, realtime offset, bit link_side, inout int lost);
+    west_beat_t stray;
+    west_beat_t write;
+    realtime    write_at;
+    realtime    irq_at;
+    int         edges;
+    int         stray_edge;
+    string      label;
+    label = $sformatf("data without a write, write without data %0d fclk later, %s reset %0.1f ns after", gap,
+                      link_side ? "lclk" : "fclk", offset);
+    clear_before_case(label);
+
+    // a request credit in hand, so that the gap is kept
+    while (u_fabric.credits[0] == 0)
+      @(negedge fclk);
+    stray = idle_beat();
+    stray.data_valid = 1;
+    stray.data       = env.random.line();
+    write = request_beat(random_opcode(KIND_W));
+    write.data_valid = 0;
+    send(stray);
+    repeat (gap - 1)
+      send(idle_beat());
+    send(write);
+
+    // edges that take the two beats
+    edges      = 0;
+    stray_edge = -100;
+    write_at   = 0;
+    while (write_at == 0 && edges < 200) begin
+      @(posedge fclk);
+      edges++;
+      if (w_data_valid && !w_req_valid && w_data === stray.data)
+        stray_edge = edges;
+      if (w_req_valid && w_req === write.req)
+        write_at = $realtime;
+    end
+    if (write_at == 0 || edges - stray_edge != gap) begin
+      fail($sformatf("%s: bench presented the beats %0d fclk cycles apart", label, edges - stray_edge));
+      wait_west();
+      return;
+    end
+
+    reset_after_event(write_at, offset, link_side, label, irq_at);
+    expect_pair_kept(ERR_DATA_NO_WRITE, ERR_WRITE_NO_DATA, irq_at, label, lost);
+  endtask
+
+  // A stale GO, then an e_rdone beat to an idle slot gap lclk cycles later.
+  // The datapath holds no request, so every CQID is stale. Beats are seen
+  // 50 ps before the edge, since e_rsp_ready changes at it.
+  task automatic east_pair_then_reset(int gap, realtime offset, bit link_side, inout int lost);
+    logic [11:0] rsp_cqid;
+    logic [11:0] rdone_cqid;
+    realtime     rdone_at;
+    realtime     irq_at;
+    int          edges;
+    int          rsp_edge;
+    string       label;
+    label = $sformatf("stale GO, bad e_rdone %0d lclk later, %s reset %0.1f ns after", gap,
+                      link_side ? "lclk" : "fclk", offset);
+    clear_before_case(label);
+
+    rsp_cqid   = 12'(env.random.next());
+    rdone_cqid = 12'(env.random.next());
+    u_link.inject_response(1, RSP_GO, rsp_cqid);
+    u_link.inject_rdone(1 + gap, rdone_cqid);
+
+    // edges that take the two beats
+    edges    = 0;
+    rsp_edge = -100;
+    rdone_at = 0;
+    while (rdone_at == 0 && edges < 200) begin
+      @(negedge lclk);
+      #(lclk_period / 2.0 - 0.05);
+      edges++;
+      if (e_rsp_valid && e_rsp_ready && e_rsp[27:16] == rsp_cqid && e_rsp[3:0] == RSP_GO)
+        rsp_edge = edges;
+      if (e_rdone_valid && e_up && e_rdone_cqid == rdone_cqid)
+        rdone_at = $realtime + 0.05;
+    end
+    if (rdone_at == 0 || edges - rsp_edge != gap) begin
+      fail($sformatf("%s: bench presented the beats %0d lclk cycles apart", label, edges - rsp_edge));
+      settle_errors();
+      return;
+    end
+
+    reset_after_event(rdone_at, offset, link_side, label, irq_at);
+    expect_pair_kept(ERR_RSP_STALE, ERR_RDONE, irq_at, label, lost);
+  endtask
+
+  // Error events of both clocks followed by a minimum-length datapath reset
+  // of either pin, 0 to 7 ns after the edge that took the later event
+  task automatic errors_across_datapath_reset();
+    int lost;
+    int cases;
+    watchdog_ns = $realtime + 24000.0;
+
+    lost  = 0;
+    cases = 0;
+    reg_write(REG_IRQ_ENABLE, bits(ERR_WRITE_NO_DATA));
+    for (int link_side = 0; link_side < 2; link_side++)
+      for (int gap = 1; gap <= 3; gap++)
+        for (int step = 0; step <= 14; step++) begin
+          west_pair_then_reset(gap, step * 0.5, link_side, lost);
+          cases++;
+        end
+    phase($sformatf("fclk errors across datapath resets: %0d cases, %0d with a bit lost", cases, lost));
+
+    lost  = 0;
+    cases = 0;
+    reg_write(REG_IRQ_ENABLE, bits(ERR_RDONE));
+    for (int link_side = 0; link_side < 2; link_side++)
+      for (int gap = 0; gap <= 1; gap++)
+        for (int step = 0; step <= 14; step++) begin
+          east_pair_then_reset(gap, step * 0.5, link_side, lost);
+          cases++;
+        end
+    phase($sformatf("lclk errors across datapath resets: %0d cases, %0d with a bit lost", cases, lost));
+
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    clear_all_errors();
+    drain("errors across datapath resets");
+    check_errors("errors across datapath resets");
   endtask
 
   // ------------------------------------------------------------------ reset_random
