@@ -17,10 +17,20 @@ as the First Error Pointer of PCIe AER does for its status register. The
 register is described in the Interface Specification, sections 8.2, 8.3 and
 8.5. No other register, port or offset changes, and ``s_irq`` is unchanged.
 
-The change is taken as a functional ECO on the release 1.0 database
-(``final.odb`` of run 019, after the Vt stage and finish). The RTL, scripts and
-constraints of release 1.0 stay as they are, so that ``make`` still rebuilds
-release 1.0 with a final netlist and layout equal to run 019's.
+The change was taken as a functional ECO on the release 1.0 database
+(``final.odb`` of run 019, after the Vt stage and finish), with the RTL,
+scripts and constraints of release 1.0 unchanged. The ECO's last run (run
+021, at commit ``cbf96ef``) left three routing markers open.
+
+Release 1.1 is now built by the whole flow instead. Three faults of the RTL
+and constraints (an error event lost in a datapath reset, the shift SDC's
+clock gates and the bound of the generation copy) changed a design that was
+already laid out, so the ERR_FIRST patch was applied to ``rtl/`` and ``tb/``
+together with their fixes, and the block was placed and routed again. The
+ECO's scripts, patches, make file (``eco/eco.mk``) and sign-off configuration
+(``eco/lifford_ord_eco.toml``) stay in ``eco/`` outside the build and CI, and
+run as written at commit ``cbf96ef``. The rest of this plan describes the ECO
+as it ran there.
 
 ----------------
 2. RTL Change
@@ -30,10 +40,10 @@ The change is confined to ``ord_regs``. Every ERR_STATUS bit has a set input
 from the error events and a clear input from a write to ERR_STATUS
 (``err_clear``). The seven fclk error bits, which arrive through the
 fclk-to-cclk handshake, are first taken into one cclk flop a bit
-(``fclk_taken``), and both ERR_STATUS and the pointer read those flops. A
-datapath reset can clear the handshake's word while cclk reads it, and logic
-that combines several of its bits, as the pointer's does, could then record a
-bit that ERR_STATUS never sets. fclk errors reach ERR_STATUS one cclk cycle
+(``fclk_taken``), and both ERR_STATUS and the pointer read those flops. In
+release 1.0 a datapath reset could clear the handshake's word while cclk read
+it, and logic that combines several of its bits, as the pointer's does, could
+then have recorded a bit that ERR_STATUS never sets. fclk errors reach ERR_STATUS one cclk cycle
 later than in release 1.0, at most 11.3 cclk cycles after the beat in error,
 within the 16 of the Interface Specification, section 8.5. The new logic is
 given in the table below.

@@ -68,8 +68,11 @@ Records:
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``5f73433``, the last commit that changes
-``rtl/``. Runs 004 and 005 called for no further RTL change. The routed
+Release 1.0's RTL was frozen at commit ``5f73433``. Release 1.1's RTL, with
+ERR_FIRST and the fixes of the error handshake's reset, is that of commit
+``3c1a36f``, the last commit that changes ``rtl/``. Runs 004 and 005 called
+for no further RTL change before release 1.0, and the outline stayed as fixed
+then. The routed
 areas of run 004, from which the outline at 54% utilization is fixed, are
 given in the table below.
 
