@@ -223,7 +223,7 @@ check-handoff-faults:
 # side by side, for each release. Every check runs, and the target fails when
 # any of them fails.
 SIGNOFF_OUT := build/signoff/full
-SIGNOFF_OWN := check-scan check-xprop check-clocks report-hold check-cells check-handoff check-floorplan-routed
+SIGNOFF_OWN := check-scan check-xprop check-clocks report-hold check-cells report-generation-copy check-handoff check-floorplan-routed
 SIGNOFF_JOBS := signoff-run $(addprefix signoff-own-,$(SIGNOFF_OWN))
 
 .PHONY: signoff-run $(addprefix signoff-own-,$(SIGNOFF_OWN))

@@ -18,7 +18,7 @@ TIMING_CLOCK_LOGS   := $(foreach run,$(TIMING_CLOCK_RUNS),$(TIMING_DIR)/logs/che
 TIMING_HOLD_MODES   := func shift
 TIMING_HOLD_LOGS    := $(foreach mode,$(TIMING_HOLD_MODES),$(TIMING_DIR)/logs/report_hold_$(mode).log)
 
-.PHONY: check-clocks check-clocks-faults report-hold report-hold-faults check-cells check-cells-faults timing-force
+.PHONY: check-clocks check-clocks-faults report-hold report-hold-faults check-cells check-cells-faults report-generation-copy timing-force
 
 timing-force:
 
@@ -49,6 +49,14 @@ check-cells:
 	@mkdir -p $(TIMING_DIR)/logs
 	@CHECK_DB=$(TIMING_DB) $(TIMING_OPENROAD) checks/check_cells.tcl > $(TIMING_DIR)/logs/check_cells.log 2>&1; \
 	status=$$?; grep -v '^\[' $(TIMING_DIR)/logs/check_cells.log; exit $$status
+
+# The routed paths of the generation copy at SS, against their window with
+# the real clock arrivals. A report, with no limit of its own.
+report-generation-copy:
+	@mkdir -p $(TIMING_DIR)/logs
+	@CHECK_DB=$(TIMING_DB) CHECK_SPEF=$(or $(TIMING_SPEF_SS),$(TIMING_FLOW_DIR)/final.spef) $(TIMING_OPENROAD) \
+	    checks/report_generation_copy.tcl > $(TIMING_DIR)/logs/report_generation_copy.log 2>&1; \
+	status=$$?; grep -v '^\[' $(TIMING_DIR)/logs/report_generation_copy.log; exit $$status
 
 # ------------------------------------------------------------------------------
 # Fault runs
