@@ -676,6 +676,59 @@ proc split_slow_clock_leaves {} {
     return $changes
 }
 
+# A branch driver of the register files already stands at its largest size
+# beside its tap, so a routed wire that detours past its far buffers shows
+# only after global routing. A repeater halfway to the far half of the
+# buffers takes them over, in the same way as the tree's own slew repair. It
+# loads no net above its driver, so it is not undone later.
+proc repeat_slow_branch_wires {} {
+    global clock_slew_target clock_wire_slew_share clock_repeater
+    set block [ord::get_db_block]
+    set network [clock_network]
+    dict for {net_name info} $network {
+        set driver [dict get $info driver]
+        if {$driver eq ""} {
+            continue
+        }
+        set inst [$driver getInst]
+        set name [string map {\\ {}} [$inst getName]]
+        set loads [lmap load [dict get $info loads] {lindex $load 1}]
+        if {![string match clock_branch_* $name] || [llength $loads] < 2 ||
+            [lsort -unique [lmap load [dict get $info loads] {lindex $load 0}]] ne "buffer"} {
+            continue
+        }
+        set worst [tcl::mathfunc::max {*}[lmap load $loads {get_property [get_pins [iterm_name $load]] slew_max}]]
+        if {$worst <= $clock_slew_target ||
+            [get_property [get_pins $name/Y] slew_max] > $clock_wire_slew_share * $clock_slew_target} {
+            continue
+        }
+        lassign [iterm_point $driver] driver_x driver_y
+        set points [lmap load $loads {list $load {*}[iterm_point $load]}]
+        set points [lsort -integer -decreasing -index 3 [lmap point $points \
+            {list {*}$point [expr {abs([lindex $point 1] - $driver_x) + abs([lindex $point 2] - $driver_y)}]}]]
+        set far [lrange $points 0 [expr {[llength $points] / 2 - 1}]]
+        set far_x [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / double([llength $far])}]
+        set far_y [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 2}]] / double([llength $far])}]
+        set repeater ${name}_repeater
+        make_instance $repeater $clock_repeater
+        set repeater_net [make_net $repeater]
+        connect_pin [get_nets -of_objects [get_pins $name/Y]] [get_pins $repeater/A]
+        connect_pin $repeater_net [get_pins $repeater/Y]
+        foreach point $far {
+            set pin [get_pins [iterm_name [lindex $point 0]]]
+            disconnect_pin [get_nets -of_objects $pin] $pin
+            connect_pin $repeater_net $pin
+        }
+        set db_inst [$block findInst $repeater]
+        set box [$db_inst getBBox]
+        $db_inst setLocation [expr {round(($driver_x + $far_x) / 2 - [$box getDX] / 2)}] \
+            [expr {round(($driver_y + $far_y) / 2 - [$box getDY] / 2)}]
+        $db_inst setPlacementStatus PLACED
+        puts [format "repeat %-50s %5.1f ps at its loads, %d of %d to %s" $name $worst [llength $far] \
+            [llength $points] $repeater]
+    }
+}
+
 # Worst slew at the pins of the net that feeds a cell
 proc input_net_slew {cell} {
     set worst 0

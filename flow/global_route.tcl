@@ -94,6 +94,7 @@ foreach kinds {gate {leaf group register} {leaf group register}} {
 }
 global_route -start_incremental
 set slew_changes [concat [upsize_slow_clock_drivers] [split_slow_clock_leaves]]
+repeat_slow_branch_wires
 detailed_placement
 global_route -end_incremental
 
