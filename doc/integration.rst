@@ -19,18 +19,30 @@ on the M8/M9 mesh. The ports, formats, registers and resets are specified in
 the lifford-ord Interface Specification, and the architecture, floorplan and
 clocking in the lifford-ord Specification.
 
-Release 1.0 is the block of run 019, which ran ``make signoff`` from start
-to end in a clean clone of commit ``d111c3a`` and passed sign-off
-(``SIGNOFF PASS``), with ``signoff run --release`` passing on the same
-build. The figures in these notes come from run 019, and each names it. Its
-final netlist and layout are identical to those of run 018, from the same
-flow. Where run 019 gave no figure, the text says so, and section 11 lists
-the open items.
+Release 1.1 is the block of run 022, which ``make signoff`` built with the
+whole flow from the RTL. Against release 1.0 it adds the register ERR_FIRST
+at offset 0x018 and carries the following fixes:
 
-Release 1.1 adds the register ERR_FIRST at offset 0x018 as an ECO on release
-1.0's final database, with the same outline, pins, pin order, placement and
-clock tree (run 020, lifford-ord Release 1.1). These notes hold for it too,
-except where they name release 1.1.
+- The fclk side of the error handshake is reset only by power-on reset,
+  through its own synchroniser of ``por_n`` on fclk.
+- The lclk sticky error bits are cleared with the cclk domain.
+- The shift constraints hold the SE input of every clock gate at 0, so that
+  the gated registers are clocked and timed in shift.
+- The copy of the generation and flag limit from lclk to fclk is bound to
+  400 ps.
+
+Release 1.1 is not signed off. Run 022 failed the sign-off electrical check
+on signal slew at FF, with 19 pins over 320 ps and the worst at 332.5 ps on
+``net7958``. The project's clock check failed its clock-tree slew target of
+60 ps, with 6 pins over at SS and the worst at 91.7 ps at
+``clock_branch_38/A``. Section 11 gives both. The figures in these notes
+come from run 022, and each names it. Where run 022 did not repeat a check,
+the text gives release 1.0's result from run 019 and says so.
+
+Release 1.0 is the block of run 019, built at commit ``d111c3a``, which
+passed sign-off (``SIGNOFF PASS``). The attempt to add ERR_FIRST as an ECO
+on release 1.0's final database (runs 020 and 021) is no longer part of the
+build.
 
 ---------
 2. Clocks
@@ -55,45 +67,44 @@ pins, and cclk follows lclk through the block's clock mux.
 The chip's clock tree must deliver ``fclk`` and ``lclk`` to the block's pins
 early by the block's own insertion delay, so that the block's registers are
 clocked with the neighbours' registers. The arrival at the register clock pins
-of run 019, measured from an ideal edge at each clock pin with one corner
+of run 022, measured from an ideal edge at each clock pin with one corner
 loaded (``make views``), is given in the table below in ps. The register-file
 clock pins are left out. The mean is the figure to balance against.
 
 =====  ======  =====  =====  =====
 Clock  Corner  Min    Mean   Max
 =====  ======  =====  =====  =====
-fclk   SS      188.1  216.3  247.4
-fclk   TT      150.6  171.8  191.8
-fclk   FF      132.1  149.2  167.1
-lclk   SS       45.8  252.5  304.2
-lclk   TT       37.6  200.5  239.3
-lclk   FF       33.6  173.9  205.3
-cclk   SS      249.0  276.1  295.1
-cclk   TT      187.6  209.2  223.9
-cclk   FF      153.9  172.7  185.4
+fclk   SS      187.2  218.6  256.4
+fclk   TT      148.5  174.0  199.7
+fclk   FF      128.0  151.4  171.3
+lclk   SS       28.8  248.8  293.5
+lclk   TT       25.2  198.0  231.0
+lclk   FF       23.6  171.9  199.8
+cclk   SS      232.7  243.9  269.2
+cclk   TT      175.5  184.2  204.6
+cclk   FF      143.7  151.1  168.9
 =====  ======  =====  =====  =====
 
 The cclk figures count from the ``lclk`` pin. The lclk minimum belongs to the
 divider and the reset synchronisers beside the clock pin, not to port
 registers. With the specified ``BUFx4_ASAP7_75t_L`` driving the pin, sign-off
-of run 019 read a mean of 223.3 ps on fclk and 259.6 ps on lclk at SS. The
-Liberty views
-carry the same tree latency in their arcs, and each view's header states its
-figures.
+of run 022 read 225.5 ps on fclk and 255.9 ps on lclk at SS at the register
+that it takes as nearest the mean. The Liberty views carry the same tree
+latency in their arcs, and each view's header states its figures.
 
 2.2 Forwarded clock
 ~~~~~~~~~~~~~~~~~~~
 
 ``s_cclk`` is cclk as it leaves the south edge. Its rising edges follow every
 second rising edge of ``lclk`` by the tree and divider delay, which the clock
-check of run 019 puts at 312.6 ps at SS and 186.1 ps at FF at the pin (late
+check of run 022 puts at 300.2 ps at SS and 179.6 ps at FF at the pin (late
 arrival with the 5% derate). The south budgets of section 5 count from
 ``s_cclk`` at this pin, so the control fabric's AXI4-Lite master must be
 clocked by ``s_cclk`` as it leaves the block, and the wire from the pin to the
 master counts against the 900 ps of the budget. The master must not run on a
 copy of lclk or cclk of its own. ``s_cclk`` is loaded with 5 fF in the block's
-timing. In run 019 its slew at the pin was not among the ten worst clock-tree
-slews at SS, the last of which read 48.7 ps, so it is within the 60 ps limit.
+timing. In run 022 its slew at the pin was not among the ten worst clock-tree
+slews at SS, the last of which read 53.4 ps, so it is within the 60 ps limit.
 
 ``s_cclk`` stops low shortly after ``por_n`` is asserted and runs again
 shortly after its release, as the Interface Specification, section 9.2 gives,
@@ -199,7 +210,7 @@ North  M5, M7  ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, from west 
 Every pin, with its edge, layer, position along the edge and interface group,
 is listed in ``lifford_ord_pins.txt``, which ``make pin-order`` writes from
 the final database into the views folder. Bus bits alternate between the two
-layers of their edge. The pin counts of run 019 are given in the table below.
+layers of their edge. The pin counts of run 022 are given in the table below.
 
 =====  ==========  =====  ======  =====
 Edge   Interface   Clock  Resets  Total
@@ -213,7 +224,7 @@ North  66          0      0       66
 The floorplan check (``make check-floorplan`` on the placed database,
 ``make check-floorplan-routed`` on the final one) fails when a pin leaves its
 planned edge or layers, or on the west and east edges its half or the 12 um
-band at the centre. On the final database of run 019 it passed, with all
+band at the centre. On the final database of run 022 it passed, with all
 2,708 ports in place.
 
 5.2 Port budgets
@@ -237,14 +248,13 @@ A budget against fclk or lclk counts from the mean clock arrival at the
 block's registers, so the neighbour sees the block's insertion delay cancel
 apart from its 5% OCV share. In the hand-off SDC each such budget names the
 register that sits nearest the mean at SS, TT and FF as its
-``-reference_pin``. For run 019 these are
-``u_cache_queue.sb_pstamp[6][4]_reg/CLK`` on fclk in both modes (within
-0.4 ps of the mean at every corner), on lclk
-``u_egress.u_io_stage.g_entry[1].value[293]_reg/CLK`` in func (within 0.5 ps)
-and ``u_egress.u_data_stage.g_entry[1].value[451]_reg/CLK`` in shift (within
-0.2 ps), and, for the cclk chains in func, ``u_regs.lclk_taken[3]_reg/CLK`` on
-cclk. A new layout names other registers, so the SDC is rebuilt with every
-layout.
+``-reference_pin``. For run 022 these are ``u_ingress.in_data[358]_reg/CLK``
+on fclk in both modes (within 0.1 ps of the mean at every corner), on lclk
+``u_egress.u_scoreboard.slot_epoch[0][112]_reg/CLK`` in func (within 0.1 ps)
+and ``u_egress.u_writepull_queue.g_entry[18].value[16]_reg/CLK`` in shift
+(within 0.2 ps), and, for the cclk chains in func,
+``u_regs.epoch_limit[3]_reg/CLK`` on cclk (within 4.9 ps). A new layout names
+other registers, so the SDC is rebuilt with every layout.
 
 -------
 6. Scan
@@ -252,7 +262,7 @@ layout.
 
 The scan ports are ``test_mode``, ``scan_en``, ``scan_in[31:0]`` and
 ``scan_out[31:0]``. Every flop is a scan flop (``SDFH``), and every chain
-holds the flops of one clock domain. The chains of run 019, in the order
+holds the flops of one clock domain. The chains of run 022, in the order
 after the clock tree, are given in the table below.
 
 ======  ======  =========================================  ======  ==========
@@ -260,23 +270,18 @@ Domain  Chains  Ports                                      Flops   Length
 ======  ======  =========================================  ======  ==========
 fclk    10      ``scan_in[9:0]``, ``scan_out[9:0]``         3,623  362 to 363
 lclk    20      ``scan_in[29:10]``, ``scan_out[29:10]``     7,055  352 to 353
-cclk    2       ``scan_in[31:30]``, ``scan_out[31:30]``       103  51 to 52
+cclk    2       ``scan_in[31:30]``, ``scan_out[31:30]``       115  57 to 58
 ======  ======  =========================================  ======  ==========
-
-Release 1.1 adds twelve cclk flops to chain 31, after ``u_regs.err_status[2]``,
-so its cclk chains hold 51 and 64 flops (115 in all). Its chain list is
-``scan_chains_cts.txt`` in the ECO's build folder.
 
 After the clock tree the flops of each domain are ordered by leaf clock
 driver. A link whose capture clock is still more than 15 ps later than its
 launch clock at FF gets a ``DLLx1`` lockup latch, clocked by the launching
-flop's clock net. Run 019 placed 163 of them. A latch passes the bit without
+flop's clock net. Run 022 placed 170 of them. A latch passes the bit without
 inversion and takes no shift. ``SDFHx*`` has only an inverted output, so each
 chain inverts once per flop, and ``scan_out`` is the last flop's inverted
 output. The chain list with every flop in order is ``scan_chains_cts.txt`` in
-the flow's build folder. In run 019 every chain shifted without a mismatch
-(32 chains, 790 shifts), by the check's own command after its ``make``
-target was stopped (section 11).
+the flow's build folder. In run 022 every chain shifted without a mismatch
+(32 chains, 10,793 flops, 790 shifts) in ``make check-scan``.
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1, the reset inputs are
 held high, and the 100 MHz scan clock drives the ``lclk`` and ``fclk`` pins.
@@ -296,9 +301,9 @@ both directions. The bump map of the accelerator is not fixed yet, and a
 sparser map raises the drop.
 
 With these feed points and each register file at its Liberty power plus the
-specification's 3 mW, sign-off of run 019 read a static IR drop of 2.25% on
-VDD and 2.21% on VSS, within the 3% per rail. The drop of the chip's grid up to the bumps adds to
-it, so the two levels must share the chip's budget.
+specification's 3 mW, sign-off of run 022 read a static IR drop of 2.26% on
+VDD and 2.20% on VSS, within the 3% per rail. The drop of the chip's grid up
+to the bumps adds to it, so the two levels must share the chip's budget.
 
 ------------------
 8. Register Files
@@ -348,9 +353,9 @@ and FF. Its resistance and capacitance do not change with the corner.
 The hand-off SDC of each mode holds the constraints of the repository with
 every port budget resolved to its number and reference register, so it reads
 in plain OpenSTA without the flow or the sign-off tools. It keeps the port
-drivers and loads. In shift it also holds every clock gate's SE input low,
-because OpenSTA passes no rising edge through a clock gate whose SE is held at
-1. ``make check-handoff`` reads the netlist, the kit's and the register files'
+drivers and loads. In shift it holds every clock gate's SE input low, as the
+repository's shift constraints do, because OpenSTA passes no rising edge
+through a clock gate whose SE is held at 1. ``make check-handoff`` reads the netlist, the kit's and the register files'
 Liberty at SS or FF, the SPEF and each mode's SDC in OpenSTA. It fails on any
 warning while reading them, on a loaded net without parasitics and on any
 warning of ``check_setup`` (unconstrained endpoints, unclocked registers,
@@ -359,7 +364,7 @@ shift the clock gates that the SDC holds open are not counted.
 ``make check-handoff-faults`` adds a constraint on a port that does not exist
 and must see that check fail.
 
-On the run 019 database every run read the netlist, the SPEF and the SDC
+On the run 022 database every run read the netlist, the SPEF and the SDC
 without a warning, found every loaded net annotated and no unconstrained
 endpoint. The runs are given in the table below with the worst slack that
 OpenSTA then read.
@@ -367,17 +372,19 @@ OpenSTA then read.
 =====  ======  =======================================  ===========  ==========
 Mode   Corner  Result                                   Setup        Hold
 =====  ======  =======================================  ===========  ==========
-func   SS      pass                                     13.7 ps      6.3 ps
-shift  SS      pass, 179 clock gates held open          344.0 ps     6.3 ps
-func   FF      pass                                     185.4 ps     6.8 ps
-shift  FF      pass, 179 clock gates held open          584.1 ps     6.8 ps
+func   SS      pass                                     7.1 ps       15.5 ps
+shift  SS      pass, 180 clock gates held open          123.2 ps     15.5 ps
+func   FF      pass                                     217.4 ps     4.7 ps
+shift  FF      pass, 180 clock gates held open          259.8 ps     4.7 ps
 =====  ======  =======================================  ===========  ==========
 
-The setup slack equals the 13.7 ps at SS and the 584.1 ps in shift at FF that
-sign-off read in run 019. The hold slack is 0.4 ps below sign-off's 6.7 ps at
-SS and 0.2 ps above its 6.6 ps at FF, and the difference was not traced to a
-path. ``make check-handoff-faults``, which is not part of ``make signoff``,
-ran on the run 019 views and failed the planted SDC as it must.
+The setup slack equals the 7.1 ps and 123.2 ps at SS and the 259.8 ps in
+shift at FF that sign-off read in run 022, and in func at FF it is 0.5 ps
+below sign-off's 217.9 ps. The hold slack is 1.0 ps below sign-off's 16.5 ps
+at SS and 0.3 ps below its 5.0 ps at FF, and the difference was not traced
+to a path. ``make check-handoff-faults``, which is not part of ``make
+signoff``, ran on the views of release 1.0 (run 019) and failed the planted
+SDC as it must. It was not run on the views of run 022.
 
 The RTL, the pin order and the report of hold-buffer area by cause
 (lclk-to-cclk paths, register-file pins and scan chains) are handed over with
@@ -418,23 +425,23 @@ buffer can go only where it is spare in both modes and at SS too. The list of
 every buffer, with its cause, path, slack and run delay, is written beside the
 report (``build/checks-timing/hold_buffers_<mode>.txt``).
 
-The report of run 019, on its final database and SPEF at FF, is given in the
-table below (56,600 standard cells of 8,314.49 um2 without fill, decap, taps
-and macros; 2,162 runs of buffers). The causes with no buffer in either mode
-(outputs on any edge, no timed path) are left out.
+The report of run 022, on its final database and SPEF at FF, is given in the
+table below (57,442 standard cells of 8,361.89 um2 without fill, decap, taps
+and macros, and 2,012 runs of buffers). The causes with no buffer in either
+mode (outputs on any edge, no timed path) are left out.
 
 ================  =================================  =================================
 Cause             func: buffers, um2, share, spare   shift: buffers, um2, share, spare
 ================  =================================  =================================
-lclk and cclk     180, 13.12, 0.16%, 172             132, 9.62, 0.12%, 98
-SRAM pins         70, 5.10, 0.06%, 10                70, 5.10, 0.06%, 10
-scan chains       325, 23.69, 0.28%, 25              325, 23.69, 0.28%, 20
-west inputs       4,045, 294.88, 3.55%, 566          4,045, 294.88, 3.55%, 465
-east inputs       175, 12.76, 0.15%, 25              175, 12.76, 0.15%, 0
-south inputs      161, 11.74, 0.14%, 156             179, 13.05, 0.16%, 174
-gated subtrees    458, 33.39, 0.40%, 246             462, 33.68, 0.41%, 250
-one subtree       101, 7.36, 0.09%, 87               127, 9.26, 0.11%, 113
-total             5,515, 402.04, 4.84%, 1,287        5,515, 402.04, 4.84%, 1,130
+lclk and cclk     166, 12.10, 0.14%, 147             137, 9.99, 0.12%, 79
+SRAM pins         340, 24.79, 0.30%, 64              340, 24.79, 0.30%, 61
+scan chains       340, 24.79, 0.30%, 27              340, 24.79, 0.30%, 31
+west inputs       5,035, 367.05, 4.39%, 891          5,035, 367.05, 4.39%, 891
+east inputs       191, 13.92, 0.17%, 50              191, 13.92, 0.17%, 69
+south inputs      129, 9.40, 0.11%, 128              142, 10.35, 0.12%, 141
+gated subtrees    120, 8.75, 0.10%, 75               121, 8.82, 0.11%, 76
+one subtree       75, 5.47, 0.07%, 68                90, 6.56, 0.08%, 83
+total             6,396, 466.27, 5.58%, 1,450        6,396, 466.27, 5.58%, 1,431
 ================  =================================  =================================
 
 The west inputs, on the edge with 1,240 interface pins, hold most of the
@@ -449,31 +456,51 @@ every line of the table in both modes.
 11. Open Items
 --------------
 
-The sign-off run of run 019 ended with the line below, and the project's
-clock, four-state, hold-buffer, cell and hand-off checks passed.
+The sign-off run of run 022 ended with the line below. Of the project's
+checks, the clock check failed on clock-tree slew, and the four-state, scan,
+hold-buffer, cell, floorplan and hand-off checks passed.
 
 ::
 
-    SIGNOFF PASS lifford_ord: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL lifford_ord (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record
 
 The items that stay open are given in the table below.
 
-============================  =========================================  ==================================
-Item                          Run 019                                    Limit
-============================  =========================================  ==================================
-writes alone at 127 ns        55.68 GB/s                                 64 GB/s
-============================  =========================================  ==================================
+============================  ===========================================  ==========
+Item                          Run 022                                      Limit
+============================  ===========================================  ==========
+signal slew at FF             19 pins over, worst 332.5 ps on ``net7958``  320 ps
+clock-tree slew at SS         6 pins over, worst 91.7 ps at                60 ps
+                              ``clock_branch_38/A``
+writes alone at 127 ns        55.68 GB/s                                   64 GB/s
+============================  ===========================================  ==========
 
-The ECO's clock step costs setup at the enables of the clock gates that it
-moves from LVT to RVT, whose setup time there is about 33 ps longer. The
-ECO's setup step recovers it; the step itself does not read that check
-(lifford-ord Design Review, finding C16).
+``net7958`` is a net of the egress data stage with 102 loads, driven by
+``place7958`` (``BUFx10``). Sign-off reports its worst load pin as
+``_42418_/B``, in func and in shift. At SS the same pin reads 317.5 ps
+against the 320 ps limit.
+
+The worst clock-tree pin, ``clock_branch_38/A``, hangs on an fclk branch to
+the register-file clock buffers whose routed wire is 134 um long for a 51 um
+span. At FF it reads 87.7 ps, and 5 pins are over. Since commit ``003c101``
+the flow has a global-route step that gives such a branch a repeater. It was
+judged at global route only (run 023) and has not been routed. It does not
+reach the other pins over the target, ``clock_branch_26/A`` (lclk, 67.0 ps),
+``clock_repeater_28/A`` (fclk, 62.8 ps) and one lclk buffer input at
+60.6 ps.
+
+The clock step of the ECO stage costs setup at the enables of the clock gates
+that it moves from LVT to RVT, whose setup time there is about 33 ps longer.
+The setup step of the ECO stage recovers it, and the clock step itself does
+not read that check (lifford-ord Design Review, finding C16).
 
 Writes alone reach full rate up to a host round trip of 105.8 ns, which the
-specification derives, and no slot count within 64 to 128 changes that. In
-run 019 the ECO stage ran on the routed database before the GDS was written,
-with 364 threshold-voltage swaps in func and one in shift. The project's clock
-check passed at SS and FF in both modes, with lclk skew 72.9 ps, fclk skew
-71.2 ps, lclk insertion 318.8 ps, cclk insertion 325.0 ps and the worst
-clock-tree slew 57.7 ps at SS in func. The DRC deck found no judged marker on
-the routed layout, and hold buffers took 4.84% of the standard-cell area.
+specification derives, and no slot count within 64 to 128 changes that. The
+bench of run 022's sign-off measured 55.68 GB/s at 127 ns. In run 022 the
+ECO stage ran on the routed database before the GDS was written, with 94
+threshold-voltage swaps in func and none in shift. The project's clock check
+met skew and insertion delay at SS and FF in both modes, with fclk skew
+71.9 ps, lclk skew 58.9 ps, fclk insertion 266.8 ps, lclk insertion 299.6 ps
+and cclk insertion 297.9 ps at SS in func. The DRC deck found no judged
+marker in its 56 windows of the routed layout, and hold buffers took 5.58% of
+the standard-cell area.

@@ -14,88 +14,73 @@ lifford-ord Release 1.1
 Release 1.1 adds one register to ``lifford_ord``: ERR_FIRST at offset 0x018,
 the first error pointer, which tells software which ERR_STATUS bit was set
 first (Interface Specification, sections 8.2, 8.3 and 8.5). The fclk error
-word now reaches ERR_STATUS through one cclk flop a bit, one cclk cycle later
+word reaches ERR_STATUS through one cclk flop a bit, one cclk cycle later
 than in release 1.0 and within the same bound of 16 cclk cycles. No port,
-other register or offset changes, ``s_irq`` is unchanged, and the layout keeps
-release 1.0's outline, pins, pin order, placement and clock tree. The
-integration notes of release 1.0 hold for it.
+other register or offset changes, and ``s_irq`` is unchanged.
+
+Release 1.1 also mends three faults of release 1.0:
+
+- A datapath reset no longer loses an error event taken before it. The fclk
+  side of the error handshake is reset by power-on reset alone, through its
+  own synchroniser of ``por_n`` on fclk, and the lclk sticky error bits are
+  cleared with the cclk domain (Specification, sections 3.1 and 4.9).
+- The shift SDC holds every clock gate's SE at 0, so that the registers
+  behind the gates are clocked and timed in shift. Release 1.0's shift SDC
+  left them without a clock in any tool that reads it.
+- The fclk copies of the generation and the flag limit are bound to 400 ps,
+  derived from their 818 ps window (Specification, section 4.10).
 
 ----------
 2. Release
 ----------
 
-Release 1.1 is built as an ECO on the frozen release 1.0 database, as the
-Release 1.1 Change Plan describes: the RTL and testbench changes are patches
-in ``eco/``, and the ECO's scripts copy the changed registers' fan-in cones
-from the patched synthesis into release 1.0's final database, place and
-repair them locally, route only the changed nets, repair those routes
-against the held nets that share a rule marker with them, and finish as
-release 1.0 does. ``make signoff`` builds and signs off release 1.0, then
-applies the ECO and runs the ECO's sign-off configuration
-(``signoff/lifford_ord_eco.toml``) with the project's checks on the ECO's
-database. The results are given in the table below.
+Release 1.1 is built by the whole flow from the RTL, so its placement, clock
+tree and routing are new; the outline, pins and pin order follow the same
+scripts as release 1.0. The results are given in the table below.
 
 ==========================  ==============================================================
 Item                        Value
 ==========================  ==============================================================
-release commit              none, as release 1.1 is not signed off; run 021 ran the
-                            ECO scripts of ``37e8677``
-run record                  Run 021: release 1.1 ECO with the route repair
-start database              release 1.0's final database (run 019, with finish rerun
-                            with the router's DRC check in strips)
-ECO sign-off run            ``SIGNOFF FAIL lifford_ord_eco (not signed off): 28 passed; failed: drc; open: routing; not applicable: antenna, rebuilt, levels, record``
-frozen and own bounds       placement, clock tree, pins, pin order and outline kept;
-                            311 cells added (at most 350), 94 removed (at most 120),
-                            0 resized, 0 moved, 1,099 nets rerouted (at most 1,300)
-project checks              check-scan, check-xprop, check-clocks, report-hold,
-                            check-cells, check-floorplan-routed: PASS on the ECO's
-                            database
-hand-off STA check          PASS in func and shift at SS and FF on the ECO's views
+release commit              none, as release 1.1 is not signed off; run 022 built the
+                            flow inputs of ``3c1a36f`` with the bench of ``781e3cb``
+run record                  Run 022: release 1.1 by the whole flow, with the reset and
+                            SDC fixes
+sign-off run                ``SIGNOFF FAIL lifford_ord (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record``
+project checks              check-scan, check-xprop, report-hold, check-cells,
+                            check-floorplan-routed, check-handoff: PASS;
+                            check-clocks: FAIL on clock-tree slew
 ==========================  ==============================================================
 
-Release 1.1 is not signed off. Its sign-off routing check finds 3 LEF
-corner-spacing markers on M3 on nets that the ECO moved (183 in run 020),
-listed in ``signoff/pending`` (section 4). The DRC deck found nothing in its
-windows; the check failed only on its run-020 row in ``signoff/pending``,
-which is now removed, and was not run again. Every other check passed,
-equivalence with the patched synthesis, the RTL comparison, crossings, the
-frozen check and the ECO's own bounds included.
-
-The flow's final reports of the ECO's database give setup +13.1 ps at SS,
-hold +6.5 ps at FF in func and +5.4 ps at SS in shift, against +13.7, +6.6
-and +5.3 ps in release 1.0. The clock check gave lclk skew 72.9 ps, fclk 71.6
-ps and cclk 48.7 ps at SS, hold buffers took 4.81% of the standard-cell area,
-and utilization is 54.40%.
+The flow's final reports give setup +7.1 ps at SS and hold +5.0 ps at FF in
+func, +123.2 ps and +5.0 ps in shift. The clock check gave lclk skew 58.9 ps,
+fclk 71.9 ps and cclk 39.0 ps at SS, hold buffers took 5.58% of the
+standard-cell area, SLVT 5.92% of the cells, and utilization is 54.51%.
 
 ---------------
 3. Deliverables
 ---------------
 
-The deliverables are those of release 1.0, built from the ECO's database by
-``make eco-views`` into ``build/eco/flow/views``: GDS, netlist, SPEF,
-abstract LEF, Liberty at SS, TT and FF, SDC of each mode and the pin order.
-The scan chain list of release 1.1 is ``build/eco/flow/scan_chains_cts.txt``.
+The deliverables are those of release 1.0, built by ``make views`` into
+``build/flow/views``: GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT and
+FF, SDC of each mode and the pin order. The scan chain list is
+``build/flow/scan_chains_cts.txt``; the cclk chains hold 57 and 58 flops.
 
 --------------
 4. Open Items
 --------------
 
-The open items of release 1.1 are given in the table below. Those of release
-1.0 (lifford-ord Release 1.0, section 4) hold for it as well.
+The open items of release 1.1 are given in the table below.
 
 =========================  ========================================================
 Item                       State
 =========================  ========================================================
+signal slew at FF          19 pins over Liberty's 320 ps, worst 332.5 ps, all on
+                           one 102-load net of the egress data stage; listed in
+                           ``signoff/pending``
+clock-tree slew            6 pins over the 60 ps target at SS, worst 91.7 ps at
+                           an fclk register-file branch buffer; listed in
+                           ``signoff/pending``
 ``writes_127_full_rate``   writes alone reach 55.68 GB/s at a 127 ns host round
-                           trip; listed in ``signoff/pending``, so the design is
-                           not signed off by the specification's rule
-clean-clone build          ``make signoff`` from a clean clone, which rebuilds
-                           release 1.0 and then the ECO, has not run; runs 020
-                           and 021 ran the ECO in a build whose release 1.0
-                           stages are run 019's
-routing                    sign-off's routing check finds 3 LEF corner-spacing
-                           markers on M3 (183 in run 020): two beside an fclk
-                           leaf net that the route repair moved, and one that the
-                           router does not report; listed in ``signoff/pending``
+                           trip; listed in ``signoff/pending``
 register-file views        typical Liberty view only, read at every corner
 =========================  ========================================================

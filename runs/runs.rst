@@ -38,6 +38,8 @@ Run  Commit   Stage      WNS (ps)         TNS (ps)  Hold (ps)  Overflow  DRC  Ce
 019  d111c3a  signoff    +13.7 (fclk)     0         +6.6       0         0    8,261
 020  7807982  eco 1.1    +13.1 (fclk)     0         +6.2       -         6    8,282
 021  37e8677  eco 1.1    +13.1 (fclk)     0         +5.4       -         10   8,282
+022  3c1a36f  signoff    +7.1 (fclk)      0         +5.0       0         0    8,309
+023  003c101  grouted    +0.5             0         +10.0      0         -    -
 ===  =======  =========  ===============  ========  =========  ========  ===  ===============
 
 Records:
@@ -64,6 +66,8 @@ Records:
 - Run 019: make signoff from a clean clone, release 1.0: SIGNOFF PASS, and the ECO clock step's setup loss read on run 018's routed design
 - Run 020: release 1.1 ECO (ERR_FIRST) on release 1.0's final database, with the ECO's sign-off
 - Run 021: release 1.1 ECO with the route repair (routed nets and their marker partners regular, incremental rip-up), with the ECO's sign-off
+- Run 022: release 1.1 by the whole flow, with the error handshake's reset, the shift SDC's clock gates and the generation copy bound: SIGNOFF FAIL on signal slew at FF, clock-tree slew over the target
+- Run 023: a repeater for a register-file branch wire at global route, judged at global route only
 
 RTL freeze
 ----------
