@@ -202,10 +202,12 @@ in func and in shift, all on ``net7958``::
 stage's entry values, 104 fF at FF. Its own output switches in 32.5 ps at FF
 (101.9 ps at SS), and the pin reads 332.5 ps at FF and 317.5 ps at SS, so
 the wire sets the slew and a faster flavour does not help. On global-route
-wires the worst signal slew was 302.8 ps at SS and 263.1 ps at FF, inside
-Liberty's limit but over the 20% margin with which the global-route repair
-runs; why that repair left it was not looked into. The net needs a split,
-which the routed ECO stage cannot make.
+wires the same pin read 233.9 ps at SS, inside the 20% margin (256 ps) with
+which the global-route repair runs, while its driver was still LVT. The
+routed wire of this 102-load net came out 36% slower than its global-route
+estimate, more than the margin allows for. The net needs a split before
+detailed routing (a fanout limit or a wider margin for such nets), which
+the routed ECO stage cannot make.
 
 ------------------------
 7. Before and after
