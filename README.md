@@ -42,7 +42,8 @@ note is `doc/release_1.1.rst`. The flow at this commit adds one global-route
 step (commit `003c101`, run 023) that run 022 did not have, so `make` now
 builds a layout that differs from run 022's and has not been routed.
 
-Run 022's `make signoff` ended with the sign-off run
+Run 022's `make signoff THREADS=12`, in the working checkout into an empty
+build rather than in a clean clone, ended with the sign-off run
 
     SIGNOFF FAIL lifford_ord (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record
 
