@@ -79,7 +79,7 @@ Other weaknesses:
   corner, so their timing and power are estimates.
 - The Vt-swap ECO's clock step does not read the setup check at a clock
   gate's own enable (lifford-ord Design Review, finding C16).
-- CI was not timed on an idle machine (section Building).
+- CI takes 47 min, over the 20 minutes that it aims at (section Building).
 
 Release 1.0, the block of run 019 (`make signoff` in a clean clone of
 commit `d111c3a`), gave `SIGNOFF PASS lifford_ord: 28 passed` with the
@@ -142,9 +142,10 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side,
 `signoff run --only lock,design,bench,coverage` and the flow to global
 placement with the floorplan and scan check and its planted faults; then
 `signoff run --early` on the placed database. The mutants run in `make
-signoff`. The bench and coverage alone took 2,925 s (49 min) with three jobs
-beside a 12-thread detailed route here, over the 20 minutes that CI aims at;
-CI was not timed on an idle machine.
+signoff`. `.ci/run` on a fresh clone of `ff290e0` with an empty HOME, on an
+otherwise idle machine, passed in 2,820 s (47 min), over the 20 minutes that
+CI aims at. The bench and coverage took 2,712 s of it, most of which one
+compiler process spent on the bench's C++ model.
 
 The design is built from `rtl/`, `tb/` and `flow/` as they stand. The
 release 1.1 ECO of runs 020 and 021 (ERR_FIRST on release 1.0's database)
