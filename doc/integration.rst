@@ -25,7 +25,8 @@ at offset 0x018 and carries the following fixes:
 
 - The fclk side of the error handshake is reset only by power-on reset,
   through its own synchroniser of ``por_n`` on fclk.
-- The lclk sticky error bits are cleared with the cclk domain.
+- The lclk sticky error bits are cleared by power-on reset alone, so a cclk
+  reset keeps the lclk error events that arrive during it.
 - The shift constraints hold the SE input of every clock gate at 0, so that
   the gated registers are clocked and timed in shift.
 - The copy of the generation and flag limit from lclk to fclk is bound to

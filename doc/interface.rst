@@ -728,8 +728,9 @@ the AR handshake and no later than the edge at which ``s_rvalid`` rises.
 An error bit is set within 16 cclk cycles of the edge that took the beat in
 error. A clearing write in the cycle in which the bit is set again leaves it
 set. Apart from such writes, ERR_STATUS is cleared only by a cclk reset or
-power-on reset, and events during a cclk reset may be lost. A datapath reset
-alone loses no error event taken before it. ``s_irq`` is high while any bit is
+power-on reset. Events from fclk during a cclk reset may be lost, and events
+from lclk are kept. A datapath reset alone loses no error event taken before
+it. ``s_irq`` is high while any bit is
 set in both ERR_STATUS and IRQ_ENABLE, and follows a change of either within
 one cclk cycle.
 

@@ -21,9 +21,10 @@ other register or offset changes, and ``s_irq`` is unchanged.
 Release 1.1 also mends three faults of release 1.0:
 
 - A datapath reset no longer loses an error event taken before it. The fclk
-  side of the error handshake is reset by power-on reset alone, through its
-  own synchroniser of ``por_n`` on fclk, and the lclk sticky error bits are
-  cleared with the cclk domain (Specification, sections 3.1 and 4.9).
+  side of the error handshake and the lclk sticky error bits are cleared by
+  power-on reset alone, through the synchronisers of ``por_n`` on fclk and
+  lclk, so a cclk reset keeps the lclk error events that arrive during it
+  (Specification, sections 3.1 and 4.9).
 - The shift SDC holds every clock gate's SE at 0, so that the registers
   behind the gates are clocked and timed in shift. Release 1.0's shift SDC
   left them without a clock in any tool that reads it.

@@ -80,7 +80,8 @@ asynchronous reset. Each reset input is asynchronous at its pin and enters
 through an ``ord_reset_sync`` of two flops. ``fclk_rst_n`` is synchronised on
 fclk, and ``lclk_rst_n``, ``cclk_rst_n`` and ``por_n`` on lclk. ``por_n`` has
 a second synchroniser on fclk, which resets only the fclk side of the error
-handshake (section 4.9). The behaviour seen at the ports is given in the
+handshake. The lclk synchroniser of ``por_n`` alone clears the lclk error
+bits (section 4.9). The behaviour seen at the ports is given in the
 Interface Specification, section 9.
 
 3.2 Datapath reset
@@ -381,14 +382,16 @@ repeated events merge until the handshake completes. The handshake's word is
 taken into one cclk flop a bit (``fclk_taken``), which ERR_STATUS and the
 first error pointer ERR_FIRST read (Interface Specification, section 8.5).
 
-Neither path is cleared by a datapath reset, so that no event taken before
-the reset is lost. The fclk side of the handshake is cleared only by
-``por_n``, through its own synchroniser on fclk, and the lclk sticky bits by
-the cclk domain reset, taken from the lclk register ``cclk_hold``. An event
-waiting in the pending register or in the handshake's word therefore crosses
-during the reset as it would without it, within the 16 cclk cycles that the
-Interface Specification allows. The cclk side has no reset of its own, so a cclk reset
-replays no toggle. The event counters live in lclk, where the datapath reset
+Only ``por_n`` clears either path, so that no event taken before a datapath
+reset is lost. The fclk side of the handshake is cleared through its own
+synchroniser of ``por_n`` on fclk, and the lclk sticky bits through the one on
+lclk. An event waiting in the pending register or in the handshake's word
+therefore crosses during a datapath reset as it would without it, within the
+16 cclk cycles that the Interface Specification allows. During a cclk reset
+the cclk flops that take the lclk bits are held at 0, so the lclk sticky bits
+keep every lclk event and ERR_STATUS takes them together in the first cclk
+cycle after the reset. The handshake's cclk side has no reset of its own, so
+a cclk reset replays no toggle. The event counters live in lclk, where the datapath reset
 clears them, and are read as a synchronous path.
 
 4.10 Clock domain crossings

@@ -96,6 +96,7 @@ module lifford_ord #(
   logic                fclk_up;
   logic                fclk_reset;
   logic                fclk_por_reset;
+  logic                lclk_por_reset;
   logic                lclk_up;
   logic                lclk_reset;
   logic [GEN_BITS-1:0] generation;
@@ -120,6 +121,7 @@ module lifford_ord #(
     .fclk_up         (fclk_up),
     .fclk_reset      (fclk_reset),
     .fclk_por_reset  (fclk_por_reset),
+    .lclk_por_reset  (lclk_por_reset),
     .lclk_up         (lclk_up),
     .lclk_reset      (lclk_reset),
     .generation      (generation),
@@ -460,38 +462,39 @@ module lifford_ord #(
   ord_regs #(
     .SLOTS (SLOTS)
   ) u_regs (
-    .cclk        (cclk),
-    .cclk_reset  (cclk_reset),
-    .cclk_hold   (cclk_hold),
-    .lclk        (lclk),
-    .lclk_reset  (lclk_reset),
-    .scan_en     (scan_en),
-    .s_awvalid   (s_awvalid),
-    .s_awready   (s_awready),
-    .s_awaddr    (s_awaddr),
-    .s_wvalid    (s_wvalid),
-    .s_wready    (s_wready),
-    .s_wdata     (s_wdata),
-    .s_wstrb     (s_wstrb),
-    .s_bvalid    (s_bvalid),
-    .s_bready    (s_bready),
-    .s_bresp     (s_bresp),
-    .s_arvalid   (s_arvalid),
-    .s_arready   (s_arready),
-    .s_araddr    (s_araddr),
-    .s_rvalid    (s_rvalid),
-    .s_rready    (s_rready),
-    .s_rdata     (s_rdata),
-    .s_rresp     (s_rresp),
-    .s_irq       (s_irq),
-    .cache_en    (cache_en),
-    .io_en       (io_en),
-    .epoch_limit (epoch_limit),
-    .datapath_up (lclk_up),
-    .slots_busy  (slots_busy),
-    .events      (events),
-    .lclk_errors (lclk_errors),
-    .fclk_errors (fclk_errors_in_cclk)
+    .cclk           (cclk),
+    .cclk_reset     (cclk_reset),
+    .cclk_hold      (cclk_hold),
+    .lclk           (lclk),
+    .lclk_reset     (lclk_reset),
+    .lclk_por_reset (lclk_por_reset),
+    .scan_en        (scan_en),
+    .s_awvalid      (s_awvalid),
+    .s_awready      (s_awready),
+    .s_awaddr       (s_awaddr),
+    .s_wvalid       (s_wvalid),
+    .s_wready       (s_wready),
+    .s_wdata        (s_wdata),
+    .s_wstrb        (s_wstrb),
+    .s_bvalid       (s_bvalid),
+    .s_bready       (s_bready),
+    .s_bresp        (s_bresp),
+    .s_arvalid      (s_arvalid),
+    .s_arready      (s_arready),
+    .s_araddr       (s_araddr),
+    .s_rvalid       (s_rvalid),
+    .s_rready       (s_rready),
+    .s_rdata        (s_rdata),
+    .s_rresp        (s_rresp),
+    .s_irq          (s_irq),
+    .cache_en       (cache_en),
+    .io_en          (io_en),
+    .epoch_limit    (epoch_limit),
+    .datapath_up    (lclk_up),
+    .slots_busy     (slots_busy),
+    .events         (events),
+    .lclk_errors    (lclk_errors),
+    .fclk_errors    (fclk_errors_in_cclk)
   );
 
 endmodule

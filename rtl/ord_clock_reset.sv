@@ -19,6 +19,7 @@ module ord_clock_reset #(
   output logic                fclk_up,
   output logic                fclk_reset,
   output logic                fclk_por_reset,
+  output logic                lclk_por_reset,
   output logic                lclk_up,
   output logic                lclk_reset,
   output logic [GEN_BITS-1:0] generation,
@@ -72,6 +73,8 @@ module ord_clock_reset #(
     .rst_n (por_n),
     .rst   (fclk_por_reset)
   );
+
+  assign lclk_por_reset = por_reset;
 
   // cclk_rst_n is taken on lclk, which runs through every reset
   ord_reset_sync u_cclk_pin_sync (

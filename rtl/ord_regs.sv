@@ -9,6 +9,7 @@ module ord_regs #(
   input  logic        cclk_hold,
   input  logic        lclk,
   input  logic        lclk_reset,
+  input  logic        lclk_por_reset,
   input  logic        scan_en,
 
   input  logic        s_awvalid,
@@ -92,13 +93,13 @@ module ord_regs #(
   // Sticky on lclk until the cclk side has taken them. cclk is lclk divided
   // by two, so the clear mask is seen on two lclk edges and a bit set on the
   // second of them has already been taken at the cclk edge that ends the mask.
-  // The bits are cleared with the cclk domain, not by a datapath reset, which
-  // would drop an event that cclk has not taken yet.
+  // Only power-on reset clears the bits. A datapath reset would drop an event
+  // that cclk has not taken yet, and a cclk reset one that waits for its end.
   logic [4:0] lclk_sticky;
   logic [4:0] lclk_taken;
 
   always_ff @(posedge lclk) begin
-    if (cclk_hold) begin
+    if (lclk_por_reset) begin
       lclk_sticky <= '0;
     end else begin
       lclk_sticky <= (lclk_sticky & ~lclk_taken) | lclk_errors;

@@ -345,7 +345,8 @@ module lifford_ord_tb;
   // --------------------------------------------------------------------------
 
   // Pins are asserted and released between clock edges, at any phase
-  task automatic apply_reset(bit fabric_side, bit link_side, bit control, bit power, realtime skew = 0);
+  task automatic apply_reset(bit fabric_side, bit link_side, bit control, bit power, realtime skew = 0,
+                             realtime length = RESET_LENGTH_NS);
     bit datapath;
     bit registers;
     datapath  = fabric_side || link_side || power;
@@ -374,7 +375,7 @@ module lifford_ord_tb;
     // its outputs are only judged after the release
     control_quiet_check = control && !power;
     clock_quiet_check   = power;
-    #(RESET_LENGTH_NS - IDLE_WITHIN_NS);
+    #(length - IDLE_WITHIN_NS);
     control_quiet_check = 0;
     clock_quiet_check   = 0;
     if (power)
@@ -1329,6 +1330,7 @@ module lifford_ord_tb;
 
     err_status_cclk_reset();
     errors_across_datapath_reset();
+    lclk_errors_across_cclk_reset();
   endtask
 
   // Class W requests without their line. Each is taken on its own and waits
@@ -1640,6 +1642,149 @@ module lifford_ord_tb;
     clear_all_errors();
     drain("errors across datapath resets");
     check_errors("errors across datapath resets");
+  endtask
+
+  // One lclk error beat taken at lclk edge index of a cclk reset alone. Edge
+  // 0 is the first rising lclk edge after the release, and a negative index
+  // counts back into the reset. The bit is read 40 ns after the release, or
+  // 17 cclk cycles after the beat if that is later.
+  task automatic cclk_reset_meets_event(int error_bit, logic [11:0] held_cqid, realtime length, bit release_high,
+                                        int index, inout int missed);
+    logic [11:0] cqid;
+    logic [3:0]  opcode;
+    logic [31:0] status;
+    logic [31:0] first;
+    realtime     release_at;
+    realtime     first_edge;
+    realtime     handshake_at;
+    realtime     read_at;
+    int          taken_index;
+    string       label;
+    label = $sformatf("bit %0d at lclk edge %0d of a %0.0f ns cclk reset released with s_cclk %s", error_bit, index,
+                      length, release_high ? "high" : "low");
+    clear_before_case(label);
+
+    case (error_bit)
+      ERR_RSP_OPCODE: begin
+        opcode = 4'b0000;
+        cqid   = held_cqid;
+      end
+      ERR_RSP_STALE: begin
+        opcode = RSP_GO;
+        cqid   = held_cqid - (12'd1 << SLOT_BITS);
+      end
+      default: begin
+        opcode = 4'b0000;
+        cqid   = held_cqid;
+      end
+    endcase
+
+    // The reset spans whole cclk cycles, so it ends in the half cycle where it starts
+    if (release_high)
+      @(posedge s_cclk);
+    else
+      @(negedge s_cclk);
+    #(lclk_period / 4.0);
+    release_at   = $realtime + length;
+    first_edge   = lclk_period / 2.0 + $ceil((release_at - lclk_period / 2.0) / lclk_period) * lclk_period;
+    handshake_at = 0;
+    fork
+      apply_reset(0, 0, 1, 0, 0, length);
+
+      // Queued after the link's sample and before its next drive, so the
+      // beat is presented at the falling edge ahead of the target edge
+      begin
+        #(first_edge + index * lclk_period - 0.9 * lclk_period - $realtime);
+        if (error_bit == ERR_RDONE)
+          u_link.inject_rdone(0, cqid);
+        else
+          u_link.inject_response(0, opcode, cqid);
+      end
+
+      begin
+        int edges;
+        edges = 0;
+        while (handshake_at == 0 && edges < 100) begin
+          @(negedge lclk);
+          #(lclk_period / 2.0 - 0.05);
+          edges++;
+          if (error_bit == ERR_RDONE && e_rdone_valid && e_up && e_rdone_cqid == cqid)
+            handshake_at = $realtime + 0.05;
+          if (error_bit != ERR_RDONE && e_rsp_valid && e_rsp_ready && e_rsp[27:16] == cqid && e_rsp[3:0] == opcode)
+            handshake_at = $realtime + 0.05;
+        end
+      end
+    join
+    wait_control_up();
+
+    taken_index = int'($floor((handshake_at - first_edge) / lclk_period + 0.5));
+    if (handshake_at == 0 || taken_index != index) begin
+      fail($sformatf("%s: bench presented the beat at edge %0d", label, taken_index));
+      settle_errors();
+      return;
+    end
+
+    read_at = release_at + 40.0;
+    if (handshake_at + 34.0 * lclk_period > read_at)
+      read_at = handshake_at + 34.0 * lclk_period;
+    if (read_at > $realtime)
+      #(read_at - $realtime);
+    reg_read(REG_ERR_STATUS, status);
+    reg_read(REG_ERR_FIRST, first);
+    if (status !== bits(error_bit) || first !== pointer(1, error_bit)) begin
+      missed++;
+      fail($sformatf("%s: ERR_STATUS reads %h and ERR_FIRST %h, expected %h and %h", label, status, first,
+                     bits(error_bit), pointer(1, error_bit)));
+    end
+  endtask
+
+  // Response and e_rdone errors against a cclk reset alone of 16 and 40 ns.
+  // One write is held, so its slot is busy and of class W.
+  task automatic lclk_errors_across_cclk_reset();
+    west_beat_t  write;
+    logic [11:0] held_cqid;
+    realtime     lengths [2];
+    int          error_bits [3];
+    int          cases;
+    int          missed;
+    int          missed_before;
+    string       missed_edges;
+    watchdog_ns = $realtime + 30000.0;
+
+    write = request_beat(random_opcode(KIND_W));
+    write.plan = PLAN_HOLD;
+    send(write);
+    wait_west();
+    wait_request_sent(write, 100, "write held over cclk resets");
+    held_cqid = cqid_of(write);
+
+    lengths    = '{RESET_LENGTH_NS, 40.0};
+    error_bits = '{ERR_RSP_OPCODE, ERR_RSP_STALE, ERR_RDONE};
+    cases      = 0;
+    missed     = 0;
+    foreach (error_bits[b]) begin
+      missed_edges = "";
+      foreach (lengths[l])
+        for (int release_high = 1; release_high >= 0; release_high--)
+          for (int index = -1; index < 8; index++) begin
+            missed_before = missed;
+            cclk_reset_meets_event(error_bits[b], held_cqid, lengths[l], release_high,
+                                   index < 0 ? -lclk_cycles_of(lengths[l] / 2.0) : index, missed);
+            cases++;
+            if (missed > missed_before)
+              missed_edges = {missed_edges, $sformatf(" %0.0f/%s/%0d", lengths[l], release_high ? "H" : "L",
+                                                      index < 0 ? -lclk_cycles_of(lengths[l] / 2.0) : index)};
+          end
+      if (missed_edges != "")
+        phase($sformatf("bit %0d missed (length/s_cclk/edge):%s", error_bits[b], missed_edges));
+    end
+    phase($sformatf("lclk errors across cclk resets: %0d cases, %0d missed", cases, missed));
+
+    clear_all_errors();
+    u_link.release_held(5, PLAN_COMBINED);
+    drain("lclk errors across cclk resets");
+    check_counters("lclk errors across cclk resets");
+    check_errors("lclk errors across cclk resets");
   endtask
 
   // ------------------------------------------------------------------ reset_random
