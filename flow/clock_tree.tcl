@@ -676,15 +676,18 @@ proc split_slow_clock_leaves {} {
     return $changes
 }
 
-# A branch driver of the register files already stands at its largest size
-# beside its tap, so a routed wire that detours past its far buffers shows
-# only after global routing. A repeater halfway to the far half of the
-# buffers takes them over, in the same way as the tree's own slew repair. It
-# loads no net above its driver, so it is not undone later.
-proc repeat_slow_branch_wires {} {
-    global clock_slew_target clock_wire_slew_share clock_repeater
+# A buffer that drives only buffers and switches fast, such as a branch
+# driver of the register files beside its tap or the root of a gated tree,
+# already stands at a size that a larger one does not help. Its wire to the
+# far loads is the cause, and shows only on global wires. A repeater halfway
+# to the far half of its loads, rounded up, takes them over, in the same way
+# as the tree's own slew repair. With the odd load left near the driver, a
+# repeater of run 024's trial stood beside it and slowed the net.
+proc repeat_slow_clock_wires {} {
+    global clock_wire_slew_target clock_wire_slew_share clock_repeater
     set block [ord::get_db_block]
     set network [clock_network]
+    set changes {}
     dict for {net_name info} $network {
         set driver [dict get $info driver]
         if {$driver eq ""} {
@@ -693,23 +696,24 @@ proc repeat_slow_branch_wires {} {
         set inst [$driver getInst]
         set name [string map {\\ {}} [$inst getName]]
         set loads [lmap load [dict get $info loads] {lindex $load 1}]
-        if {![string match clock_branch_* $name] || [llength $loads] < 2 ||
+        if {![string match BUF* [[$inst getMaster] getName]] || [llength $loads] < 1 ||
             [lsort -unique [lmap load [dict get $info loads] {lindex $load 0}]] ne "buffer"} {
             continue
         }
         set worst [tcl::mathfunc::max {*}[lmap load $loads {get_property [get_pins [iterm_name $load]] slew_max}]]
-        if {$worst <= $clock_slew_target ||
-            [get_property [get_pins $name/Y] slew_max] > $clock_wire_slew_share * $clock_slew_target} {
+        if {$worst <= $clock_wire_slew_target ||
+            [get_property [get_pins $name/Y] slew_max] > $clock_wire_slew_share * $clock_wire_slew_target} {
             continue
         }
         lassign [iterm_point $driver] driver_x driver_y
         set points [lmap load $loads {list $load {*}[iterm_point $load]}]
         set points [lsort -integer -decreasing -index 3 [lmap point $points \
             {list {*}$point [expr {abs([lindex $point 1] - $driver_x) + abs([lindex $point 2] - $driver_y)}]}]]
-        set far [lrange $points 0 [expr {[llength $points] / 2 - 1}]]
+        set far [lrange $points 0 [expr {([llength $points] + 1) / 2 - 1}]]
         set far_x [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / double([llength $far])}]
         set far_y [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 2}]] / double([llength $far])}]
-        set repeater ${name}_repeater
+        # Brackets inside a name break its SPEF round trip (run 014)
+        set repeater [string map {[ _ ] _} $name]_repeater
         make_instance $repeater $clock_repeater
         set repeater_net [make_net $repeater]
         connect_pin [get_nets -of_objects [get_pins $name/Y]] [get_pins $repeater/A]
@@ -724,9 +728,22 @@ proc repeat_slow_branch_wires {} {
         $db_inst setLocation [expr {round(($driver_x + $far_x) / 2 - [$box getDX] / 2)}] \
             [expr {round(($driver_y + $far_y) / 2 - [$box getDY] / 2)}]
         $db_inst setPlacementStatus PLACED
+        lappend changes [list repeat $name $repeater $worst]
         puts [format "repeat %-50s %5.1f ps at its loads, %d of %d to %s" $name $worst [llength $far] \
             [llength $points] $repeater]
     }
+    return $changes
+}
+
+# Worst slew at the loads of a repeated driver and of its repeater
+proc repeated_wire_slew {name repeater} {
+    set worst 0
+    foreach driver [list $name/Y $repeater/Y] {
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
 }
 
 # Worst slew at the pins of the net that feeds a cell
@@ -743,14 +760,35 @@ proc input_net_slew {cell} {
     return $worst
 }
 
-# A size step or a twin loads the net above it. Once routed, each change that
-# leaves that net over the slew target, and worse than before, is undone.
+# A size step or a twin loads the net above it, and a repeater the driver's
+# own net. Once routed, each change that leaves that net over the slew target,
+# and worse than before, is undone.
 proc undo_slow_clock_changes {changes} {
-    global clock_slew_target
+    global clock_slew_target clock_wire_slew_target
     set block [ord::get_db_block]
     set undone 0
     foreach change $changes {
         lassign $change kind name
+        if {$kind eq "repeat"} {
+            lassign $change kind name repeater before
+            set after [repeated_wire_slew $name $repeater]
+            if {$after <= $clock_wire_slew_target || $after < $before} {
+                continue
+            }
+            set repeater_net [get_nets -of_objects [get_pins $repeater/Y]]
+            set net          [get_nets -of_objects [get_pins $name/Y]]
+            foreach pin [get_pins -of_objects $repeater_net -filter "direction == input"] {
+                disconnect_pin $repeater_net $pin
+                connect_pin $net $pin
+            }
+            disconnect_pin $net [get_pins $repeater/A]
+            disconnect_pin $repeater_net [get_pins $repeater/Y]
+            delete_net $repeater_net
+            delete_instance [get_cells $repeater]
+            puts [format "slew undo %-6s %-50s %5.1f ps at its loads, %5.1f ps before" $kind $name $after $before]
+            incr undone
+            continue
+        }
         set above [input_net_slew $name]
         if {$above <= $clock_slew_target || $above <= [lindex $change end]} {
             continue
@@ -776,7 +814,7 @@ proc undo_slow_clock_changes {changes} {
             $inst setLocation {*}$location
             $inst setPlacementStatus PLACED
         }
-        puts [format "slew undo %-5s %-50s %5.1f ps at the net above, %5.1f ps before" $kind $name $above [lindex $change end]]
+        puts [format "slew undo %-6s %-50s %5.1f ps at the net above, %5.1f ps before" $kind $name $above [lindex $change end]]
         incr undone
     }
     return $undone

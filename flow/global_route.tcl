@@ -93,8 +93,7 @@ foreach kinds {gate {leaf group register} {leaf group register}} {
     report_clock_arrivals
 }
 global_route -start_incremental
-set slew_changes [concat [upsize_slow_clock_drivers] [split_slow_clock_leaves]]
-repeat_slow_branch_wires
+set slew_changes [concat [upsize_slow_clock_drivers] [split_slow_clock_leaves] [repeat_slow_clock_wires]]
 detailed_placement
 global_route -end_incremental
 
@@ -134,7 +133,11 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # setup is repaired once more on the new wires. This pass removes no buffer,
 # so that the hold buffers stay, but its sizing takes hold back in places
 # (run 017: -10.9 ps), so hold is repaired last, within the setup slack.
+# The timing repair keeps slews only within Liberty's limit, and its buffer
+# removal left 8 nets over the margin (trial of run 024: up to 248.6 ps at
+# SS), so the margin repair runs again first.
 estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 report_worst_slack -max -digits 1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose

@@ -90,6 +90,11 @@ set clock_cell_ladders {
     {SDFHx1 SDFHx2 SDFHx3 SDFHx4}
 }
 
+# Slew target of a clock wire from a fast buffer on global wires (ps). Such
+# wires of run 022 came out of detailed routing up to 1.34 times slower
+# (clock_repeater_28/A, 46.9 to 62.8 ps), and 60 ps over 1.34 is 44.
+set clock_wire_slew_target 44
+
 set setup_margin           0
 set hold_margin            10
 # Hold margin of the south outputs, repaired at the fast corner alone (ps)
@@ -109,7 +114,10 @@ set route_slack_limit      20
 # 18 x 45 um and a two-pin net of 120 um from a BUFx3. A wire length limit of
 # 100 um (run 017) put 1,976 buffers on 1,723 nets, below the length that
 # the resizer takes to lower delay (RSZ-0065: 151 um), and cost 21 minutes.
-set route_slew_margin      20
+# With 20%, run 022 left 19 pins over at FF on one 102-load net. Its routed
+# nets read at FF up to 1.47 times their global-route slew at SS (net9210,
+# 70 loads, 211.5 to 311.9 ps), so the margin keeps 320 ps at that rise.
+set route_slew_margin      35
 set rcx_rules              $platform_dir/rcx_patterns.rules
 
 # ------------------------------------------------------------------------------
