@@ -94,6 +94,44 @@ foreach kinds {gate {leaf group register} {leaf group register}} {
 }
 global_route -start_incremental
 set slew_changes [concat [upsize_slow_clock_drivers] [split_slow_clock_leaves] [repeat_slow_clock_wires]]
+
+# The divider and the clock mux hang on a net of the lclk tree, which the
+# clock network takes as the root of cclk, so the steps above do not see
+# their clock pins. A repeater halfway to them takes them over where they are
+# over the wire target (run 024: 59.1 ps at the divider on global wires).
+lassign [clock_generators] mux_name divider_name
+set generator_net [[[$block findInst $divider_name] findITerm CLK] getNet]
+set generator_inst [net_driver $generator_net]
+set generator_driver [string map {\\ {}} [$generator_inst getName]]
+set generator_pins {}
+foreach iterm [$generator_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] in [list $mux_name $divider_name]} {
+        lappend generator_pins $iterm
+    }
+}
+set generator_slew [tcl::mathfunc::max {*}[lmap iterm $generator_pins {get_property [get_pins [iterm_name $iterm]] slew_max}]]
+if {$generator_slew > $clock_wire_slew_target && [string match BUF* [[$generator_inst getMaster] getName]] &&
+    [get_property [get_pins $generator_driver/Y] slew_max] <= $clock_wire_slew_share * $clock_wire_slew_target} {
+    set repeater ${generator_driver}_generator
+    make_instance $repeater $clock_repeater
+    set repeater_net [make_net $repeater]
+    connect_pin [get_nets -of_objects [get_pins $generator_driver/Y]] [get_pins $repeater/A]
+    connect_pin $repeater_net [get_pins $repeater/Y]
+    foreach iterm $generator_pins {
+        set pin [get_pins [iterm_name $iterm]]
+        disconnect_pin [get_nets -of_objects $pin] $pin
+        connect_pin $repeater_net $pin
+    }
+    lassign [iterm_point [lindex $generator_pins 0]] load_x load_y
+    lassign [iterm_point [$generator_inst findITerm Y]] driver_x driver_y
+    set db_inst [$block findInst $repeater]
+    set box [$db_inst getBBox]
+    $db_inst setLocation [expr {round(($driver_x + $load_x) / 2 - [$box getDX] / 2)}] \
+        [expr {round(($driver_y + $load_y) / 2 - [$box getDY] / 2)}]
+    $db_inst setPlacementStatus PLACED
+    lappend slew_changes [list repeat $generator_driver $repeater $generator_slew]
+    puts [format "repeat %-50s %5.1f ps at the divider and mux, to %s" $generator_driver $generator_slew $repeater]
+}
 detailed_placement
 global_route -end_incremental
 
