@@ -94,11 +94,30 @@ foreach kinds {gate {leaf group register} {leaf group register}} {
 }
 global_route -start_incremental
 set slew_changes [concat [upsize_slow_clock_drivers] [split_slow_clock_leaves] [repeat_slow_clock_wires]]
+detailed_placement
+global_route -end_incremental
+
+# After hand edits inside an incremental route the resizer stops on
+# EST-0104 (inconsistent parasitics state). A placement estimate ahead of the
+# global-route one clears it.
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+global_route -start_incremental
+if {[undo_slow_clock_changes $slew_changes]} {
+    detailed_placement
+}
+global_route -end_incremental
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+report_clock_arrivals 1
 
 # The divider and the clock mux hang on a net of the lclk tree, which the
 # clock network takes as the root of cclk, so the steps above do not see
-# their clock pins. A repeater halfway to them takes them over where they are
-# over the wire target (run 024: 59.1 ps at the divider on global wires).
+# their clock pins. Once those steps are settled, a repeater halfway to them
+# takes them over where they are over the wire target (run 024: 59.3 ps at
+# the divider on global wires, after an undone repeater on the same net).
+global_route -start_incremental
+set generator_changes {}
 lassign [clock_generators] mux_name divider_name
 set generator_net [[[$block findInst $divider_name] findITerm CLK] getNet]
 set generator_inst [net_driver $generator_net]
@@ -129,19 +148,15 @@ if {$generator_slew > $clock_wire_slew_target && [string match BUF* [[$generator
     $db_inst setLocation [expr {round(($driver_x + $load_x) / 2 - [$box getDX] / 2)}] \
         [expr {round(($driver_y + $load_y) / 2 - [$box getDY] / 2)}]
     $db_inst setPlacementStatus PLACED
-    lappend slew_changes [list repeat $generator_driver $repeater $generator_slew]
+    lappend generator_changes [list repeat $generator_driver $repeater $generator_slew]
     puts [format "repeat %-50s %5.1f ps at the divider and mux, to %s" $generator_driver $generator_slew $repeater]
 }
 detailed_placement
 global_route -end_incremental
-
-# After hand edits inside an incremental route the resizer stops on
-# EST-0104 (inconsistent parasitics state). A placement estimate ahead of the
-# global-route one clears it.
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 global_route -start_incremental
-if {[undo_slow_clock_changes $slew_changes]} {
+if {[undo_slow_clock_changes $generator_changes]} {
     detailed_placement
 }
 global_route -end_incremental
