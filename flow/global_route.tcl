@@ -198,6 +198,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
 
+# The second timing pass and its reroute left 30 nets over the margin in
+# run 024, up to 372.6 ps at SS on a 110 um wire from a BUFx3, so the margin
+# repair closes the stage, twice, each time on the rerouted wires.
+foreach round {1 2} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+}
+
 # The global router's estimate is kept for the clock and timing checks
 estimate_parasitics -global_routing -spef_file $build_dir/grouted.spef
 report_worst_slack -max -digits 1
