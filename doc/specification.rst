@@ -879,6 +879,25 @@ driver moves to the centre of its loads when it is the only load on its own
 input. The project's clock script measures skew, insertion delay and slew over
 all sinks, macro clock pins included, against the limits of section 13.
 
+Routed wires come out slower than their global-route estimate, so both kinds
+of slew are repaired with a margin on global wires. The margins are given in
+the table below, from the ratio of routed to global-route slew on the final
+database of run 022.
+
+==============  ==============================  ===========  ==========  ==========
+Pins            Worst ratio, routed to global   Limit        Ratio used  Target
+==============  ==============================  ===========  ==========  ==========
+signal          1.47 (FF routed to SS global)   320 ps       1.47        208 ps
+clock tree      1.34 (SS)                       60 ps        1.34        44 ps
+==============  ==============================  ===========  ==========  ==========
+
+The signal target is Liberty's limit less 35%, and the repair runs again
+after each timing repair, since that keeps only Liberty's limit. On the clock
+tree, a buffer that switches fast and drives only buffers hands the far half
+of its loads to a repeater halfway to them when they read over 44 ps, and the
+divider and the clock mux, which the tree takes as the root of cclk, get the
+same. A repeater whose rerouted net is slower is undone.
+
 Before the tree is built, each clock gate is cloned for every cluster of its
 registers, of at most 64 registers within 30 um, and each clone stands at its
 cluster with the original's clock, enable and test-enable nets. Clones are
