@@ -40,6 +40,7 @@ Run  Commit   Stage      WNS (ps)         TNS (ps)  Hold (ps)  Overflow  DRC  Ce
 021  37e8677  eco 1.1    +13.1 (fclk)     0         +5.4       -         10   8,282
 022  3c1a36f  signoff    +7.1 (fclk)      0         +5.0       0         0    8,309
 023  003c101  grouted    +0.5             0         +10.0      0         -    -
+024  db16b95  signoff    +6.4 (lclk)      0         +2.0       0         0    8,356
 ===  =======  =========  ===============  ========  =========  ========  ===  ===============
 
 Records:
@@ -68,13 +69,14 @@ Records:
 - Run 021: release 1.1 ECO with the route repair (routed nets and their marker partners regular, incremental rip-up), with the ECO's sign-off
 - Run 022: release 1.1 by the whole flow, with the error handshake's reset, the shift SDC's clock gates and the generation copy bound: SIGNOFF FAIL on signal slew at FF, clock-tree slew over the target
 - Run 023: a repeater for a register-file branch wire at global route, judged at global route only
+- Run 024: release 1.1 with the lclk error bits cleared by power-on reset alone, a 35% slew margin at global route and repeaters on slow clock wires: every project check passed; the sign-off run's checks that had ended when its record was written passed
 
 RTL freeze
 ----------
 
 Release 1.0's RTL was frozen at commit ``5f73433``. Release 1.1's RTL, with
-ERR_FIRST and the fixes of the error handshake's reset, is that of commit
-``3c1a36f``, the last commit that changes ``rtl/``. Runs 004 and 005 called
+ERR_FIRST and the fixes of the error bits' resets, is that of commit
+``51dbca0``, the last commit that changes ``rtl/``. Runs 004 and 005 called
 for no further RTL change before release 1.0, and the outline stayed as fixed
 then. The routed
 areas of run 004, from which the outline at 54% utilization is fixed, are

@@ -38,9 +38,16 @@ behind a clock gate, and the fclk copy of the generation and flag limit has
 a bound derived from its window. Release 1.1 was laid out again by the whole
 flow in run 022 (`runs/022_release_1.1.rst`), whose figures below come from
 the flow inputs of commit `3c1a36f` and the bench of `781e3cb`. The release
-note is `doc/release_1.1.rst`. The flow at this commit adds one global-route
-step (commit `003c101`, run 023) that run 022 did not have, so `make` now
-builds a layout that differs from run 022's and has not been routed.
+note is `doc/release_1.1.rst`.
+
+Run 024 (`runs/024_release_1.1_slew.rst`) lays release 1.1 out again at
+commit `db16b95`, with the lclk error bits cleared by power-on reset alone
+and the global-route slew repairs, in a clean clone with
+`make signoff THREADS=12`. When this text was written its sign-off run had
+not ended: every sign-off check that had ended passed, electrical and slack
+among them, and every project check passed, with a worst clock-tree slew of
+56.5 ps at SS (51.8 ps at FF). The figures and open items below are still
+run 022's, and `make` at this commit builds run 024's layout.
 
 Run 022's `make signoff THREADS=12`, in the working checkout into an empty
 build rather than in a clean clone, ended with the sign-off run
