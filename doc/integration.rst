@@ -19,26 +19,27 @@ on the M8/M9 mesh. The ports, formats, registers and resets are specified in
 the lifford-ord Interface Specification, and the architecture, floorplan and
 clocking in the lifford-ord Specification.
 
-Release 1.1 is the block of run 022, which ``make signoff`` built with the
-whole flow from the RTL. Against release 1.0 it adds the register ERR_FIRST
-at offset 0x018 and carries the following fixes:
+Release 1.1 is the block of run 024, which ``make`` builds with the whole
+flow from the RTL at commit ``db16b95``. Against release 1.0 it adds the register ERR_FIRST at offset 0x018 and carries the following
+fixes:
 
 - The fclk side of the error handshake is reset only by power-on reset,
   through its own synchroniser of ``por_n`` on fclk.
-- The lclk sticky error bits are cleared by power-on reset alone, so a cclk
-  reset keeps the lclk error events that arrive during it.
+- The lclk sticky error bits are cleared only by power-on reset, through the
+  lclk synchroniser of ``por_n``, so a cclk reset keeps the lclk error events
+  that arrive during it.
 - The shift constraints hold the SE input of every clock gate at 0, so that
   the gated registers are clocked and timed in shift.
 - The copy of the generation and flag limit from lclk to fclk is bound to
   400 ps.
 
-Release 1.1 is not signed off. Run 022 failed the sign-off electrical check
-on signal slew at FF, with 19 pins over 320 ps and the worst at 332.5 ps on
-``net7958``. The project's clock check failed its clock-tree slew target of
-60 ps, with 6 pins over at SS and the worst at 91.7 ps at
-``clock_branch_38/A``. Section 11 gives both. The figures in these notes
-come from run 022, and each names it. Where run 022 did not repeat a check,
-the text gives release 1.0's result from run 019 and says so.
+Run 024's layout has no signal pin over its slew limit, and its worst
+clock-tree slew is 56.5 ps at SS and 51.8 ps at FF, within the 60 ps
+target. Every project check passed, and the sign-off run of run 024 ended
+``SIGNOFF PASS``. Section 11 gives the figures and the open item. The
+figures in these notes come from run 024, and each names it. Where run 024
+did not repeat a check, the text gives the older run's result and names that
+run.
 
 Release 1.0 is the block of run 019, built at commit ``d111c3a``, which
 passed sign-off (``SIGNOFF PASS``). The attempt to add ERR_FIRST as an ECO
@@ -68,44 +69,44 @@ pins, and cclk follows lclk through the block's clock mux.
 The chip's clock tree must deliver ``fclk`` and ``lclk`` to the block's pins
 early by the block's own insertion delay, so that the block's registers are
 clocked with the neighbours' registers. The arrival at the register clock pins
-of run 022, measured from an ideal edge at each clock pin with one corner
+of run 024, measured from an ideal edge at each clock pin with one corner
 loaded (``make views``), is given in the table below in ps. The register-file
 clock pins are left out. The mean is the figure to balance against.
 
 =====  ======  =====  =====  =====
 Clock  Corner  Min    Mean   Max
 =====  ======  =====  =====  =====
-fclk   SS      187.2  218.6  256.4
-fclk   TT      148.5  174.0  199.7
-fclk   FF      128.0  151.4  171.3
-lclk   SS       28.8  248.8  293.5
-lclk   TT       25.2  198.0  231.0
-lclk   FF       23.6  171.9  199.8
-cclk   SS      232.7  243.9  269.2
-cclk   TT      175.5  184.2  204.6
-cclk   FF      143.7  151.1  168.9
+fclk   SS      203.6  227.3  251.5
+fclk   TT      160.8  180.5  192.9
+fclk   FF      137.2  156.6  167.4
+lclk   SS       42.5  254.1  295.8
+lclk   TT       34.7  200.6  229.6
+lclk   FF       30.8  173.0  196.2
+cclk   SS      259.7  281.0  303.3
+cclk   TT      193.0  210.9  229.1
+cclk   FF      156.9  172.9  189.0
 =====  ======  =====  =====  =====
 
 The cclk figures count from the ``lclk`` pin. The lclk minimum belongs to the
-divider and the reset synchronisers beside the clock pin, not to port
-registers. With the specified ``BUFx4_ASAP7_75t_L`` driving the pin, sign-off
-of run 022 read 225.5 ps on fclk and 255.9 ps on lclk at SS at the register
-that it takes as nearest the mean. The Liberty views carry the same tree
-latency in their arcs, and each view's header states its figures.
+divider register (``u_clock_reset.divided_reg``) beside the clock pin, not to
+a port register. With the specified ``BUFx4_ASAP7_75t_L`` driving the pin,
+sign-off of run 024 read 234.2 ps on fclk and 261.2 ps on lclk at SS at the
+register that it takes as nearest the mean. The Liberty views carry the same
+tree latency in their arcs, and each view's header states its figures.
 
 2.2 Forwarded clock
 ~~~~~~~~~~~~~~~~~~~
 
 ``s_cclk`` is cclk as it leaves the south edge. Its rising edges follow every
 second rising edge of ``lclk`` by the tree and divider delay, which the clock
-check of run 022 puts at 300.2 ps at SS and 179.6 ps at FF at the pin (late
+check of run 024 puts at 304.6 ps at SS and 178.8 ps at FF at the pin (late
 arrival with the 5% derate). The south budgets of section 5 count from
 ``s_cclk`` at this pin, so the control fabric's AXI4-Lite master must be
 clocked by ``s_cclk`` as it leaves the block, and the wire from the pin to the
 master counts against the 900 ps of the budget. The master must not run on a
 copy of lclk or cclk of its own. ``s_cclk`` is loaded with 5 fF in the block's
-timing. In run 022 its slew at the pin was not among the ten worst clock-tree
-slews at SS, the last of which read 53.4 ps, so it is within the 60 ps limit.
+timing. In run 024 the clock check read every clock-tree pin, the ``s_cclk``
+pin among them, at 56.5 ps or less at SS, within the 60 ps limit.
 
 ``s_cclk`` stops low shortly after ``por_n`` is asserted and runs again
 shortly after its release, as the Interface Specification, section 9.2 gives,
@@ -211,7 +212,7 @@ North  M5, M7  ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, from west 
 Every pin, with its edge, layer, position along the edge and interface group,
 is listed in ``lifford_ord_pins.txt``, which ``make pin-order`` writes from
 the final database into the views folder. Bus bits alternate between the two
-layers of their edge. The pin counts of run 022 are given in the table below.
+layers of their edge. The pin counts of run 024 are given in the table below.
 
 =====  ==========  =====  ======  =====
 Edge   Interface   Clock  Resets  Total
@@ -225,7 +226,7 @@ North  66          0      0       66
 The floorplan check (``make check-floorplan`` on the placed database,
 ``make check-floorplan-routed`` on the final one) fails when a pin leaves its
 planned edge or layers, or on the west and east edges its half or the 12 um
-band at the centre. On the final database of run 022 it passed, with all
+band at the centre. On the final database of run 024 it passed, with all
 2,708 ports in place.
 
 5.2 Port budgets
@@ -248,14 +249,24 @@ North  the chain's clock, mean      400 ps  450 ps  func, shift
 A budget against fclk or lclk counts from the mean clock arrival at the
 block's registers, so the neighbour sees the block's insertion delay cancel
 apart from its 5% OCV share. In the hand-off SDC each such budget names the
-register that sits nearest the mean at SS, TT and FF as its
-``-reference_pin``. For run 022 these are ``u_ingress.in_data[358]_reg/CLK``
-on fclk in both modes (within 0.1 ps of the mean at every corner), on lclk
-``u_egress.u_scoreboard.slot_epoch[0][112]_reg/CLK`` in func (within 0.1 ps)
-and ``u_egress.u_writepull_queue.g_entry[18].value[16]_reg/CLK`` in shift
-(within 0.2 ps), and, for the cclk chains in func,
-``u_regs.epoch_limit[3]_reg/CLK`` on cclk (within 4.9 ps). A new layout names
-other registers, so the SDC is rebuilt with every layout.
+register or latch clock pin that sits nearest the mean at SS, TT and FF as its
+``-reference_pin``. For run 024 these are the following pins:
+
+- on fclk in both modes, ``scan_lockup_25/CLK``, a lockup latch (within
+  0.2 ps)
+- on lclk in func, ``u_egress.u_io_stage.g_entry[0].value[639]_reg/CLK``
+  (within 0.1 ps)
+- on lclk in shift, ``u_egress.u_writepull_queue.g_entry[21].value[5]_reg/CLK``
+  (within 0.1 ps)
+- on cclk, for the cclk chains in func, ``u_regs.err_status[2]_reg/CLK``
+  (within 1.3 ps)
+
+The log of the step that writes the hand-off SDC gives the fclk latch
+20.6 ps from the mean at SS, because it reads a latch at its opening edge,
+which is the falling one. The budgets count from the rising edge, and
+OpenSTA, reading the hand-off views one corner at a time, puts that edge
+within 0.2 ps of the mean at SS, TT and FF. A new layout names other
+registers, so the SDC is rebuilt with every layout.
 
 -------
 6. Scan
@@ -263,7 +274,7 @@ other registers, so the SDC is rebuilt with every layout.
 
 The scan ports are ``test_mode``, ``scan_en``, ``scan_in[31:0]`` and
 ``scan_out[31:0]``. Every flop is a scan flop (``SDFH``), and every chain
-holds the flops of one clock domain. The chains of run 022, in the order
+holds the flops of one clock domain. The chains of run 024, in the order
 after the clock tree, are given in the table below.
 
 ======  ======  =========================================  ======  ==========
@@ -277,11 +288,11 @@ cclk    2       ``scan_in[31:30]``, ``scan_out[31:30]``       115  57 to 58
 After the clock tree the flops of each domain are ordered by leaf clock
 driver. A link whose capture clock is still more than 15 ps later than its
 launch clock at FF gets a ``DLLx1`` lockup latch, clocked by the launching
-flop's clock net. Run 022 placed 170 of them. A latch passes the bit without
+flop's clock net. Run 024 placed 145 of them. A latch passes the bit without
 inversion and takes no shift. ``SDFHx*`` has only an inverted output, so each
 chain inverts once per flop, and ``scan_out`` is the last flop's inverted
 output. The chain list with every flop in order is ``scan_chains_cts.txt`` in
-the flow's build folder. In run 022 every chain shifted without a mismatch
+the flow's build folder. In run 024 every chain shifted without a mismatch
 (32 chains, 10,793 flops, 790 shifts) in ``make check-scan``.
 
 For shift, ``test_mode`` and ``scan_en`` are held at 1, the reset inputs are
@@ -302,9 +313,10 @@ both directions. The bump map of the accelerator is not fixed yet, and a
 sparser map raises the drop.
 
 With these feed points and each register file at its Liberty power plus the
-specification's 3 mW, sign-off of run 022 read a static IR drop of 2.26% on
-VDD and 2.20% on VSS, within the 3% per rail. The drop of the chip's grid up
-to the bumps adds to it, so the two levels must share the chip's budget.
+specification's 3 mW, sign-off of run 024 read a static IR drop of
+2.24% (14.1 mV) on VDD and 2.20% (13.8 mV) on VSS, within the 3% per rail. The
+drop of the chip's grid up to the bumps adds to it, so the two levels must
+share the chip's budget.
 
 ------------------
 8. Register Files
@@ -365,7 +377,7 @@ shift the clock gates that the SDC holds open are not counted.
 ``make check-handoff-faults`` adds a constraint on a port that does not exist
 and must see that check fail.
 
-On the run 022 database every run read the netlist, the SPEF and the SDC
+On the run 024 database every run read the netlist, the SPEF and the SDC
 without a warning, found every loaded net annotated and no unconstrained
 endpoint. The runs are given in the table below with the worst slack that
 OpenSTA then read.
@@ -373,19 +385,21 @@ OpenSTA then read.
 =====  ======  =======================================  ===========  ==========
 Mode   Corner  Result                                   Setup        Hold
 =====  ======  =======================================  ===========  ==========
-func   SS      pass                                     7.1 ps       15.5 ps
-shift  SS      pass, 180 clock gates held open          123.2 ps     15.5 ps
-func   FF      pass                                     217.4 ps     4.7 ps
-shift  FF      pass, 180 clock gates held open          259.8 ps     4.7 ps
+func   SS      pass                                     6.4 ps       9.3 ps
+shift  SS      pass, 182 clock gates held open          119.4 ps     9.3 ps
+func   FF      pass                                     236.5 ps     2.1 ps
+shift  FF      pass, 182 clock gates held open          255.2 ps     2.1 ps
 =====  ======  =======================================  ===========  ==========
 
-The setup slack equals the 7.1 ps and 123.2 ps at SS and the 259.8 ps in
-shift at FF that sign-off read in run 022, and in func at FF it is 0.5 ps
-below sign-off's 217.9 ps. The hold slack is 1.0 ps below sign-off's 16.5 ps
-at SS and 0.3 ps below its 5.0 ps at FF, and the difference was not traced
-to a path. ``make check-handoff-faults``, which is not part of ``make
-signoff``, ran on the views of release 1.0 (run 019) and failed the planted
-SDC as it must. It was not run on the views of run 022.
+Against the flow's final reports of the same database, the setup slack is
+equal at SS in both modes and in shift at FF, and 0.3 ps below the flow's
+236.8 ps in func at FF. The hold slack is 0.2 ps above the flow's 9.1 ps at
+SS and 0.1 ps above its 2.0 ps at FF, and the difference was not traced to a
+path. Sign-off of run 024 read the same worst slack as the flow's final
+reports, to 0.1 ps.
+``make check-handoff-faults``, which is not part of ``make signoff``, ran on
+the views of release 1.0 (run 019) and failed the planted SDC as it must. It
+was not run on the views of run 024.
 
 The RTL, the pin order and the report of hold-buffer area by cause
 (lclk-to-cclk paths, register-file pins and scan chains) are handed over with
@@ -426,23 +440,23 @@ buffer can go only where it is spare in both modes and at SS too. The list of
 every buffer, with its cause, path, slack and run delay, is written beside the
 report (``build/checks-timing/hold_buffers_<mode>.txt``).
 
-The report of run 022, on its final database and SPEF at FF, is given in the
-table below (57,442 standard cells of 8,361.89 um2 without fill, decap, taps
-and macros, and 2,012 runs of buffers). The causes with no buffer in either
+The report of run 024, on its final database and SPEF at FF, is given in the
+table below (56,768 standard cells of 8,409.00 um2 without fill, decap, taps
+and macros, and 2,092 runs of buffers). The causes with no buffer in either
 mode (outputs on any edge, no timed path) are left out.
 
 ================  =================================  =================================
 Cause             func: buffers, um2, share, spare   shift: buffers, um2, share, spare
 ================  =================================  =================================
-lclk and cclk     166, 12.10, 0.14%, 147             137, 9.99, 0.12%, 79
-SRAM pins         340, 24.79, 0.30%, 64              340, 24.79, 0.30%, 61
-scan chains       340, 24.79, 0.30%, 27              340, 24.79, 0.30%, 31
-west inputs       5,035, 367.05, 4.39%, 891          5,035, 367.05, 4.39%, 891
-east inputs       191, 13.92, 0.17%, 50              191, 13.92, 0.17%, 69
-south inputs      129, 9.40, 0.11%, 128              142, 10.35, 0.12%, 141
-gated subtrees    120, 8.75, 0.10%, 75               121, 8.82, 0.11%, 76
-one subtree       75, 5.47, 0.07%, 68                90, 6.56, 0.08%, 83
-total             6,396, 466.27, 5.58%, 1,450        6,396, 466.27, 5.58%, 1,431
+lclk and cclk     198, 14.43, 0.17%, 175             177, 12.90, 0.15%, 129
+SRAM pins         374, 27.26, 0.32%, 95              374, 27.26, 0.32%, 95
+scan chains       354, 25.81, 0.31%, 34              354, 25.81, 0.31%, 33
+west inputs       3,352, 244.36, 2.91%, 509          3,352, 244.36, 2.91%, 509
+east inputs       188, 13.71, 0.16%, 32              188, 13.71, 0.16%, 31
+south inputs      201, 14.65, 0.17%, 169             203, 14.80, 0.18%, 171
+gated subtrees    87, 6.34, 0.08%, 25                92, 6.71, 0.08%, 30
+one subtree       110, 8.02, 0.10%, 103              124, 9.04, 0.11%, 117
+total             4,864, 354.59, 4.22%, 1,142        4,864, 354.59, 4.22%, 1,115
 ================  =================================  =================================
 
 The west inputs, on the edge with 1,240 interface pins, hold most of the
@@ -457,51 +471,59 @@ every line of the table in both modes.
 11. Open Items
 --------------
 
-The sign-off run of run 022 ended with the line below. Of the project's
-checks, the clock check failed on clock-tree slew, and the four-state, scan,
-hold-buffer, cell, floorplan and hand-off checks passed.
+The sign-off run of run 024 ended with the line below.
 
 ::
 
-    SIGNOFF FAIL lifford_ord (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS lifford_ord: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-The items that stay open are given in the table below.
+Every project check passed on the final database and SPEF of run 024: the
+clock, four-state, scan, hold-buffer, cell, floorplan and hand-off checks.
+The report of the generation copy read a worst margin of 459.7 ps in its
+818 ps window. The figures of these checks and of the flow's final reports
+are given in the table below, at SS in func where the row names no corner.
 
-============================  ===========================================  ==========
-Item                          Run 022                                      Limit
-============================  ===========================================  ==========
-signal slew at FF             19 pins over, worst 332.5 ps on ``net7958``  320 ps
-clock-tree slew at SS         6 pins over, worst 91.7 ps at                60 ps
-                              ``clock_branch_38/A``
-writes alone at 127 ns        55.68 GB/s                                   64 GB/s
-============================  ===========================================  ==========
+=========================================  ================  ============
+Figure                                     Run 024           Limit
+=========================================  ================  ============
+signal pins over 320 ps, SS, TT, FF       0                 none
+clock-tree slew, SS                        56.5 ps           60 ps
+clock-tree slew, FF                        51.8 ps           60 ps
+fclk skew, insertion                       49.6, 264.7 ps    80, 350 ps
+lclk skew, insertion                       65.6, 304.2 ps    80, 350 ps
+cclk skew, insertion                       46.8, 334.0 ps    80, 420 ps
+hold buffers, share of cell area, FF       4.22%             10%
+SLVT share of cells                        6.13%             32%
+utilization                                54.70%            50% to 60%
+=========================================  ================  ============
 
-``net7958`` is a net of the egress data stage with 102 loads, driven by
-``place7958`` (``BUFx10``). Sign-off reports its worst load pin as
-``_42418_/B``, in func and in shift. At SS the same pin reads 317.5 ps
-against the 320 ps limit.
+The signal slew comes from sign-off's electrical check in both modes, whose
+worst pin read 279.4 ps at FF, and the clock-tree slew from the clock check over all 14,965 clock-tree pins in both
+modes. The worst clock-tree pin at SS and at FF is ``clock_branch_48/A`` on
+fclk. Skew and insertion delay are met at SS and FF in both modes. Sign-off's
+DRC deck found no judged marker in the 56 of the die's 276 windows on
+which it ran; 159,397 markers of 18 rules that stock blocks break too are
+not judged.
 
-The worst clock-tree pin, ``clock_branch_38/A``, hangs on an fclk branch to
-the register-file clock buffers whose routed wire is 134 um long for a 51 um
-span. At FF it reads 87.7 ps, and 5 pins are over. Since commit ``003c101``
-the flow has a global-route step that gives such a branch a repeater. It was
-judged at global route only (run 023) and has not been routed. It does not
-reach the other pins over the target, ``clock_branch_26/A`` (lclk, 67.0 ps),
-``clock_repeater_28/A`` (fclk, 62.8 ps) and one lclk buffer input at
-60.6 ps.
+One item stays open. It is given in the table below.
 
-The clock step of the ECO stage costs setup at the enables of the clock gates
-that it moves from LVT to RVT, whose setup time there is about 33 ps longer.
-The setup step of the ECO stage recovers it, and the clock step itself does
-not read that check (lifford-ord Design Review, finding C16).
+============================  =====================================  ==========
+Item                          Measured                               Limit
+============================  =====================================  ==========
+writes alone at 127 ns        55.68 GB/s (bench ``writes_127``)      64 GB/s
+============================  =====================================  ==========
 
 Writes alone reach full rate up to a host round trip of 105.8 ns, which the
 specification derives, and no slot count within 64 to 128 changes that. The
-bench of run 022's sign-off measured 55.68 GB/s at 127 ns. In run 022 the
-ECO stage ran on the routed database before the GDS was written, with 94
-threshold-voltage swaps in func and none in shift. The project's clock check
-met skew and insertion delay at SS and FF in both modes, with fclk skew
-71.9 ps, lclk skew 58.9 ps, fclk insertion 266.8 ps, lclk insertion 299.6 ps
-and cclk insertion 297.9 ps at SS in func. The DRC deck found no judged
-marker in its 56 windows of the routed layout, and hold buffers took 5.58% of
-the standard-cell area.
+bench of run 024's sign-off measured 55.68 GB/s at 127 ns.
+
+In run 024 the ECO stage ran on the routed database before the GDS was
+written, with 230 threshold-voltage swaps in func and none in shift. Its
+clock step costs setup at the enables of the clock gates that it moves from
+LVT to RVT, whose setup time there is about 33 ps longer. In run 024 the
+worst func setup read -10.9 ps before the clock step and -31.7 ps after it.
+The setup step of the ECO stage recovers it (+6.4 ps), and the clock step
+itself does not read that check (lifford-ord Design Review, finding C16).
+
+Every figure that rests on the register files' typical Liberty view is an
+estimate (section 8).

@@ -42,20 +42,23 @@ scripts as release 1.0. The results are given in the table below.
 ==========================  ==============================================================
 Item                        Value
 ==========================  ==============================================================
-release commit              none, as release 1.1 is not signed off; run 022 built the
-                            flow inputs of ``3c1a36f`` with the bench of ``781e3cb``
-run record                  Run 022: release 1.1 by the whole flow, with the reset and
-                            SDC fixes
-sign-off run                ``SIGNOFF FAIL lifford_ord (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record``
-project checks              check-scan, check-xprop, report-hold, check-cells,
-                            check-floorplan-routed, check-handoff: PASS;
-                            check-clocks: FAIL on clock-tree slew
+release commit              ``db16b95``, at which ``make`` builds the layout of run 024;
+                            later commits change documents only
+run record                  Run 024: release 1.1 with the lclk error fix and the slew
+                            repairs
+sign-off run                ``SIGNOFF PASS lifford_ord: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``
+project checks              check-scan, check-xprop, check-clocks, report-hold,
+                            check-cells, report-generation-copy,
+                            check-floorplan-routed, check-handoff: PASS
 ==========================  ==============================================================
 
-The flow's final reports give setup +7.1 ps at SS and hold +5.0 ps at FF in
-func, +123.2 ps and +5.0 ps in shift. The clock check gave lclk skew 58.9 ps,
-fclk 71.9 ps and cclk 39.0 ps at SS, hold buffers took 5.58% of the
-standard-cell area, SLVT 5.92% of the cells, and utilization is 54.51%.
+Sign-off read setup +6.4 ps at SS and hold +2.0 ps at FF in func, and
++119.4 ps and +2.0 ps in shift, with no pin over its slew limit at any
+corner (worst 279.4 ps at FF against Liberty's 320 ps). The clock check gave
+lclk skew 65.6 ps, fclk 49.6 ps and cclk 46.8 ps at SS and a worst
+clock-tree slew of 56.5 ps at SS and 51.8 ps at FF against 60 ps. Hold
+buffers took 4.22% of the standard-cell area, SLVT 6.13% of the cells, and
+utilization is 54.70%. The static IR drop is 2.24% on VDD and 2.20% on VSS.
 
 ---------------
 3. Deliverables
@@ -75,13 +78,9 @@ The open items of release 1.1 are given in the table below.
 =========================  ========================================================
 Item                       State
 =========================  ========================================================
-signal slew at FF          19 pins over Liberty's 320 ps, worst 332.5 ps, all on
-                           one 102-load net of the egress data stage; listed in
-                           ``signoff/pending``
-clock-tree slew            6 pins over the 60 ps target at SS, worst 91.7 ps at
-                           an fclk register-file branch buffer; listed in
-                           ``signoff/pending``
 ``writes_127_full_rate``   writes alone reach 55.68 GB/s at a 127 ns host round
-                           trip; listed in ``signoff/pending``
-register-file views        typical Liberty view only, read at every corner
+                           trip, against full rate; listed in ``signoff/pending``
+register-file views        typical Liberty view only, read at every corner, so
+                           the timing, power and IR figures of the register
+                           files are estimates
 =========================  ========================================================

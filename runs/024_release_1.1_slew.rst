@@ -117,16 +117,27 @@ violations after its last iteration.
 4. Result
 ---------
 
-The sign-off run had not ended when this record was written. Every check
-that had ended passed, as its log (``build/flow/logs/signoff.log``) shows:
-design, size, structure, placement, crossings, grid, bench, parasitics,
-electrical, slack, corners, coverage, LVS, equivalence, macros, exceptions,
-clocks, constrained, SDC, routing, gate-level simulation, DRC, mutants,
-power, IR, RTL and goals. Lock, rebuilt, frozen, antenna and levels had
-nothing to judge; lock because the clone has no locked limits beside it
-(``signoff lock`` in the working checkout passed). The first-error priority
-fault and the record check were still running, so the verdict and the
-report's figures are not given here.
+The first sign-off run was stopped in its fault check when the working
+session that ran it ended, so it gave no verdict; every check that had ended
+had passed. The sign-off run was then made again on the same database, as
+``make signoff-run THREADS=12`` in the same clone at ``db16b95`` with the
+locked limits beside it, and took 98 minutes. Its log ends::
+
+    PASS  slack        36 of 36 items passed, 1750 s
+    PASS  electrical   13 of 13 items passed, 1748 s
+    PASS  clocks       19 of 19 items passed, 3063 s
+    PASS  drc          3 of 3 items passed, 3517 s
+    PASS  ir           2 of 2 items passed, 4145 s
+    PASS  faults       1 of 1 items passed, 1574 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lifford_ord: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The electrical check read no pin over its slew limit at SS, TT or FF in
+either mode, with the worst at 279.4 ps at FF on ``_72510_/B``
+(320 ps limit). Sign-off's slack matches the flow's final reports below to
+0.1 ps. The static IR drop is 2.24% on VDD and 2.20% on VSS, and the
+mutants are caught as in run 022 (30 of 30, 19 of 20 in control, with the
+same survivor).
 
 The ECO stage read, on the routed extraction::
 
@@ -222,3 +233,4 @@ utilization                            54.51%            54.70%
   and on the run itself; the rise from global-route to routed slew that sets
   the margins was measured on run 022 alone.
 - CI was not timed again.
+- ``signoff run --release`` was not run on this build.

@@ -7,14 +7,14 @@ them in 19 two-clock register files, applies the fence-epoch, ordered-read
 and PCIe ordering rules on lclk (1.0 GHz), and hands them to the CXL link
 layer on the east edge. H2D GO and WritePull responses retire a 128-slot
 scoreboard. An AXI4-Lite register port on the south edge runs on cclk, lclk
-divided by two. The design is one flat ASAP7 block of 46,678 cells after
-synthesis at SLOTS = 128 (57,442 standard cells after routing in run 022),
+divided by two. The design is one flat ASAP7 block of 46,763 cells after
+synthesis at SLOTS = 128 (56,768 standard cells after routing in run 024),
 with full scan in 32 chains, built for sign-off in the modes func and shift.
 
-![Floorplan of the routed design, run 022](doc/images/routed.png)
+![Floorplan of the routed design, run 024](doc/images/routed.png)
 
-The picture is the final database of run 022 (flow inputs of commit
-`3c1a36f`), drawn by `flow/routed_image.py` as `make finish` does. The nine
+The picture is the final database of run 024 (flow inputs of commit
+`db16b95`), drawn by `flow/routed_image.py` as `make finish` does. The nine
 128x64 register files of the .cache queue stand on the north edge and the
 ten 64x64 register files of the .io queue on the south edge, in facing
 pairs. Standard cells are shaded by the unit in the first level of their
@@ -30,47 +30,41 @@ buffers, gates and gated subtrees, are drawn in
 
 ## Status
 
-The design is not signed off. What `make` builds is release 1.1: release
-1.0 with the register ERR_FIRST (offset 0x018, the first error pointer) and
-three fixes. An error event waiting in the fclk-to-cclk handshake now
-survives a datapath reset, the shift SDC clocks and times every register
-behind a clock gate, and the fclk copy of the generation and flag limit has
-a bound derived from its window. Release 1.1 was laid out again by the whole
-flow in run 022 (`runs/022_release_1.1.rst`), whose figures below come from
-the flow inputs of commit `3c1a36f` and the bench of `781e3cb`. The release
+Release 1.1 passes the whole sign-off run and every project check. One
+target of the requirements stays missed, full rate for writes alone at a
+127 ns host round trip, so the design is not signed off against every
+target; it is listed below.
+
+What `make` builds is release 1.1: release 1.0 with the register ERR_FIRST
+(offset 0x018, the first error pointer) and four fixes. An error event
+waiting in the fclk-to-cclk handshake survives a datapath reset, the lclk
+sticky error bits are cleared by power-on reset alone so that a cclk reset
+keeps the lclk error events that arrive in it, the shift SDC clocks and
+times every register behind a clock gate, and the fclk copy of the
+generation and flag limit has a bound derived from its window. The release
 note is `doc/release_1.1.rst`.
 
-Run 024 (`runs/024_release_1.1_slew.rst`) lays release 1.1 out again at
-commit `db16b95`, with the lclk error bits cleared by power-on reset alone
-and the global-route slew repairs, in a clean clone with
-`make signoff THREADS=12`. When this text was written its sign-off run had
-not ended: every sign-off check that had ended passed, electrical and slack
-among them, and every project check passed, with a worst clock-tree slew of
-56.5 ps at SS (51.8 ps at FF). The figures and open items below are still
-run 022's, and `make` at this commit builds run 024's layout.
+Release 1.1 was laid out by the whole flow in run 024
+(`runs/024_release_1.1_slew.rst`), and the figures below are that run's.
+`make` at commit `db16b95` builds its layout. The commits after it change
+documents only, so `make` at this commit builds the same layout.
 
-Run 022's `make signoff THREADS=12`, in the working checkout into an empty
-build rather than in a clean clone, ended with the sign-off run
+Run 024 ran `make signoff THREADS=12` in a clean clone. The stages up to the
+clock tree ran at commit `8ce523f`, whose inputs to those stages are the
+same as `db16b95`'s, and global routing and the stages after it ran at
+`db16b95`. The sign-off run on run 024's final database,
+`make signoff-run THREADS=12` in that clone at `db16b95`, ended with
 
-    SIGNOFF FAIL lifford_ord (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS lifford_ord: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-and every project check passed except the clock check. Open in
-`signoff/pending`:
+and every project check of `make signoff` passed. A first sign-off run on
+the same database, started by hand as soon as the GDS was written, had
+passed every check that ended but was cut off in its fault and record
+checks, so it gives no verdict. Open in `signoff/pending`:
 
-- Signal slew at FF: 19 pins over Liberty's 320 ps, worst 332.5 ps, all on
-  one 102-load net of the egress data stage (`net7958`). Its driver is
-  already SLVT and the wire sets the slew, so the routed ECO stage cannot
-  mend it (run 022 record, section 6).
-- Clock-tree slew: 6 pins over the 60 ps target at SS, worst 91.7 ps at
-  `clock_branch_38/A`, on an fclk register-file branch wire routed 134 um
-  for a 51 um span. Skew and insertion are met in every clock. A repeater
-  step for such wires at global route is in the flow since commit
-  `003c101`; run 023 judged it at global route only (fclk's worst 82.9 to
-  51.6 ps) and it has not been routed. It does not reach the other three
-  pins.
-- Writes alone at a 127 ns host round trip reach 55.68 GB/s, not full rate.
-  The Specification, section 7, derives full rate for writes alone up to a
-  105.8 ns round trip, and no slot count from 64 to 128 changes that.
+- Writes alone at a 127 ns host round trip reach 55.68 GB/s, not full
+  rate. The Specification, section 7, derives full rate for writes alone up
+  to a 105.8 ns round trip, and no slot count from 64 to 128 changes that.
 
 Other weaknesses:
 
@@ -78,23 +72,34 @@ Other weaknesses:
   cache queue's read enable (`rtl/ord_egress.sv`, line 239). No test was
   added for it.
 - The bench's lclk cases of an error event across a datapath reset pass on
-  the RTL before the fix too, so they guard the change of the lclk sticky
-  bits' reset but do not show a loss.
+  the RTL before release 1.1's datapath-reset fix too, so they guard that
+  change but do not show a loss.
+- The bench runs at SLOTS = 128. The cclk-reset cases of the lclk error bits
+  also ran at SLOTS = 64, on scratch copies of the bench with the size
+  changed, since the bench takes no size parameter.
+- The slew margins of global route (Specification, section 11) rest on the
+  rise from global-route to routed slew measured on run 022 alone.
 - The DRC deck ran on 56 of the die's 276 windows, as sign-off's note says;
-  159,947 markers of 18 rules that stock blocks break too are not judged.
+  159,397 markers of 18 rules that stock blocks break too are not judged.
+- The router's own check of the final database (`reports/final_drc.rpt` of
+  the finish stage) lists 741 markers along the detailed router's tile
+  edges, although detailed routing ended with none. Run 012's record,
+  section 2, gives their kind. Sign-off's DRC deck is the judge of the
+  layout.
 - The register files have a typical Liberty view only, read at every
   corner, so their timing and power are estimates.
 - The Vt-swap ECO's clock step does not read the setup check at a clock
   gate's own enable (lifford-ord Design Review, finding C16).
-- CI takes 47 min, over the 20 minutes that it aims at (section Building).
+- CI took 47 min when last timed (commit `ff290e0`), over the 20 minutes
+  that it aims at (section Building). It was not timed again.
 
 Release 1.0, the block of run 019 (`make signoff` in a clean clone of
 commit `d111c3a`), gave `SIGNOFF PASS lifford_ord: 28 passed` with the
-write-rate miss listed; its record is `runs/019_release_run.rst`. The ECO
-that added ERR_FIRST to its database (runs 020 and 021) ended with three
-routing markers open and is replaced by run 022.
+write-rate miss listed; its record is `runs/019_release_run.rst`. Run 022,
+the first layout of release 1.1, failed sign-off on signal slew and the
+project's clock check on clock-tree slew; run 024 replaces it.
 
-The table gives the targets and run 022's figures.
+The table gives the targets and run 024's figures.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -107,24 +112,24 @@ The table gives the targets and run 022's figures.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff run` mutants | met |
 | Scan shift through every chain of the final netlist | no error | 32 chains, 790 shifts, 0 failing | check-scan | met |
 | Four-state reset, control outputs known | none unknown | XPROP PASS | check-xprop | met |
-| Setup, func and shift, SS with 5% OCV | no negative slack | +7.1 ps (func SS) | `signoff run` slack | met |
-| Hold, func and shift, SS, TT and FF, gated registers included in shift | no negative slack | +5.0 ps (FF, func and shift) | `signoff run` slack | met |
-| Clock skew per domain, macro pins included | at most 80 ps | lclk 58.9, fclk 71.9, cclk 39.0 ps (SS) | check-clocks | met |
-| Insertion delay | at most 350 ps, 420 ps on cclk | lclk 299.6, fclk 266.8, cclk 297.9 ps (SS) | check-clocks | met |
-| Clock-tree slew, every pin of the tree, SS and FF | at most 60 ps | 91.7 ps at SS, 6 pins over (87.7 ps at FF) | check-clocks | open |
-| Clock slew at register clock pins, TT | at most 60 ps | 53.7 ps | `signoff run` clocks | met |
-| Port registers near their clock's mean arrival | within 50 ps (fclk 45.45) | lclk 27.5 ps, fclk 31.4 ps, cclk 25.3 ps at SS in func; 0 of 1,474 lclk port registers over | `signoff run` clocks | met |
-| Generation copy within its 818 ps window | positive margin | 466.1 ps at SS | report-generation-copy | met |
-| Hold buffers | at most 10% of cell area | 5.58% (6,396 buffers, 466.3 um2) at FF, func and shift | report-hold | met |
-| SLVT share | at most 32% of cells | 5.92% | check-cells | met |
-| Utilization | 54% | 54.51% routed | check-cells | met |
-| Global route overflow | none | 0 | run 022 global route | met |
-| Detailed-route violations | none | 0 | run 022 detailed route | met |
-| Static IR drop per rail | at most 3% | VDD 2.26% (14.3 mV), VSS 2.20% | `signoff run` ir | met |
+| Setup, func and shift, SS with 5% OCV | no negative slack | +6.4 ps (func SS), +119.4 ps (shift SS) | `signoff run` slack | met |
+| Hold, func and shift, SS, TT and FF, gated registers included in shift | no negative slack | +2.0 ps (FF, func and shift) | `signoff run` slack | met |
+| Clock skew per domain, macro pins included | at most 80 ps | lclk 65.6, fclk 49.6, cclk 46.8 ps (SS) | check-clocks | met |
+| Insertion delay | at most 350 ps, 420 ps on cclk | lclk 304.2, fclk 264.7, cclk 334.0 ps (SS) | check-clocks | met |
+| Clock-tree slew, every pin of the tree, SS and FF | at most 60 ps | 56.5 ps at SS, 51.8 ps at FF, 0 of 14,965 pins over | check-clocks | met |
+| Clock slew at register clock pins, TT | at most 60 ps | 28.8 ps | `signoff run` clocks | met |
+| Port registers near their clock's mean arrival | within 50 ps (fclk 45.45) | lclk 19.7 ps, fclk 23.8 ps, cclk 22.3 ps at SS in func; 0 of 1,471 lclk port registers over | `signoff run` clocks | met |
+| Generation copy within its 818 ps window | positive margin | 459.7 ps at SS | report-generation-copy | met |
+| Hold buffers | at most 10% of cell area | 4.22% (4,864 buffers, 354.6 um2) at FF, func and shift | report-hold | met |
+| SLVT share | at most 32% of cells | 6.13% | check-cells | met |
+| Utilization | 54% | 54.70% routed | check-cells | met |
+| Global route overflow | none | 0 | run 024 global route | met |
+| Detailed-route violations | none | 0 | run 024 detailed route | met |
+| Static IR drop per rail | at most 3% | VDD 2.24% (14.1 mV), VSS 2.20% (13.8 mV) | `signoff run` ir | met |
 | DRC | no class beyond a stock block's | passed | `signoff run` drc | met |
 | LVS | clean | passed | `signoff run` lvs | met |
-| Slew of signal pins (Liberty 320 ps) | none over | 19 pins over at FF (worst 332.5 ps); 0 at SS and TT (worst 317.5 ps) | `signoff run` electrical | open |
-| Pins on their planned edges, layers and halves; no signal wire above M7 | all | 2,708 ports in place, 59,993 routed nets within M2 to M7 | check-floorplan-routed | met |
+| Slew of signal pins (Liberty 320 ps) | none over | 0 pins over at SS, TT and FF in both modes; worst 279.4 ps at FF | `signoff run` electrical | met |
+| Pins on their planned edges, layers and halves; no signal wire above M7 | all | 2,708 ports in place, 59,319 routed nets within M2 to M7 | check-floorplan-routed | met |
 
 IR is judged with each register file at its Liberty power plus the 3 mW that
 the limits add, where the specification takes 3 mW. The feed points model
