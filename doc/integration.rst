@@ -486,7 +486,7 @@ are given in the table below, at SS in func where the row names no corner.
 =========================================  ================  ============
 Figure                                     Run 024           Limit
 =========================================  ================  ============
-signal pins over 320 ps, SS, TT, FF       0                 none
+signal pins over 320 ps, SS, TT, FF        0                 none
 clock-tree slew, SS                        56.5 ps           60 ps
 clock-tree slew, FF                        51.8 ps           60 ps
 fclk skew, insertion                       49.6, 264.7 ps    80, 350 ps

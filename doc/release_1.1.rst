@@ -42,8 +42,9 @@ scripts as release 1.0. The results are given in the table below.
 ==========================  ==============================================================
 Item                        Value
 ==========================  ==============================================================
-release commit              ``db16b95``, at which ``make`` builds the layout of run 024;
-                            later commits change documents only
+release commit              ``617f982``, whose ``make signoff`` in a clean clone gave the
+                            sign-off run below; its flow inputs are those of ``db16b95``,
+                            at which run 024 built the same layout
 run record                  Run 024: release 1.1 with the lclk error fix and the slew
                             repairs
 sign-off run                ``SIGNOFF PASS lifford_ord: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record``

@@ -199,8 +199,33 @@ The other checks read::
     HANDOFF STA func SS PASS, shift SS PASS, func FF PASS, shift FF PASS
     ok    hold buffers take 4.22% of the standard-cell area, limit 10%; REPORT HOLD BUFFERS FF func PASS, FF shift PASS
 
+----------------------------------
+6. Rebuild from a clean clone
+----------------------------------
+
+``make signoff THREADS=12`` then ran from start to end in a fresh clone of
+commit ``617f982``, whose flow inputs are those of ``db16b95``, with no change
+to the clone while it ran. It took 3.5 hours to the views and 100 minutes
+more for the sign-off run, whose log ends::
+
+    SIGNOFF PASS lifford_ord: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every project check passed with the same lines as in section 5. The build
+is run 024's layout again, as the files show:
+
+==========================================  ==================================
+File                                        Against run 024
+==========================================  ==================================
+``placed.def``, ``final.def``, ``final.v``  identical
+hand-off LEF, Liberty, SDC, pin order       identical
+``final.spef``                              differs in the ``*DATE`` line only
+``final.gds``                               differs in the library and
+                                            structure date stamps only
+global-route log, ECO lines                 identical but for times
+==========================================  ==================================
+
 ------------------------
-6. Before and after
+7. Before and after
 ------------------------
 
 The figures of run 022 and run 024 are given in the table below.
@@ -222,7 +247,7 @@ utilization                            54.51%            54.70%
 =====================================  ================  ================
 
 ---------------------
-7. Not done
+8. Not done
 ---------------------
 
 - The surviving control mutant (``~pull_head_bogus`` stuck at 1,

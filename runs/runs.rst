@@ -69,7 +69,7 @@ Records:
 - Run 021: release 1.1 ECO with the route repair (routed nets and their marker partners regular, incremental rip-up), with the ECO's sign-off
 - Run 022: release 1.1 by the whole flow, with the error handshake's reset, the shift SDC's clock gates and the generation copy bound: SIGNOFF FAIL on signal slew at FF, clock-tree slew over the target
 - Run 023: a repeater for a register-file branch wire at global route, judged at global route only
-- Run 024: release 1.1 with the lclk error bits cleared by power-on reset alone, a 35% slew margin at global route and repeaters on slow clock wires: SIGNOFF PASS, and every project check passed
+- Run 024: release 1.1 with the lclk error bits cleared by power-on reset alone, a 35% slew margin at global route and repeaters on slow clock wires: SIGNOFF PASS, and every project check passed; make signoff in a clean clone of 617f982 rebuilt the same layout and passed again
 
 RTL freeze
 ----------

@@ -49,18 +49,28 @@ Release 1.1 was laid out by the whole flow in run 024
 `make` at commit `db16b95` builds its layout. The commits after it change
 documents only, so `make` at this commit builds the same layout.
 
-Run 024 ran `make signoff THREADS=12` in a clean clone. The stages up to the
-clock tree ran at commit `8ce523f`, whose inputs to those stages are the
-same as `db16b95`'s, and global routing and the stages after it ran at
-`db16b95`. The sign-off run on run 024's final database,
-`make signoff-run THREADS=12` in that clone at `db16b95`, ended with
+The sign-off comes from a clean clone of commit `617f982`. `make signoff
+THREADS=12` ran there from start to end, without a change to the
+clone, and rebuilt every stage from synthesis to GDS and the views, then ran
+the whole `signoff run --record` and the project's checks. Its sign-off run
+ended
 
     SIGNOFF PASS lifford_ord: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-and every project check of `make signoff` passed. A first sign-off run on
-the same database, started by hand as soon as the GDS was written, had
-passed every check that ended but was cut off in its fault and record
-checks, so it gives no verdict. Open in `signoff/pending`:
+and every project check passed. The layout is run 024's: the final DEF,
+netlist, abstract, Liberty views, SDC of both modes and pin order are
+identical to run 024's byte for byte, and
+the SPEF and GDS differ only in their date stamps, so every figure below
+holds for both builds.
+
+Run 024 itself ran `make signoff THREADS=12` in a clean clone that was moved
+forward while it ran. The stages up to the clock tree ran at commit
+`8ce523f`, whose inputs to those stages are the same as `db16b95`'s, and
+global routing and the stages after it at `db16b95`. Its sign-off run,
+`make signoff-run THREADS=12` in that clone, also ended `SIGNOFF PASS` with
+29 checks passed.
+
+Open in `signoff/pending`:
 
 - Writes alone at a 127 ns host round trip reach 55.68 GB/s, not full
   rate. The Specification, section 7, derives full rate for writes alone up
